@@ -1,0 +1,255 @@
+===========================
+Meltwater-IBP design review
+===========================
+
+Before design work the plan of Meltwater-IBP was reviewed by reviewers who had
+only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets and reported only faults they could show. A later
+review of the plan added four cases, and the specification changes the plan in
+five places, each with its own failing case. The results are kept below.
+
+Severity is high where the block would not work or would miss a requirement,
+and medium where the fault would cost rework. A cover is a testbench run,
+named by its plusarg, or a flow run or check. A cover that does not exist yet
+is marked as a listed miss and stays listed until it passes.
+
+1 Review of the plan
+====================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The input store held exactly rows t-1 to t-4. Row t rewrites word 10
+       (columns 50 to 54) at about beat 55, but pass 3 needs x(t-4, 50) only
+       at about beat 70, after the lookahead of the interpolator and two
+       passes, and reads row t instead. The oldest index row fails the same
+       way.
+     - high
+     - Each word is read once, at the first beat of its group, and its
+       columns are carried in registers to their last reader. The word is
+       rewritten one group later. The row store delays are in the cell
+       budget.
+     - test=workload
+   * - R2
+     - Clock gates enabled by the advance enable alone get no edge while
+       ``s_axis_tready`` is low in reset. Valid bits and counters behind
+       them stay unknown however long ``rst_n`` is held, and a reset in
+       mid-traffic clears only the groups that happen to advance.
+     - high
+     - A gate's enable is the advance enable or the local reset.
+     - four-state simulation (listed miss), test=reset
+   * - R3
+     - ``s_axis_tready`` as a register cleared by the same leaf as the input
+       register is still 1 in the cycle in which the leaves are in reset, so
+       a beat is accepted into logic that is being cleared.
+     - high
+     - ``s_axis_tready`` is cleared from the first register of the reset
+       tree. The specification gives the cycle counts.
+     - test=reset
+   * - R4
+     - With a programmable width, frame N ends with five rows of 976 in
+       flight and frame N+1 has 968 columns. Its first five rows bring 40
+       beats too few, pass 1 starts row 0 of N+1 eight beats late over
+       rewritten words, and the latency changes. A frame of four rows also
+       replaces the snapshot before pass 3 has loaded it.
+     - high
+     - The width is fixed at 976 by ``STRIPE_WIDTH``. The height and the
+       stripe count are configured, and a height below ``PASSES`` + 3 is
+       refused with a flag.
+     - test=config, test=short, test=malformed
+   * - R5
+     - Stages advance only on pixel beats, so when the reader stops,
+       (``PASSES`` + 2) x 976 + D quads stay inside and no run can check its
+       last frame.
+     - medium
+     - Flush beats advance every stage and give no quad of their own. A
+       flush is now made of whole rows (L3, C3).
+     - every run ends with a flush, test=short
+   * - R6
+     - ``m_axis_tuser`` and ``m_axis_tlast``, packed with the datapath that
+       is not reset, are unknown after a reset with no traffic.
+     - medium
+     - ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` are reset.
+     - four-state simulation (listed miss)
+   * - R7
+     - At 55% the core is about 222 x 148 um. Every 84 um SRAM crosses y 64
+       to 84, so none may stand at x 78.8 to 98.8. Three pass pairs with
+       8 um channels need 148.3 um east of the keep-out, where 123.2 um are
+       left.
+     - high
+     - Facing pairs share 14 um channels, with three SRAMs west of the
+       keep-out and five east, and pass 1 split across it. The x budget is a
+       rule in the specification, section 8.2.
+     - floorplan check (listed miss), first placement run (listed miss)
+   * - R8
+     - Rows in an 8 um channel between macros are under 14 um long and get
+       no taps from the stock tap step, and the plan had put 1,024 capture
+       registers and the SRAM hold buffers there.
+     - medium
+     - The channels get taps placed by script or hold no rows. Capture
+       registers and hold buffers are placed just south of the row.
+     - ``signoff run --early`` on the placed design (listed miss)
+   * - R9
+     - The kit's model writes ``wd_in | mem[addr_in]``, so a word rewritten
+       in place corrupts every later read in simulation.
+     - high
+     - ``mw_sram`` is simulated with the project's own model, which
+       overwrites and drives X on read data that no read precedes.
+     - every test run, gate-level simulation (listed miss)
+   * - R10
+     - The 55 ps derated hold of the 1,104 macro inputs exceeds a scan
+       flip-flop's clock to output at FF by about 33 ps. That takes 3,300 to
+       5,500 hold buffers against 8,000 cells budgeted for all scan, gating
+       and repair.
+     - medium
+     - The SRAM clock pins are clocked earlier than their launching
+       registers, and the budget line is raised to 11,000 cells.
+     - first clock-tree run, its hold buffer count and SRAM clock arrival
+       (listed miss)
+   * - R11
+     - With stored residual rows, two passes need 1,354 words against 1,280
+       in five macros.
+     - medium
+     - If the first synthesis chooses two passes, no residual row is stored
+       and each pass recomputes it (1,256 words). Three passes keep eight
+       SRAMs.
+     - first synthesis record (listed miss)
+   * - R12
+     - Estimate word g is read at beat b and residual word w at beat b+1.
+       The capture register holds g for one cycle only, and if that cycle
+       is idle the advance-enabled stage loads w in its place.
+     - medium
+     - Every read stream has its own capture register, loaded by the
+       delayed read strobe, and its columns are taken within the window of
+       the specification, section 3.2.
+     - test=idle, test=row_end
+
+2 Later review of the plan
+==========================
+
+The cases of the later review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - The right edge of the frame lies inside the last stripe (frame column
+       3839 is stripe column 967), where nothing replicates if the block
+       replicates only at the ends of a stripe. Take vertically flat input
+       with every frame column at 0 except column 3839 at 800, the reader's
+       padding at 800, the reset taps and a gain of 0.5 in pass 1 only. The
+       last output sample of each row is 838 with replication at the frame
+       edge and 844 without it.
+     - high
+     - Column segments, with boundaries between stripe columns 7 and 8 in
+       the first stripe and between 967 and 968 in the last.
+     - test=edges
+   * - L2
+     - Reset left the configuration and status registers undefined, so a
+       frame started after a reset ran with unknown geometry and taps, and a
+       read returned unknown values.
+     - high
+     - Reset sets the shadow, snapshot and active copies to their reset
+       values and clears the flags and the frame count. Configuration must
+       be sent again after a reset.
+     - test=reset, which reads the reset values in the first cycle after
+       each reset
+   * - L3
+     - With D = 50 the prescribed flush of (``PASSES`` + 2) x 976 + D = 4,930
+       beats ends after column 49 of the sixth flush row, so the next start
+       of frame falls at column 50 and its frame is misaligned.
+     - high
+     - A flush is ``PASSES`` + 3 whole rows. A start of frame is legal after
+       any whole number of flush rows, and one in mid-row sets
+       start_misplaced.
+     - test=short, test=malformed
+   * - L4
+     - 976 = 195 x 5 + 1, so the last word of each row held column 975
+       alone. Its read and the read of word 0 of the next row fell on
+       consecutive beats of one macro, against the two-beat rule of R12, and
+       an idle cycle after the first read lost its word.
+     - high
+     - Column 975 is held in registers, every word is read at the first beat
+       of its group, and every read stream has its own capture register.
+     - test=row_end, with idle cycles at each of the last six beats of a row
+
+3 Changes made by the specification
+===================================
+
+The specification changes the plan in the places listed below. Each change
+was reviewed like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - With the noise estimator at row t-2, the index rows t-3 to t-5 were
+       stored, 25 indices to a word and 40 words to a row. They filled all
+       120 spare words of SRAMs 0 and 1. Word 0 of row t-2 is complete at
+       about column 25, while pass 3 reads row t-5 from that slot until
+       about D beats later, so the new word had no slot and needed a delay
+       of its own.
+     - medium
+     - The noise estimator handles row t-3, so pass 1 takes its index
+       directly and only rows t-4 and t-5 are stored, ten columns of both
+       rows to a word. The words cascade like the input rows.
+     - test=workload, test=edges
+   * - C2
+     - With a 196th word for column 975, the last group of a row lasts one
+       beat. The rewrite of word 194, due at the second beat of the group
+       after it, then falls on column 0 of the next row, where the same
+       single-port macro reads word 0.
+     - high
+     - Column 975 of every stored row is held in registers, so the words
+       cover columns 0 to 974 exactly (L4).
+     - test=row_end, test=edges
+   * - C3
+     - A flush beat gave no quad of its own, so a frame row with one flush
+       beat in it gave 975 quads, and the writer placed every later quad of
+       the frame one position early.
+     - high
+     - The column-0 beat sets the kind of a row. A frame row gives 976
+       quads whatever its beats, with sample 0 and mixed_row for a flush
+       beat. A flush row gives none and is its own neighbour above and
+       below. A flush is whole rows (L3).
+     - test=malformed, test=short
+   * - C4
+     - Frame column 0 is stripe column 8 of the first stripe, so its tap at
+       c-1 reaches into the reader's padding. With a flat frame at 500,
+       padding at 0 and the reset taps and gains, the first two output
+       samples of each row are 484 and 524 instead of 500. L1 gives the
+       right edge.
+     - high
+     - Taps are clamped into the column segment of the centre column, with
+       frame edges as segment boundaries (specification, section 5).
+     - test=edges
+   * - C5
+     - After a reset a packet that begins with a write and no set-pointer
+       command lands at whatever address the pointer held, and flags from
+       before the reset survive it, so a host cannot tell whether an error
+       came after the reset.
+     - medium
+     - Reset values for all configuration (L2), and the pointer, the flags
+       and the frame count cleared.
+     - test=reset, test=malformed

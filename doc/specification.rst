@@ -1,0 +1,603 @@
+===========================
+Meltwater-IBP specification
+===========================
+
+.. |D| replace:: 40
+.. |RESET_MIN| replace:: 1
+.. |READY_CYCLES| replace:: 4
+.. |CELLS| replace:: not yet counted
+
+1 Design
+========
+
+Meltwater-IBP doubles the resolution of 10-bit luma in both directions by
+iterative back-projection. It is the upscaler of a 4K-to-8K broadcast format
+converter, and the chip holds one instance. The frame reader feeds it each 4K
+frame as four vertical stripes of 976 columns (960 columns and 8 columns of
+overlap on each side), one stripe after another. The writer places the output
+quads into the 8K frame at a constant offset from the input.
+
+A 2x polyphase interpolator forms the first estimate. Each of ``PASSES``
+correction passes then averages the estimate over 2x2 boxes, forms the
+residual against the input, upsamples the residual bilinearly, scales it by a
+gain and adds it back. The gain is looked up in a table of the pass with an
+index that a noise estimator derives from the lower median of the eight
+absolute differences in each 3x3 input window.
+
+One input pixel is accepted and one 2x2 output quad is sent per clock. At 4K120
+the stream carries 4 x 976 x 2160 x 120 = 1.012 Gpixel/s, which keeps 95.2% of
+the cycles busy. The main figures are listed below.
+
+=====================  ========================================================
+Item                   Value
+=====================  ========================================================
+Top module             ``meltwater``, one flat hard macro in ASAP7
+Clock                  ``clk``, 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C
+Correction passes      ``PASSES`` = 3, fixed at 2 or 3 by the first synthesis
+Stripe width           ``STRIPE_WIDTH`` = 976 columns, fixed
+Throughput             one quad per accepted position beat
+Latency                (``PASSES`` + 2) x 976 + D accepted beats (section 2.3)
+Memories               eight ``fakeram_256x128``
+Standard cells         about 50,300 (estimate, section 10)
+=====================  ========================================================
+
+The block is hardened as one flat level. No partition is planned, so no timing
+across a hierarchy arises. Ports, beats, registers and status words are
+specified in the Meltwater-IBP interface.
+
+2 Data flow and pipeline
+========================
+
+2.1 Units
+---------
+
+The units are listed below in stream order with their modules. The correction
+pass is instantiated ``PASSES`` times.
+
+=================  =========================  =========================================================
+Unit               Modules                    Function
+=================  =========================  =========================================================
+Input stream       ``mw_input_stream``        west port registers, beat decode
+Control            ``mw_control``,            position counters, framing, advance enable, edge selects
+                   ``mw_stage_position``
+Configuration      ``mw_config``              command decoder, shadow, snapshot, status read
+Input store        ``mw_input_store``         SRAMs 0 and 1, input rows and noise index rows
+Interpolator       ``mw_interpolator``        4-tap half-phase filters, horizontal, vertical, diagonal
+Noise estimator    ``mw_noise_estimator``,    3x3 differences, lower median, shift and clamp
+                   ``mw_sort_network``
+Correction pass    ``mw_correction_pass``,    residual, upsample, gain, add and clamp, SRAMs 2k and 2k+1
+                   ``mw_pass_store``
+Output stream      ``mw_output_stream``       final rounding, quad packing, status beats, east port
+                                              registers
+Shared parts       ``mw_sram``,               SRAM macro wrapper, clock gate wrapper, advance-enabled
+                   ``mw_clock_gate``,         delay line
+                   ``mw_delay_line``
+=================  =========================  =========================================================
+
+2.2 Row schedule
+----------------
+
+The pipeline is a stall pipeline. Every stage advances only in a cycle in which
+a position beat (pixel, start of frame or flush) is accepted. While input row t
+enters, each unit works on a fixed earlier row, as listed below.
+
+=====================  ===================  ==========================================================
+Unit                   Row produced         Rows used
+=====================  ===================  ==========================================================
+Input store            stores row t         keeps input rows t-1 to t-4
+Interpolator           y0 of row t-2        input rows t-3 to t
+Noise estimator        index of row t-3     input rows t-4 to t-2
+Pass k (1 to PASSES)   yk of row t-2-k      stored y(k-1) and residual of row t-2-k, live y(k-1) of row
+                                            t-1-k from the unit before, input row t-1-k, index of row t-2-k
+Output stream          quads of row         y\ :sub:`PASSES` of the last pass
+                       t-2-PASSES
+=====================  ===================  ==========================================================
+
+Pass 1 takes the index of its row straight from the noise estimator. Passes 2
+and 3 take theirs from the index rows t-4 and t-5 in the input store. Each pass
+forms the residual of row t-1-k from the live estimate and the input, and keeps
+both the residual and the live estimate for use one row later. The upsample is
+co-sited, so a pass needs the residual of the next row and of the next column
+only.
+
+2.3 Latency
+-----------
+
+Latency is counted in accepted position beats, so idle cycles and
+configuration beats do not change it. It is L = (``PASSES`` + 2) x 976 + D
+beats, which is 4,880 + D for three passes. D is |D| beats, the RTL's fixed
+column lookahead plus pipeline depth.
+
+The quad of position p is presented on ``m_axis`` two cycles after the cycle in
+which the beat of position p + L is accepted. The latency must not exceed
+(``PASSES`` + 2) x 976 + 64 beats, so D is at most 64. The tail of a stripe is
+pushed out by the head of the next one, and the tail of a stream by a flush
+(Meltwater-IBP interface, section 2.3).
+
+The testbench measures the latency of each quad as the number of position
+beats accepted in cycles up to and including the cycle two before the quad
+appears, less 1, less p. It must be equal to L for every quad.
+
+3 Memories
+==========
+
+3.1 Memory map
+--------------
+
+Every SRAM is a ``fakeram_256x128`` (single port, 256 words of 128 bits, read
+data valid only in the cycle after the read) behind ``mw_sram``. Column 975 of
+every stored row is held in registers, so the SRAM rows cover columns 0 to 974
+exactly. A five-column word g (g = 0 to 194) holds columns 5g to 5g+4 of two
+stored rows as 12-bit fields, 120 of its 128 bits. A ten-column word m (m = 0 to
+97) holds columns 10m to 10m+9, and word 97 holds columns 970 to 974 only.
+The map for three passes is given below.
+
+=======  ====================================  ==========================================
+SRAM     Words 0 to 194, five-column words     Words 196 to 244, ten-column words
+=======  ====================================  ==========================================
+0        input rows t-1 and t-2                index rows t-4 and t-5, even m
+1        input rows t-3 and t-4                index rows t-4 and t-5, odd m
+2k       y(k-1) quad row, even output columns  residual row, even m
+2k+1     y(k-1) quad row, odd output columns   residual row, odd m
+=======  ====================================  ==========================================
+
+Ten-column word m stands at address 196 + floor(m / 2) of the first SRAM of its
+pair when m is even and of the second when m is odd. An index word holds the
+5-bit indices of both rows (100 bits). A residual word holds ten 12-bit
+residuals of one row (120 bits). An estimate word holds one output column of
+each of five quads, from both output rows of the quad. Words 195 and 245 to
+255 are not used.
+
+With ``PASSES`` = 2 the same map needs six SRAMs. The requirements expect five,
+which fit only if no residual row is stored and each pass recomputes the older
+residual from its stored estimate and one more input row. That map is derived
+here if the first synthesis chooses two passes.
+
+3.2 Access schedule
+-------------------
+
+The input store is a two-stage cascade. At group g, word g of SRAM 0 (rows t-1
+and t-2) and word g of SRAM 1 (rows t-3 and t-4) are read at the first beat of
+the group. At the second beat of the next group the words are rewritten with
+the rows shifted by one, SRAM 0 with rows t and t-1 and SRAM 1 with rows t-2
+and t-3. The index words cascade in the same way. Both rows t-4 and t-5 are
+read, and the word is rewritten with rows t-3 and t-4. Each pass store reads
+its word of row t-2-k and rewrites it with row t-1-k, for estimates and
+residuals alike. The one-column group of column 975 needs no SRAM access.
+
+The slots within each five-beat group are listed below. Phase 0 is the first
+beat of a group.
+
+=======  ====================================================================
+Phase    Access
+=======  ====================================================================
+0        read of the group's five-column word (input or estimate)
+1        write of the previous group's five-column word
+2 to 4   index and residual words (read and write, see below)
+=======  ====================================================================
+
+Index and residual words are read in phase 3 and written in phase 4 of the
+count of the stage that uses them. That count runs a multiple of five beats
+behind the store's count, so these slots fall in phases 2 to 4 of the store and
+never meet the accesses of phases 0 and 1. Each SRAM is therefore read at most
+once and written at most once in each five-column group, and a ten-column word
+is read and written once in ten columns.
+
+The following rules hold for every SRAM.
+
+* Accesses are issued only in cycles with an accepted position beat.
+* Every read stream has its own capture register. It is loaded in the cycle
+  after the read, enabled by the read strobe delayed by one cycle, not by the
+  advance enable.
+* A column is taken from the capture register one beat after the read at the
+  earliest, and before the next read of the same stream. An idle cycle
+  therefore never replaces a word before it is used.
+* Columns are carried from the capture registers through registers to their
+  last reader, because pass 3 takes input row t-4 and index row t-5 up to D
+  beats after the column entered, later than the word is rewritten.
+
+The kit's behavioural model of the macro ORs a write into the old word. The
+project simulates ``mw_sram`` with its own model, which overwrites the word and
+drives X on the read data in every cycle that does not follow a read.
+
+4 Number formats and arithmetic
+===============================
+
+4.1 Formats
+-----------
+
+All arithmetic is on integers. The formats are listed below.
+
+===============  =================  ===============================================
+Quantity         Format             Range
+===============  =================  ===============================================
+Input sample     unsigned 10.0      0 to 1023
+Estimate         unsigned 10.2      0 to 4095 quarters
+Residual         signed 10.2        -2047 to +2047 quarters, saturating
+Filter tap       signed 1.8         -256 to +255
+Gain             unsigned 0.8       0 to 255
+Noise index      unsigned 5         0 to 31
+Output sample    unsigned 10.0      0 to 1023
+===============  =================  ===============================================
+
+Rounding is half up, round(v, k) = floor((v + 2\ :sup:`k-1`) / 2\ :sup:`k`),
+also for negative v (round(-3, 1) = -1). Sums and products are formed at full
+width before rounding, and clamp(v) limits v to 0 to 4095. The order of
+operations below is fixed, because the intermediate rounding depends on it.
+
+4.2 Interpolator
+----------------
+
+The interpolator produces quad y0 of row r from input rows r-1 to r+2, with
+rows and columns taken by the edge rules of section 5. For each column c, with
+h\ :sub:`k` and v\ :sub:`k` the horizontal and vertical taps (k = 0 to 3):
+
+* co-sited, 4 x(r, c)
+* H = clamp(round(sum h\ :sub:`k` x(r, c-1+k), 6))
+* V(c) = clamp(round(sum v\ :sub:`k` x(r-1+k, c), 6))
+* DG = clamp(round(sum h\ :sub:`k` V(c-1+k), 8))
+
+The quad is (co-sited, H, V, DG) at output positions (2r, 2c), (2r, 2c+1),
+(2r+1, 2c) and (2r+1, 2c+1). The diagonal phase is the horizontal filter of
+the last four vertical results, so the interpolator needs 12 multipliers.
+
+4.3 Noise estimator
+-------------------
+
+For row r and column c the estimator takes the eight values
+\|x(r, c) - n\| over the neighbours n of the 3x3 window, by the edge rules. The
+lower median is the 4th smallest of the eight, found by an odd-even merge
+network of eight. The index is min(median >> noise_shift, 31).
+
+4.4 Correction pass
+-------------------
+
+Pass k takes quad y(k-1) and forms the following for each column:
+
+* e(r, c) = sat(4 x(r, c) - round(sum of the four samples of y(k-1)(r, c), 2)),
+  saturated to -2047 to +2047
+* u00 = e(r, c)
+* u01 = round(e(r, c) + e(r, c+1), 1)
+* u10 = round(e(r, c) + e(r+1, c), 1)
+* u11 = round(e(r, c) + e(r, c+1) + e(r+1, c) + e(r+1, c+1), 2)
+* y\ :sub:`k` = clamp(y(k-1)(r, c) + round(u x g, 8)) for each of the four
+  samples, with g = gains\ :sub:`k`\ [index(r, c)]
+
+Column c+1 and row r+1 are taken by the edge rules. Each pass needs four
+12 x 8 multipliers.
+
+4.5 Output
+----------
+
+Each lane is min(round(y\ :sub:`PASSES`, 2), 1023), zero-extended to 16 bits.
+
+5 Edge rules
+============
+
+Rows are replicated at the top and bottom of each stripe, which are also the
+top and bottom of the frame. The rules are listed below, with h the stripe
+height and r the row within the stripe.
+
+======================  =====================================================
+Row                     Neighbours
+======================  =====================================================
+r = 0                   row r-1 is row r
+r = h-2                 row r+2 is row r+1
+r = h-1                 rows r+1 and r+2 are row r
+flush row               every row above and below is the row itself
+any other frame row     the rows before and after it in input order
+======================  =====================================================
+
+A frame row whose frame was cut short takes the rows that follow it in input
+order as its rows below, whatever they are (Meltwater-IBP interface,
+section 5).
+
+Columns are clamped into segments. Each stripe ends at columns 0 and 975, and
+the first and last stripes of a frame have one more boundary at the frame
+edge. Frame column 0 is stripe column 8 of the first stripe, and frame column
+3839 is stripe column 967 of the last stripe. The segments are listed below.
+
+===================================  ==========================================
+Stripe                               Segments (stripe columns)
+===================================  ==========================================
+first of the frame                   0 to 7, 8 to 975
+last of the frame                    0 to 967, 968 to 975
+first and last (one stripe a frame)  0 to 7, 8 to 967, 968 to 975
+any other stripe, flush row          0 to 975
+===================================  ==========================================
+
+Every tap (c-1 to c+2 of the interpolator, c-1 and c+1 of the noise
+estimator, c+1 of the passes) is clamped into the segment that holds the
+centre column c. Frame edges therefore replicate like stripe edges. The outer
+eight columns of the first and last stripes form segments of their own, and
+the writer discards their quads.
+
+6 Configuration, status and mode changes
+========================================
+
+Configuration commands write shadow registers (Meltwater-IBP interface,
+section 4). At each accepted start-of-frame beat the shadow is copied to the
+frame snapshot, and the framing counters take the stripe height and stripe
+count of that frame from it. A pixel row that starts a frame while none is in
+progress does not copy the shadow, and the snapshot stays.
+
+Each stage keeps an active copy of the fields it uses. It loads the copy from
+the snapshot when the first row of a frame reaches it, which is the start of
+input row (first row of the frame + offset). The offsets are listed below.
+
+=====================  ===========
+Stage                  Row offset
+=====================  ===========
+Interpolator           2
+Noise estimator        3
+Pass k                 2 + k
+=====================  ===========
+
+Every row of a frame is processed with one configuration, even while the
+previous frame is still in the later passes. A write before a start-of-frame
+beat applies to that frame, and a write after it applies to the next frame
+that starts with a start-of-frame beat. If a start of frame cuts a frame short
+after j rows, with j at most ``PASSES`` + 2, the stages whose offset is j or
+more use the new frame's snapshot for the old frame's rows as well.
+
+A read command answers with a status beat that holds the shadow value, the
+pointer, the sticky flags and the frame count. Reads see the shadow, not the
+snapshot or the active copies. A configuration beat does not advance the
+pipeline, so its status beat takes the output slot that no quad uses.
+
+The block has two modes. In the functional mode ``scan_en`` is 0 and ``clk``
+runs at 941 ps. In the scan shift mode ``scan_en`` is 1 and ``clk`` runs at
+5 ns. Shifting overwrites every register, so functional use after a scan test
+starts with a reset.
+
+7 Clock, reset and test
+=======================
+
+7.1 Clock
+---------
+
+There is one clock, ``clk``, and no generated clock. It enters at the middle
+of the south edge and is built as one tree, with the SRAM clock pins hung on
+the register tree (section 9). Clock gates stand behind ``mw_clock_gate``, one
+to a register group of at most 64 flip-flops. A gate's enable is the advance
+enable or the local reset, so that registers behind a gate are reset while no
+beat is accepted. The gate's test enable is driven by ``scan_en``.
+
+The advance enable and the edge selects reach thousands of flip-flops, clock
+gates and window multiplexers. They are computed one cycle early and driven
+from replicated registers, and no register output drives more than 32 loads
+after placement.
+
+7.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is sampled at the south edge by
+the first register of a reset tree and distributed through registers. There is
+one reset domain, so a reset always resets the whole block.
+
+Reset clears the valid and control state, the counters, the configuration
+(shadow, snapshot and active copies, to the reset values in the Meltwater-IBP
+interface, section 4.2), the sticky flags, the frame count, the pointer and
+the output sideband (``m_axis_tvalid``, ``m_axis_tuser`` and
+``m_axis_tlast``). Datapath registers, capture registers and SRAM contents are
+not reset. After reset no
+frame is in progress and the position counter is at column 0. Configuration
+must be sent again after every reset.
+
+``s_axis_tready`` is cleared from the first register of the reset tree, so it
+is low in every cycle in which any stage is in reset. The cycle counts are
+listed below. Cycle n begins at rising edge n, and edge a is the first at which
+``rst_n`` is sampled low, edge b the first after it at which it is sampled
+high.
+
+=========================================  ==============================================
+Event                                      Rule
+=========================================  ==============================================
+minimum reset                              ``rst_n`` sampled low at b - a >= |RESET_MIN| edges
+last beat accepted before the reset        at edge a, if ``s_axis_tvalid`` was high
+``s_axis_tready`` low                      from cycle a
+``s_axis_tready`` high again               from cycle b + |READY_CYCLES|
+=========================================  ==============================================
+
+The outcome for traffic in flight is given in the Meltwater-IBP interface,
+section 5.
+
+7.3 Scan
+--------
+
+Full scan uses ``SDFH*`` flip-flops, with the synchronous reset logic in the D
+path. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with about
+1,250 flip-flops each. They are stitched by location after the first global
+placement, and ``scan_out`` is 0 in the RTL. The chains shift at 200 MHz
+(5 ns) with ``scan_en`` high, which also enables every clock gate. ``scan_en``
+is driven through a buffer tree.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is 1.5:1, wider than tall, and sized for a utilization of 55%
+(standard cells, taps and macros over the core). The cell area is that of the
+first synthesis with each flip-flop counted at the size of its scan version.
+At the estimate of 6,800 um\ :sup:`2` of cells and 11,240 um\ :sup:`2` of SRAM
+(8 x 16.72 x 84.0 um) the core is about 222 x 148 um. The floorplan step
+recomputes these numbers from the netlist and prints the die, the core and the
+utilization. The outline is fixed at RTL freeze.
+
+8.2 SRAM row
+------------
+
+The eight SRAMs stand in one row along the north edge of the core, in stream
+order from SRAM 0 in the west to SRAM 7 in the east. The keep-out (section
+8.3) lies at mid-height. It reaches into the 84 um tall row while the die is
+less than about 192 um tall (by about 20 um at the estimate), so the row is
+split around it. Pass 1 is split across the keep-out, with SRAMs 0 to 2 to the
+west and SRAMs 3 to 7 to the east.
+
+An SRAM in R0 has its pins on the west side and one in MY on the east side. A
+facing pair (MY then R0) shares one 14 um pin channel, and a single R0 SRAM has
+an 8 um channel on its west side. The widths of the row are listed below, from
+west to east, with w = 16.72 um the SRAM width and m the core margin
+(2.16 um).
+
+==========================================  ===================  =========
+Element                                     Width                um
+==========================================  ===================  =========
+core margin                                 m                    2.16
+SRAM 0 (MY), channel, SRAM 1 (R0)           2w + 14              47.44
+channel, SRAM 2 (R0)                        w + 8                24.72
+macro halo                                  2                    2.00
+keep-out with its halo                      20                   20.00
+channel, SRAM 3 (R0)                        w + 8                24.72
+SRAM 4 (MY), channel, SRAM 5 (R0)           2w + 14              47.44
+SRAM 6 (MY), channel, SRAM 7 (R0)           2w + 14              47.44
+core margin                                 m                    2.16
+==========================================  ===================  =========
+
+With the keep-out centred at 0.4 W of a die of width W, the row fits when both
+of the following hold.
+
+* West part, m + 3w + 22 + 2 <= 0.4 W - 10, which gives W >= 215.8 um.
+* East part, 10 + 5w + 36 + m <= 0.6 W, which gives W >= 219.6 um.
+
+At the estimate the die is about 226 um wide, the core and two margins, which
+is about 7 um more than the east part needs. The floorplan step prints the
+least width from the netlist and widens the die if the row does not fit.
+
+The logic lies in the band south of the row, in stream order, with each pass
+below its SRAMs, and the data flow passes south of the keep-out. The capture
+registers and the hold buffers of the SRAM inputs are placed just south of the
+row, within about 40 um of the read-data pins in the lowest 37 um of each
+macro. Rows in the pin channels are too short for the stock tap step, so they
+get taps placed by script or hold no rows and carry routing only.
+
+8.3 Keep-out
+------------
+
+The top level places its process and voltage monitor in a 16 x 16 um keep-out
+centred 0.4 W from the west edge and at mid-height. With its 2 um halo the
+keep-out is a 20 x 20 um hard placement blockage and a routing blockage on M1
+to M4, and the M1 and M2 rails are cut there.
+
+8.4 Layers, power grid and pins
+-------------------------------
+
+Signal routing uses M1 to M7. The power grid has rails on M1 and M2, straps on
+M5 and M6, and M8 and M9 over the whole block, with the supply pins on M9. The
+SRAMs' M4 supply pins are reached by M5 straps over each macro. The static IR
+drop must stay within 3% of the supply on each rail, with each SRAM taken as
+1.5 mW. The signal pins are placed by edge, as listed below.
+
+=======  ==========================================================  =====
+Edge     Pins                                                        Count
+=======  ==========================================================  =====
+West     ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,       21
+         ``s_axis_tvalid``, ``s_axis_tready``
+East     ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,       68
+         ``m_axis_tvalid``
+South    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  19
+=======  ==========================================================  =====
+
+9 Timing budget
+===============
+
+The functional clock has a setup uncertainty of 30 ps and a hold uncertainty
+of 8 ps. Setup is checked at SS and hold at SS and FF. The budgets are listed
+below.
+
+=========================================  ============================  ======
+Path                                       Derivation                    ps
+=========================================  ============================  ======
+input port to first register               941 - 330 - 30                581
+last register to output port               941 - 420 - 30                491
+register to register                       941 - 30                      911
+SRAM clock to output, counted              218 x 1.1                     240
+SRAM read data to capture register         941 - 240 - 30                671
+=========================================  ============================  ======
+
+Every stream port is registered next to its pin. The SRAM model is typical
+only, so its timing is derated by 10%, and every figure that rests on it is an
+estimate. Its 50 ps hold (55 ps derated) exceeds a scan flip-flop's clock to
+output at FF by about 33 ps on each of the 1,104 macro inputs. The SRAM clock
+pins are therefore clocked earlier than the registers that launch their inputs,
+which spends the setup slack of the macro inputs instead of hold buffers.
+
+The latency is fixed, so no stage can be added to a multiplier, an adder tree
+or a word-staging path. Work is rebalanced between the existing stages, and
+the worst path of every arithmetic stage must use at least 60% of the period
+(565 ps) at SS. SLVT cells may make up at most 32% of the cells, and LVT
+cells are not limited.
+
+10 Cell budget
+==============
+
+The estimate below is for three passes, with flip-flops counted among the
+cells. It stands until the first synthesis replaces it. The first synthesis
+gave |CELLS| cells.
+
+============================================  ===========  ========
+Unit                                          Flip-flops   Cells
+============================================  ===========  ========
+Input stream and control                      600          2,500
+Configuration (shadow, snapshot, active)      2,700        5,000
+Input store staging                           450          1,500
+Interpolator                                  700          6,000
+Noise estimator                               700          3,000
+Correction pass, each of 3                    1,300        6,500
+Output stream                                 100          300
+Row store delays (section 3.2)                1,100        1,500
+Scan, clock gates, hold and repair buffers                 11,000
+Total                                         10,250       50,300
+============================================  ===========  ========
+
+Two passes would take about 42,000 cells. The first synthesis sets ``PASSES``
+to the value whose count lies nearer 50,000 cells.
+
+11 Verification
+===============
+
+The reference model in ``model/`` is bit-exact, and it and this specification
+must agree. The self-checking testbench is written from the specification by
+someone other than the RTL's author. It compares every quad, status beat and
+flag with the model, checks the latency of every quad (section 2.3), checks
+``s_axis_tready`` in and around every reset, and fails on any missing or extra
+beat and on a time-out. Every run ends with a full flush, so that the last
+frame is checked. The runs are selected by the plusarg ``test`` and listed
+below.
+
+================  ==================================================================
+Run               Coverage
+================  ==================================================================
+test=workload     sustained full-width frames with ``s_axis_tvalid`` held high,
+                  the throughput and latency figures, activity for power
+test=idle         random idle cycles (about 5%, plusarg ``idle_pct``) and read
+                  commands inside rows
+test=edges        segment, stripe and frame edges, one to three stripes a frame,
+                  extreme taps
+test=config       every register written and read back, a write and a read in
+                  one packet, reads beside quads, changes just before and after a
+                  start of frame
+test=reset        resets of minimum length alone and in mid-traffic, reset values,
+                  an access in the first cycle after each reset, random start state
+test=malformed    misplaced TLAST, start-of-frame and flush beats, a missing start,
+                  refused writes
+test=short        frames cut short, a short flush
+test=row_end      idle cycles at each of the last six beats of a row and at the ends
+                  of column groups
+================  ==================================================================
+
+The workload run prints ``FIGURE quad_rate_pct``, the output quads per cycle
+in percent over a window of sustained input taken after the pipeline has
+filled and before the flush, and ``FIGURE latency_margin_beats``, which is
+(``PASSES`` + 2) x 976 + 64 - L. The quad rate must be at least 99.9% and the
+latency margin at least 0 beats.
+
+The project's own scripts add a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after reset,
+a check of the placed design and the flow settings against the floorplan and
+scan targets, and a check of each target of this specification that the
+sign-off command does not measure. Gate-level simulation uses the project's SRAM model (section 3.2).
+Mutants are run from the first landing whose testbench passes, and coverage is
+collected from RTL freeze on. The RTL is not frozen yet.
