@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------------
+# tools.mk   Tool names, versions and their rules
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Tools and versions
+# ======================================================================
+
+SYNTH_TOOL          := gatesyn
+LAYOUT_TOOL         := laypnr
+SIM_TOOL            := poppy
+EQUIV_TOOL          := eqcheck
+
+SYNTH_TOOL_VERSION  := 0.19.0
+LAYOUT_TOOL_VERSION := 0.25.0
+SIM_TOOL_VERSION    := 2026-12-14
+EQUIV_TOOL_VERSION  := 0.14.0
+
+# The stock flow takes the router's full path as OPENROAD_EXE.
+LAYOUT_TOOL_EXE     := $(shell command -v $(LAYOUT_TOOL))
+
+# ======================================================================
+# Design inputs
+# ======================================================================
+
+TOP        ?= meltwater
+BUILD_DIR  ?= build
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# ======================================================================
+# Libraries, SS corner
+# ======================================================================
+
+# The first flavour gives the flip-flops, clock gates and clock buffers.
+SYNTH_VT       ?= L SL
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR  := $(ASAP7_DIR)/lib/NLDM
+
+# The SRAM's Liberty is in ns, so it comes after the cells, whose first
+# file sets the units.
+SYNTH_LIB_FILES := \
+    $(foreach vt,$(SYNTH_VT), \
+        $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+        $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+        $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+        $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+        $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+    $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+SYNTH_LEF_FILES := \
+    $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram_256x128.lef
+
+# The platform's own bars, scan flip-flops (swapped in at layout), the
+# flip-flops that have no scan twin, and the sequential cells of every
+# flavour but the first.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
+    $(foreach vt,$(wordlist 2,$(words $(SYNTH_VT)),$(SYNTH_VT)),*DFF*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_DIR     := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := constraints/meltwater_func.sdc
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+SYNTH_REF     := $(SYNTH_DIR)/$(TOP)_ref.v
+SYNTH_LOG     := $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_REF)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_LIB_FILES)" \
+	    "$(SYNTH_LEF_FILES)" "$(SYNTH_DONT_USE)" $(RTL_FILES) > $(SYNTH_LOG) 2>&1 \
+	    || { tail -20 $(SYNTH_LOG); exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(SYNTH_LOG) || true
+	@cat $(SYNTH_DIR)/cells.rpt
+
+# Reference for the equivalence check, without the scan outputs, which
+# the RTL ties low and the stitched chains drive
+$(SYNTH_REF): $(RTL_FILES) tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --remove-port scan_out \
+	    -o $@ --findings $(SYNTH_DIR)/$(TOP)_ref.findings $(RTL_FILES)
+
+# ======================================================================
+# Equivalence of a netlist with the RTL
+# ======================================================================
+
+# The checker refuses a path through a symbolic link and inputs in its
+# working folder, so it runs in the real build folder with its inputs
+# one folder below.
+EQUIV_NETLIST ?= $(BUILD_DIR)/flow/place.v
+EQUIV_NAME    ?= $(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_WORK     = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/eqcheck/$(EQUIV_NAME)
+EQUIV_WALL_S  ?= 3600
+comma         := ,
+space         := $(subst ,, )
+
+# Drops scan_out from the module header and turns its declaration into
+# a wire, for a copy of a netlist with stitched chains.
+EQUIV_DROP_SCAN_OUT := perl -0777 -pe ' \
+    s/(module\s+$(TOP)\s*\()([^;]*?)\);/($$m, $$h) = ($$1, $$2); $$h =~ s{,\s*scan_out\b}{}; $$h =~ s{\bscan_out\s*,\s*}{}; "$$m$$h);"/e; \
+    s/^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m'
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_REF) $(SYNTH_NETLIST)
+	@test -f $(EQUIV_NETLIST) || { echo "eqcheck: $(EQUIV_NETLIST) is missing"; exit 1; }
+	rm -rf $(EQUIV_WORK)
+	mkdir -p $(EQUIV_WORK)/in
+	cp $(SYNTH_REF) $(SYNTH_REF).boxes $(EQUIV_WORK)/in/
+	cp -r $(SYNTH_STAGES) $(EQUIV_WORK)/in/stages
+	$(EQUIV_DROP_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_WORK)/in/netlist.v
+	@grep -q 'output.*scan_out' $(EQUIV_WORK)/in/netlist.v && { echo "eqcheck: scan_out is still an output"; exit 1; } || true
+	@{ \
+	    echo "input_paths:"; \
+	    echo "  - ['in/$(notdir $(SYNTH_REF))', 'in/$(notdir $(SYNTH_REF)).boxes']"; \
+	    echo "  - ['in/netlist.v', 'in/$(notdir $(SYNTH_REF)).boxes']"; \
+	    echo "verilog_design1_top: '$(TOP)'"; \
+	    echo "verilog_design2_top: '$(TOP)'"; \
+	    echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(SYNTH_LIB_FILES))))]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: free"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: ['clk']"; \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: 8"; \
+	    echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	    echo "report_json: 'report.json'"; \
+	    echo "log_file: 'eqcheck.log'"; \
+	} > $(EQUIV_WORK)/job.yaml
+	cd $(EQUIV_WORK) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep 'Verdict' run.log; exit $$status
+
+# ======================================================================
+# Versions
+# ======================================================================
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) --version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
