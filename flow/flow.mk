@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# flow.mk   Floorplan and placement stages of the layout
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+FLOW_RESULTS  ?= build/flow
+FLOW_NETLIST  ?= $(SYNTH_NETLIST)
+FLOW_SDC      ?= constraints/meltwater_func.sdc
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_HOOKS  ?= tools/layout_hooks.tcl
+OPENROAD      ?= openroad
+CHECK_DEF     ?= $(FLOW_RESULTS)/3_place.def
+CHECK_SETTINGS ?= flow/settings.tcl
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/sram_row.tcl flow/flow.mk $(LAYOUT_HOOKS)
+
+# Every stage sees the same environment. The shift paths stay free in
+# the layout stages, so that the scan enable is buffered like any net.
+FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FLOW_SDC) \
+    LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+# A stage is redone only when the content of its inputs changes. Its
+# stamp holds their checksums and is rewritten only when they differ.
+# $(1) stage name, $(2) script, $(3) input, $(4) output file,
+# $(5) environment of its own
+define flow_stage
+$(FLOW_RESULTS)/$(1).stamp: $(3) flow/$(2) $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	@test -n "$(LAYOUT_TOOL)" || { echo "LAYOUT_TOOL is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(FLOW_RESULTS)
+	@{ sha256sum $(3) flow/$(2) $(FLOW_COMMON) $(FLOW_SDC); \
+	   echo "$(LAYOUT_TOOL) $(LAYOUT_TOOL_VERSION) $(PLATFORM_DIR) $(5)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(4): $(FLOW_RESULTS)/$(1).stamp
+	@echo "Layout stage $(1)"
+	@start=$$$$(date +%s.%N); \
+	env $(FLOW_ENV) $(5) FLOW_INPUT=$(3) FLOW_OUTPUT=$(FLOW_RESULTS)/$(1) \
+	    $(LAYOUT_TOOL) -no_init -exit flow/$(2) > $(FLOW_RESULTS)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_RESULTS)/$(1).log; rm -f $$@; exit 1; }; \
+	awk -v start=$$$$start -v stop=$$$$(date +%s.%N) 'BEGIN { printf "%-20s %7.1f s\n", "$(1)", stop - start }' \
+	    > $(FLOW_RESULTS)/$(1).time
+	@touch $$@
+endef
+
+R := $(FLOW_RESULTS)
+
+$(eval $(call flow_stage,1_1_floorplan,floorplan.tcl,$(FLOW_NETLIST),$(R)/1_1_floorplan.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,1_2_macros,macro_place.tcl,$(R)/1_1_floorplan.odb,$(R)/1_2_macros.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,1_3_blockages,blockages.tcl,$(R)/1_2_macros.odb,$(R)/1_3_blockages.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,1_4_pins,pins.tcl,$(R)/1_3_blockages.odb,$(R)/1_4_pins.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,1_5_taps,taps.tcl,$(R)/1_4_pins.odb,$(R)/1_5_taps.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,1_6_grid,power_grid.tcl,$(R)/1_5_taps.odb,$(R)/1_6_grid.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,1_floorplan,scan_swap.tcl,$(R)/1_6_grid.odb,$(R)/1_floorplan.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,2_1_global_place,global_place.tcl,$(R)/1_floorplan.odb,$(R)/2_1_global_place.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,2_global_place,scan_stitch.tcl,$(R)/2_1_global_place.odb,$(R)/2_global_place.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,3_place,detail_place.tcl,$(R)/2_global_place.odb,$(R)/3_place.odb,SCAN_ENABLE_FREE=1))
+
+# Timing is reported as sign-off reads the functional mode, with the
+# scan enable held low.
+$(eval $(call flow_stage,3_reports,reports.tcl,$(R)/3_place.odb,$(R)/place_summary.rpt,SCAN_ENABLE_FREE=0))
+
+# A stage's DEF is written with its database.
+$(R)/%.def: $(R)/%.odb
+	@test -f $@
+
+# ======================================================================
+# Picture
+# ======================================================================
+
+$(R)/place.png: $(R)/3_place.odb flow/picture.tcl flow/settings.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(R)/3_place.def \
+	    PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(R)/place_picture.log 2>&1 || { tail -20 $(R)/place_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; tail -5 $(R)/place_picture.log; exit 1; }
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+.PHONY: flow-floorplan flow-global-place flow-place flow-times check-floorplan FORCE
+
+flow-floorplan: $(R)/1_floorplan.odb
+flow-global-place: $(R)/2_global_place.odb
+flow-place: $(R)/3_place.odb $(R)/place_summary.rpt $(R)/place.png
+	@cat $(R)/place_summary.rpt
+
+flow-times:
+	@cat $(R)/*.time
+
+check-floorplan: $(CHECK_DEF)
+	env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	    CHECK_CHAINS=$(R)/scan_chains.txt \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+FORCE:

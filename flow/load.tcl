@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# load.tcl   Opens the previous stage's database
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set results_dir  $::env(FLOW_RESULTS)
+set stage_input  $::env(FLOW_INPUT)
+set stage_output $::env(FLOW_OUTPUT)
+set_thread_count $flow_threads
+
+# ======================================================================
+# Hooks of the layout tool
+# ======================================================================
+
+proc run_hook {name} {
+    if {[info procs ::hook_$name] ne ""} {
+        ::hook_$name
+    }
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# ======================================================================
+# Database, libraries and constraints
+# ======================================================================
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+
+if {[file extension $stage_input] eq ".odb"} {
+    read_db $stage_input
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $stage_input
+    link_design $design_name
+}
+
+read_sdc $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+run_hook load
+
+# ======================================================================
+# Stage output
+# ======================================================================
+
+proc write_stage {} {
+    global stage_output
+    write_db  $stage_output.odb.part
+    write_def $stage_output.def
+    file rename -force $stage_output.odb.part $stage_output.odb
+}
+
+# Scan twin of a flip-flop master, or NULL
+proc scan_twin {db master} {
+    global scan_twins
+    set name [$master getName]
+    foreach {plain scan} $scan_twins {
+        if {[string match ${plain}_* $name]} {
+            return [$db findMaster [string map [list $plain $scan] $name]]
+        }
+    }
+    return NULL
+}

@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# reports.tcl   Placed timing, area and floorplan figures
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+run_hook reports
+
+# ======================================================================
+# Area
+# ======================================================================
+
+set cell_area 0.0
+set tap_area  0.0
+set macro_area 0.0
+set cells 0
+set taps 0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+        incr taps
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[string match SDF* [$master getName]]} {
+            incr flops
+        }
+    }
+}
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+set summary [open $results_dir/place_summary.rpt w]
+puts $summary [format "%-26s %9.2f x %.2f um" "Die" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $summary [format "%-26s %9.2f x %.2f um" "Core" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $summary [format "%-26s %9.3f" "Aspect (die)" [expr {double([$die dx]) / [$die dy]}]]
+puts $summary [format "%-26s %9d" "Cells (without taps)" $cells]
+puts $summary [format "%-26s %9d" "Scan flip-flops" $flops]
+puts $summary [format "%-26s %9d" "Taps and end caps" $taps]
+puts $summary [format "%-26s %9.1f um2" "Cell area" $cell_area]
+puts $summary [format "%-26s %9.1f um2" "Tap area" $tap_area]
+puts $summary [format "%-26s %9.1f um2" "Macro area" $macro_area]
+puts $summary [format "%-26s %9.1f %%" "Utilization" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+
+# ======================================================================
+# Timing at the slow corner
+# ======================================================================
+
+set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
+puts $summary [format "%-26s %9.1f ps" "WNS (setup, placed)" [expr {min(0.0, $worst) / [sta::time_ui_sta 1.0]}]]
+puts $summary [format "%-26s %9.1f ps" "TNS (setup, placed)" [expr {$total / [sta::time_ui_sta 1.0]}]]
+close $summary
+
+report_checks -path_delay max -group_path_count $timing_paths -unique_paths_to_endpoint \
+    -format end > $results_dir/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $results_dir/place_paths.rpt
+
+set table [open $results_dir/place_worst.rpt w]
+puts $table [format "%9s  %-60s  %s" "Slack" "Startpoint" "Endpoint"]
+foreach path_end [find_timing_paths -path_delay max -group_path_count $timing_paths -unique_paths_to_endpoint] {
+    set path [$path_end path]
+    puts $table [format "%9.1f  %-60s  %s" [sta::time_sta_ui [$path_end slack]] \
+        [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+}
+close $table
+
+report_design_area
+report_tns
+report_wns

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# settings.tcl   Layout settings by stage of the flow
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Kit and design
+# ======================================================================
+
+set platform_dir   $::env(PLATFORM_DIR)
+set design_name    meltwater
+set flow_threads   8
+set placer_seed    1
+
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs     [list $platform_dir/lef/fakeram_256x128.lef]
+
+# slow corner, every threshold flavour
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                   SEQ_${vt}_SS_nldm_220123.lib} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+set target_utilization  0.55
+set die_aspect          1.5
+set core_margin         2.16
+set row_site            asap7sc7p5t
+set tracks_script       $platform_dir/openRoad/make_tracks.tcl
+
+# tap cells, counted into the utilization ahead of the tap step
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25.0
+set tap_reach           30.0
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# SRAMs in stream order, west to east, with their orientation: R0
+# faces the pins west, MY faces them east. Names are compared without
+# the escapes of the netlist.
+set sram_master         fakeram_256x128
+set sram_order {
+    {u_input_store.u_sram_upper.u_macro              MY}
+    {u_input_store.u_sram_lower.u_macro              R0}
+    {g_pass[0].u_pass_store.u_sram_even.u_macro      R0}
+    {g_pass[0].u_pass_store.u_sram_odd.u_macro       R0}
+    {g_pass[1].u_pass_store.u_sram_even.u_macro      MY}
+    {g_pass[1].u_pass_store.u_sram_odd.u_macro       R0}
+    {g_pass[2].u_pass_store.u_sram_even.u_macro      MY}
+    {g_pass[2].u_pass_store.u_sram_odd.u_macro       R0}
+}
+set pair_channel        14.0
+set single_channel      8.0
+set macro_halo          2.0
+
+# ======================================================================
+# Keep-out for the process and voltage monitor
+# ======================================================================
+
+set keepout_size        16.0
+set keepout_halo        2.0
+set keepout_x_fraction  0.40
+set keepout_y_fraction  0.50
+set keepout_layers      {M1 M2 M3 M4}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+set input_pins            {s_axis_*}
+set output_pins           {m_axis_*}
+set south_pins            {clk rst_n scan_en scan_in* scan_out*}
+set clock_pin             clk
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+set power_net           VDD
+set ground_net          VSS
+set rail_width          0.018
+set strap_m5            {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set strap_m6            {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set strap_m8            {width 1.6   spacing 3.8   pitch 10.8 offset 1.0}
+set strap_m9            {width 1.6   spacing 3.8   pitch 10.8 offset 1.0}
+set macro_strap_m5      {width 0.12  spacing 0.072 pitch 2.16 offset 0.6}
+set supply_pin_layer    M9
+set v6_cut_pitch        0.078
+set v8_cut_pitch        0.114
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_chain_count    8
+set scan_out_buffer     BUFx4_ASAP7_75t_R
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set clock_gate_pattern  ICG*
+set scan_band_height    4.32
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set place_density       0.60
+set timing_paths        20

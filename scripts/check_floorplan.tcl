@@ -1,0 +1,487 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl   Placed layout against floorplan and scan targets
+# ----------------------------------------------------------------------
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$flow_dir/settings.tcl"}]
+source $settings_file
+source $flow_dir/sram_row.tcl
+
+set failures 0
+proc result {name passed detail} {
+    global failures
+    if {!$passed} {
+        incr failures
+    }
+    puts [format "%-4s  %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+# A check that stops with an error counts as failed.
+proc check {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        result $name 0 "could not run: $message"
+    }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set margin [expr {round($core_margin * $dbu)}]
+set core_box [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+                   [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+proc microns {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+proc overlaps {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    return [expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0}]
+}
+# Metal layers of a wire or via shape
+proc shape_layers {shape} {
+    if {![$shape isVia]} {
+        return [list [[$shape getTechLayer] getName]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+proc layer_number {name} {
+    if {![regexp {^M(\d+)$} $name -> number]} {
+        error "not a metal layer: $name"
+    }
+    return $number
+}
+
+# ======================================================================
+# Outline and utilization
+# ======================================================================
+
+check utilization {
+    lassign $core_box x0 y0 x1 y1
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]
+            || [string match DECAP* [$master getName]]} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set percent [expr {100.0 * $area / ((double($x1) - $x0) * ($y1 - $y0))}]
+    result utilization [expr {$percent >= 50.0 && $percent <= 60.0}] \
+        [format "%.1f %% of the core (cells, taps and SRAMs), target 50 to 60" $percent]
+}
+
+check aspect {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    result aspect [expr {abs($aspect / $die_aspect - 1.0) <= 0.02}] \
+        [format "%.3f (die %.2f x %.2f um), target %.2f within 2 %%" $aspect \
+            [microns [$die dx]] [microns [$die dy]] $die_aspect]
+}
+
+# ======================================================================
+# Monitor keep-out
+# ======================================================================
+
+set half [expr {round(($keepout_size / 2.0 + $keepout_halo) * $dbu)}]
+set center_x [expr {[$die xMin] + round($keepout_x_fraction * [$die dx])}]
+set center_y [expr {[$die yMin] + round($keepout_y_fraction * [$die dy])}]
+set keepout [list [expr {$center_x - $half}] [expr {$center_y - $half}] \
+                  [expr {$center_x + $half}] [expr {$center_y + $half}]]
+
+check keepout-cells {
+    set inside {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            lappend inside [$inst getName]
+        }
+    }
+    result keepout-cells [expr {[llength $inside] == 0}] \
+        "[llength $inside] instances in the [format %.1f [microns [expr {2 * $half}]]] um box [lrange $inside 0 2]"
+}
+
+check keepout-blockages {
+    lassign $keepout x0 y0 x1 y1
+    set placement 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+            set placement 1
+        }
+    }
+    set missing {}
+    foreach layer_name $keepout_layers {
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer_name
+                && [$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend missing $layer_name
+        }
+    }
+    result keepout-blockages [expr {$placement && [llength $missing] == 0}] \
+        "placement blockage [expr {$placement ? "present" : "missing"}], routing blockages missing on {$missing}"
+}
+
+# Supply and signal wires below M5 must stay out of the box.
+check keepout-routing {
+    set lowest_allowed 5
+    set found {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set layers [shape_layers $sbox]
+                foreach layer_name $layers {
+                    if {[regexp {^[MV](\d+)$} $layer_name -> number] && $number < $lowest_allowed
+                        && [overlaps $keepout [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+                        lappend found "[$net getName] $layer_name"
+                    }
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                foreach layer_name [shape_layers $box] {
+                    if {[regexp {^[MV](\d+)$} $layer_name -> number] && $number < $lowest_allowed
+                        && [overlaps $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                        lappend found "[$net getName] $layer_name"
+                    }
+                }
+            }
+        }
+    }
+    result keepout-routing [expr {[llength $found] == 0}] \
+        "[llength $found] wire shapes below M5 in the box [lrange [lsort -unique $found] 0 2]"
+}
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+check pin-edges {
+    set wrong {}
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set box [$bterm getBBox]
+        set edge ""
+        foreach pattern $input_pins {
+            if {[string match $pattern $name]} { set edge west }
+        }
+        foreach pattern $output_pins {
+            if {[string match $pattern $name]} { set edge east }
+        }
+        foreach pattern $south_pins {
+            if {[string match $pattern $name]} { set edge south }
+        }
+        if {$edge eq ""} {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lappend wrong "$name (no edge planned)"
+            continue
+        }
+        set on [dict create \
+            west  [expr {[$box xMin] == [$die xMin]}] \
+            east  [expr {[$box xMax] == [$die xMax]}] \
+            south [expr {[$box yMin] == [$die yMin]}]]
+        if {![dict get $on $edge]} {
+            lappend wrong "$name (not on the $edge edge)"
+        }
+        incr placed
+    }
+    result pin-edges [expr {[llength $wrong] == 0 && $placed > 0}] \
+        "$placed pins, [llength $wrong] off their edge [lrange $wrong 0 2]"
+}
+
+check clock-pin {
+    set box [[$block findBTerm $clock_pin] getBBox]
+    set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
+    result clock-pin [expr {[$box yMin] == [$die yMin] && $offset <= 0.02}] \
+        [format "%s at x %.2f um, %.1f %% of the width from the middle of the south edge" \
+            $clock_pin [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {100.0 * $offset}]]
+}
+
+# ======================================================================
+# SRAM row
+# ======================================================================
+
+check sram-row {
+    set srams [ordered_srams $block]
+    set problems {}
+    set previous_east [$die xMin]
+    lassign $core_box x0 y0 x1 y1
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst $srams entry $sram_order {
+        set box [$inst getBBox]
+        set name [lindex $entry 0]
+        if {[$inst getOrient] ne [lindex $entry 1]} {
+            lappend problems "$name is [$inst getOrient], planned [lindex $entry 1]"
+        }
+        if {[$box xMin] < $previous_east} {
+            lappend problems "$name is out of stream order"
+        }
+        if {[$box yMax] > $y1 || $y1 - [$box yMax] > $row_height} {
+            lappend problems "$name is not flush with the north edge of the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "$name is [$inst getPlacementStatus]"
+        }
+        set clearance [expr {round($macro_halo * $dbu)}]
+        lassign $keepout k0 k1 k2 k3
+        if {[$box xMax] > $k0 - $clearance && [$box xMin] < $k2 + $clearance} {
+            lappend problems "$name stands in the keep-out's x range"
+        }
+        set previous_east [$box xMax]
+    }
+    result sram-row [expr {[llength $problems] == 0}] \
+        "[llength $srams] SRAMs, [llength $problems] problems [lrange $problems 0 2]"
+}
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+# 0 for a buffer, 1 for an inverter, -1 for any other cell
+proc repeater_inversion {master} {
+    if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+        return 0
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+        return 1
+    }
+    return -1
+}
+
+# Loads behind a net, followed through buffers and inverters, each as
+# port or pin with the number of inverters on the way.
+proc loads_behind {net} {
+    set found {}
+    set pending [list [list $net 0]]
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net inversions
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port $bterm $inversions]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            set step [repeater_inversion $master]
+            if {$step >= 0} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] [expr {$inversions + $step}]]
+                    }
+                }
+            } else {
+                lappend found [list pin $iterm $inversions]
+            }
+        }
+    }
+    return $found
+}
+
+check scan-chains {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            dict set flops [$inst getName] 0
+        }
+    }
+    set problems {}
+    set lengths {}
+    set traced {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend problems "no $scan_in_port\[$chain\]"
+            continue
+        }
+        set net [$bterm getNet]
+        set order {}
+        set parity 0
+        set end ""
+        while {1} {
+            set next {}
+            foreach load [loads_behind $net] {
+                lassign $load kind term inversions
+                if {$kind eq "port"} {
+                    if {[string match "$scan_out_port\\\[*" [$term getName]]} {
+                        set end [$term getName]
+                    }
+                } elseif {[[$term getMTerm] getName] eq "SI"} {
+                    lappend next [list [$term getInst] $inversions]
+                }
+            }
+            if {[llength $next] == 0} {
+                break
+            }
+            if {[llength $next] > 1} {
+                lappend problems "chain $chain forks after [llength $order] flip-flops"
+                break
+            }
+            lassign [lindex $next 0] inst inversions
+            set parity [expr {$parity + $inversions}]
+            if {[dict exists $traced [$inst getName]]} {
+                lappend problems "chain $chain loops at [$inst getName]"
+                break
+            }
+            dict set traced [$inst getName] $chain
+            lappend order [list [$inst getName] [expr {$parity % 2}]]
+            set net [[$inst findITerm QN] getNet]
+            incr parity
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+        if {$end ne "$scan_out_port\[$chain\]"} {
+            lappend problems "chain $chain ends at {$end}, not $scan_out_port\[$chain\]"
+        }
+        lappend lengths [llength $order]
+        dict set chains $chain $order
+    }
+    set unchained [expr {[dict size $flops] - [dict size $traced]}]
+    if {$unchained != 0} {
+        lappend problems "$unchained scan flip-flops in no chain"
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    if {$shortest == 0 || $longest > 1.1 * $shortest} {
+        lappend problems "lengths $shortest to $longest differ by over 10 %"
+    }
+    result scan-chains [expr {[llength $problems] == 0}] \
+        "[llength $lengths] chains of $shortest to $longest flip-flops, [llength $problems] problems [lrange $problems 0 2]"
+
+    # The chain record must give the same order and inversions.
+    if {[info exists ::env(CHECK_CHAINS)]} {
+        set record [open $::env(CHECK_CHAINS)]
+        set recorded {}
+        while {[gets $record line] >= 0} {
+            if {[string match "#*" $line] || [string trim $line] eq ""} {
+                continue
+            }
+            lassign $line chain position inverted name
+            dict lappend recorded $chain [list $name $inverted]
+        }
+        close $record
+        set differences 0
+        dict for {chain order} $chains {
+            set written [expr {[dict exists $recorded $chain] ? [dict get $recorded $chain] : {}}]
+            if {[lmap entry $written {string map {\\ {}} $entry}] ne [lmap entry $order {string map {\\ {}} $entry}]} {
+                incr differences
+            }
+        }
+        result scan-record [expr {$differences == 0}] "$differences chains differ from the record"
+    }
+}
+
+check scan-enable {
+    set enables 0
+    set inverted 0
+    set net [[$block findBTerm $scan_enable_port] getNet]
+    foreach load [loads_behind $net] {
+        lassign $load kind term inversions
+        if {$kind eq "pin" && [[$term getMTerm] getName] eq "SE"} {
+            incr enables
+            if {$inversions % 2} {
+                incr inverted
+            }
+        }
+    }
+    set expected 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match $clock_gate_pattern $master]} {
+            incr expected
+        }
+    }
+    result scan-enable [expr {$enables == $expected && $inverted == 0}] \
+        "$enables of $expected scan and gate enables on $scan_enable_port, $inverted inverted"
+}
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+check routing-layers {
+    set problems {}
+    foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+        lassign [split $range -] low high
+        if {[layer_number $low] < 1 || [layer_number $high] > 7} {
+            lappend problems "$kind layers $range leave M1 to M7"
+        }
+    }
+    set high_wires 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        set path  [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                foreach layer_name [shape_layers $box] {
+                    if {[string match M* $layer_name] && [layer_number $layer_name] > 7} {
+                        incr high_wires
+                    }
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[layer_number [[$box getTechLayer] getName]] > 7} {
+                    lappend problems "pin [$bterm getName] on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    if {$high_wires > 0} {
+        lappend problems "$high_wires signal wires above M7"
+    }
+    result routing-layers [expr {[llength $problems] == 0}] \
+        "signal $signal_layers, clock $clock_layers, [llength $problems] problems [lrange $problems 0 2]"
+}
+
+puts "[expr {$failures == 0 ? "Floorplan check passed" : "Floorplan check failed: $failures"}]"
+exit [expr {$failures == 0 ? 0 : 1}]
