@@ -11,16 +11,17 @@ BENCH_PERIOD  ?= 0.941
 BENCH_FILES = $(wildcard rtl/*.v) tb/models/fakeram_256x128.v tb/meltwater_tb.sv
 BENCH_DATA  = $(wildcard tests/cases/*.stim tests/cases/*.expect)
 
-# one run for each entry, commas between its plusargs
+# One run for each entry, with commas between its plusargs. The reset run
+# starts from random register contents.
 BENCH_RUNS = test=workload \
              test=idle,seed=1,idle_pct=5 \
              test=idle,seed=2,idle_pct=5 \
              test=edges \
              test=config \
-             test=reset \
+             test=reset,verilator+rand+reset+2 \
              test=malformed \
              test=short \
-             test=gaps
+             test=row_end
 
 .PHONY: cases bench
 
