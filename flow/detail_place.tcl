@@ -12,6 +12,9 @@ repair_design
 detailed_placement
 improve_placement -random_seed $placer_seed
 check_placement -verbose
+foreach net [list $power_net $ground_net] {
+    check_power_grid -net $net
+}
 
 write_stage
 write_verilog $results_dir/place.v

@@ -60,6 +60,7 @@ $(eval $(call flow_stage,1_6_grid,power_grid.tcl,$(R)/1_5_taps.odb,$(R)/1_6_grid
 $(eval $(call flow_stage,1_floorplan,scan_swap.tcl,$(R)/1_6_grid.odb,$(R)/1_floorplan.odb,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,2_1_global_place,global_place.tcl,$(R)/1_floorplan.odb,$(R)/2_1_global_place.odb,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,2_global_place,scan_stitch.tcl,$(R)/2_1_global_place.odb,$(R)/2_global_place.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,2_checks,checks.tcl,$(R)/2_global_place.odb,$(R)/2_checks.rpt,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,3_place,detail_place.tcl,$(R)/2_global_place.odb,$(R)/3_place.odb,SCAN_ENABLE_FREE=1))
 
 # Timing is reported as sign-off reads the functional mode, with the
@@ -87,7 +88,7 @@ $(R)/place.png: $(R)/3_place.odb flow/picture.tcl flow/settings.tcl
 .PHONY: flow-floorplan flow-global-place flow-place flow-times check-floorplan FORCE
 
 flow-floorplan: $(R)/1_floorplan.odb
-flow-global-place: $(R)/2_global_place.odb
+flow-global-place: $(R)/2_global_place.odb $(R)/2_checks.rpt
 flow-place: $(R)/3_place.odb $(R)/place_summary.rpt $(R)/place.png
 	@cat $(R)/place_summary.rpt
 

@@ -20,18 +20,21 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
         -offset [dict get $strap offset] -extend_to_core_ring
 }
 
+# M6 and M8 both run east to west, so M7 straps join them; a direct
+# connection would stack vias along the whole length of the straps.
 # Vias through V6 and V8 are spread out, because the stock arrays break
 # the V6 spacing and the M8 to M9 wire rules of the deck.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # ======================================================================

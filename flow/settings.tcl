@@ -96,6 +96,7 @@ set ground_net          VSS
 set rail_width          0.018
 set strap_m5            {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set strap_m6            {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set strap_m7            {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
 set strap_m8            {width 1.6   spacing 3.8   pitch 10.8 offset 1.0}
 set strap_m9            {width 1.6   spacing 3.8   pitch 10.8 offset 1.0}
 set macro_strap_m5      {width 0.12  spacing 0.072 pitch 2.16 offset 0.6}
