@@ -35,7 +35,7 @@ $(FLOW_RESULTS)/$(1).stamp: $(3) flow/$(2) $(FLOW_COMMON) $(FLOW_SDC) FORCE
 	@test -n "$(LAYOUT_TOOL)" || { echo "LAYOUT_TOOL is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(FLOW_RESULTS)
 	@{ sha256sum $(3) flow/$(2) $(FLOW_COMMON) $(FLOW_SDC); \
-	   echo "$(LAYOUT_TOOL) $(LAYOUT_TOOL_VERSION) $(PLATFORM_DIR) $(5)"; } > $$@.new
+	   $(LAYOUT_TOOL) -version; echo "$(PLATFORM_DIR) $(5)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4): $(FLOW_RESULTS)/$(1).stamp
@@ -89,7 +89,7 @@ $(R)/place.png: $(R)/3_place.odb flow/picture.tcl flow/settings.tcl
 
 flow-floorplan: $(R)/1_floorplan.odb
 flow-global-place: $(R)/2_global_place.odb $(R)/2_checks.rpt
-flow-place: $(R)/3_place.odb $(R)/place_summary.rpt $(R)/place.png
+flow-place: flow-global-place $(R)/3_place.odb $(R)/place_summary.rpt $(R)/place.png
 	@cat $(R)/place_summary.rpt
 
 flow-times:

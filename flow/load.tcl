@@ -44,6 +44,10 @@ if {[file extension $stage_input] eq ".odb"} {
 
 read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which grid analysis needs.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
 run_hook load
 
 # ======================================================================

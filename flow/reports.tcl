@@ -53,6 +53,24 @@ puts $summary [format "%-26s %9.1f um2" "Tap area" $tap_area]
 puts $summary [format "%-26s %9.1f um2" "Macro area" $macro_area]
 puts $summary [format "%-26s %9.1f %%" "Utilization" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
+# Register outputs over the fanout limit of the specification
+set heavy 0
+set largest 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set largest [expr {max($largest, $loads)}]
+        if {$loads > $fanout_limit} {
+            incr heavy
+        }
+    }
+}
+puts $summary [format "%-26s %9d (largest %d)" "Registers over $fanout_limit loads" $heavy $largest]
+
 # ======================================================================
 # Timing at the slow corner
 # ======================================================================

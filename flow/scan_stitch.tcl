@@ -133,6 +133,9 @@ proc remove_dead_driver {inst} {
 }
 
 set buffer_master [$db findMaster $scan_out_buffer]
+# inverted is 1 where a register holds the complement of the bit shifted
+# in at scan_in; scan_out gives the last register's QN. Names are those
+# of the netlist without escapes.
 set report [open $results_dir/scan_chains.txt w]
 puts $report "# chain  position  inverted  flip-flop"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -141,11 +144,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set output_pin [$block findBTerm "$scan_out_port\[$chain\]"]
     set output_net [$output_pin getNet]
 
+    puts $report [format "# chain %d from %s to %s, %d flip-flops, scan_out inverted %d" $chain \
+        [$input_net getName] [$output_net getName] [llength $order] [expr {[llength $order] % 2}]]
     set previous $input_net
     set position 0
     foreach inst $order {
         [$inst findITerm SI] connect $previous
-        puts $report [format "%d %5d %d %s" $chain $position [expr {$position % 2}] [$inst getName]]
+        puts $report [format "%d %5d %d %s" $chain $position [expr {$position % 2}] \
+            [string map {\\ {}} [$inst getName]]]
         set output [$inst findITerm QN]
         if {[$output getNet] eq "NULL"} {
             $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
@@ -168,7 +174,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $buffer setLocation $pin_x [$core yMin]
     $buffer setPlacementStatus PLACED
 
-    # QN inverts, so scan_out shows the last register's content inverted
     puts [format "Chain %d: %d flip-flops, from %s to %s" $chain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }

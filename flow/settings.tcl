@@ -103,6 +103,8 @@ set macro_strap_m5      {width 0.12  spacing 0.072 pitch 2.16 offset 0.6}
 set supply_pin_layer    M9
 set v6_cut_pitch        0.078
 set v8_cut_pitch        0.114
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
 
 # ======================================================================
 # Scan
@@ -112,7 +114,7 @@ set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 set scan_chain_count    8
-set scan_out_buffer     BUFx4_ASAP7_75t_R
+set scan_out_buffer     BUFx4_ASAP7_75t_L
 set scan_twins {
     DFFHQNx1 SDFHx1
     DFFHQNx2 SDFHx2
@@ -129,3 +131,4 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.60
 set timing_paths        20
+set fanout_limit        32
