@@ -63,12 +63,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
 # Synthesis
 # ======================================================================
 
-SYNTH_DIR     := $(BUILD_DIR)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC     := constraints/meltwater_func.sdc
-SYNTH_STAGES  := $(SYNTH_DIR)/stages
-SYNTH_REF     := $(SYNTH_DIR)/$(TOP)_ref.v
-SYNTH_LOG     := $(SYNTH_DIR)/synth.log
+SYNTH_DIR          := $(BUILD_DIR)/synth
+SYNTH_NETLIST      := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC          := constraints/meltwater_func.sdc
+SYNTH_STAGES       := $(SYNTH_DIR)/stages
+SYNTH_REF          := $(SYNTH_DIR)/$(TOP)_ref.v
+SYNTH_REF_FINDINGS := $(SYNTH_DIR)/$(TOP)_ref.findings
+SYNTH_LOG          := $(SYNTH_DIR)/synth.log
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_REF)
@@ -86,7 +87,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 $(SYNTH_REF): $(RTL_FILES) tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIB_FILES)) --remove-port scan_out \
-	    -o $@ --findings $(SYNTH_DIR)/$(TOP)_ref.findings $(RTL_FILES)
+	    -o $@ --findings $(SYNTH_REF_FINDINGS) $(RTL_FILES)
 
 # ======================================================================
 # Equivalence of a netlist with the RTL
@@ -108,6 +109,9 @@ EQUIV_DROP_SCAN_OUT := perl -0777 -pe ' \
     s/(module\s+$(TOP)\s*\()([^;]*?)\);/($$m, $$h) = ($$1, $$2); $$h =~ s{,\s*scan_out\b}{}; $$h =~ s{\bscan_out\s*,\s*}{}; "$$m$$h);"/e; \
     s/^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m'
 
+# Where the reference holds an x, such as a read past the end of a
+# vector, synthesis was free to choose the value, so the job then lets an
+# x of the reference match any value.
 .PHONY: eqcheck
 eqcheck: $(SYNTH_REF) $(SYNTH_NETLIST)
 	@test -f $(EQUIV_NETLIST) || { echo "eqcheck: $(EQUIV_NETLIST) is missing"; exit 1; }
@@ -125,7 +129,8 @@ eqcheck: $(SYNTH_REF) $(SYNTH_NETLIST)
 	    echo "verilog_design2_top: '$(TOP)'"; \
 	    echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(SYNTH_LIB_FILES))))]"; \
 	    echo "mode: replace"; \
-	    echo "golden_x: free"; \
+	    if grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_REF_FINDINGS); \
+	        then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	    echo "coarse_cells: true"; \
 	    echo "clock: ['clk']"; \
 	    echo "constants: {scan_en: 0}"; \
