@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# detail_place.tcl   Design repair and legal placement
+# detail_place.tcl   Design repair, setup repair and legal placement
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -9,6 +9,13 @@ estimate_parasitics -placement
 run_hook detail_place
 
 repair_design
+
+# Slew repair strings long chains of buffers along nets that fan out
+# over an SRAM's pin column. Setup repair undoes them while the logic
+# keeps its form; the paths it had to mend are kept for the RTL.
+write_worst_paths $results_dir/place_before_repair.rpt $timing_paths
+repair_timing -setup -skip_pin_swap
+
 detailed_placement
 improve_placement -random_seed $placer_seed
 check_placement -verbose

@@ -42,6 +42,7 @@ if {[file extension $stage_input] eq ".odb"} {
     link_design $design_name
 }
 
+set_dont_use $dont_use_cells
 read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 
@@ -71,4 +72,15 @@ proc scan_twin {db master} {
         }
     }
     return NULL
+}
+
+# Worst setup paths by start and end point, one line each
+proc write_worst_paths {file_name count} {
+    set table [open $file_name w]
+    puts $table [format "%9s  %-60s  %s" "Slack" "Startpoint" "Endpoint"]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -unique_paths_to_endpoint] {
+        puts $table [format "%9.1f  %-60s  %s" [sta::time_sta_ui [$path_end slack]] \
+            [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+    }
+    close $table
 }

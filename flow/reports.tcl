@@ -77,8 +77,9 @@ puts $summary [format "%-26s %9d (largest %d)" "Registers over $fanout_limit loa
 
 set worst [sta::worst_slack_cmd max]
 set total [sta::total_negative_slack_cmd max]
-puts $summary [format "%-26s %9.1f ps" "WNS (setup, placed)" [expr {min(0.0, $worst) / [sta::time_ui_sta 1.0]}]]
-puts $summary [format "%-26s %9.1f ps" "TNS (setup, placed)" [expr {$total / [sta::time_ui_sta 1.0]}]]
+puts $summary [format "%-26s %9.1f ps" "Worst setup slack" [sta::time_sta_ui $worst]]
+puts $summary [format "%-26s %9.1f ps" "WNS (setup, placed)" [sta::time_sta_ui [expr {min(0.0, $worst)}]]]
+puts $summary [format "%-26s %9.1f ps" "TNS (setup, placed)" [sta::time_sta_ui $total]]
 close $summary
 
 report_checks -path_delay max -group_path_count $timing_paths -unique_paths_to_endpoint \
@@ -86,14 +87,7 @@ report_checks -path_delay max -group_path_count $timing_paths -unique_paths_to_e
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $results_dir/place_paths.rpt
 
-set table [open $results_dir/place_worst.rpt w]
-puts $table [format "%9s  %-60s  %s" "Slack" "Startpoint" "Endpoint"]
-foreach path_end [find_timing_paths -path_delay max -group_path_count $timing_paths -unique_paths_to_endpoint] {
-    set path [$path_end path]
-    puts $table [format "%9.1f  %-60s  %s" [sta::time_sta_ui [$path_end slack]] \
-        [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
-}
-close $table
+write_worst_paths $results_dir/place_worst.rpt $timing_paths
 
 report_design_area
 report_tns

@@ -11,23 +11,33 @@ set design_name    meltwater
 set flow_threads   8
 set placer_seed    1
 
+# Threshold flavours as in synthesis: the first gives the flip-flops and
+# clock gates. The tap cell comes from the regular flavour, which has
+# no Liberty here and so stays out of every repair.
+set cell_flavours  {L SL}
 set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs      [list \
-    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set cell_lefs      [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+foreach flavour $cell_flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
 set macro_lefs     [list $platform_dir/lef/fakeram_256x128.lef]
 
-# slow corner, every threshold flavour
+# slow corner
 set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
-                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
-                   SEQ_${vt}_SS_nldm_220123.lib} {
-        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+foreach flavour $cell_flavours {
+    set vt ${flavour}VT
+    foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                        OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                        SEQ_${vt}_SS_nldm_220123.lib] {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$group
     }
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# The kit's bars, the flip-flops without a scan twin, and sequential
+# cells of any flavour but the first
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+                    *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # ======================================================================
 # Floorplan
