@@ -6,19 +6,17 @@
 # Inputs
 # ======================================================================
 
-FLOW_RESULTS  ?= build/flow
-FLOW_NETLIST  ?= $(SYNTH_NETLIST)
-FLOW_SDC      ?= constraints/meltwater_func.sdc
-PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_HOOKS  ?= tools/layout_hooks.tcl
-OPENROAD      ?= openroad
-CHECK_DEF     ?= $(FLOW_RESULTS)/3_place.def
+FLOW_RESULTS   ?= build/flow
+FLOW_NETLIST   ?= $(SYNTH_NETLIST)
+FLOW_SDC       ?= constraints/meltwater_func.sdc
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_HOOKS   ?= tools/layout_hooks.tcl
+OPENROAD       ?= openroad
+CHECK_DEF      ?= $(FLOW_RESULTS)/3_place.def
 CHECK_SETTINGS ?= flow/settings.tcl
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/sram_row.tcl flow/flow.mk $(LAYOUT_HOOKS)
 
-# Every stage sees the same environment. The shift paths stay free in
-# the layout stages, so that the scan enable is buffered like any net.
 FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FLOW_SDC) \
     LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
@@ -51,6 +49,8 @@ endef
 
 R := $(FLOW_RESULTS)
 
+# The layout stages leave scan_en free, so that the enable is buffered
+# and timed like any net.
 $(eval $(call flow_stage,1_1_floorplan,floorplan.tcl,$(FLOW_NETLIST),$(R)/1_1_floorplan.odb,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,1_2_macros,macro_place.tcl,$(R)/1_1_floorplan.odb,$(R)/1_2_macros.odb,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,1_3_blockages,blockages.tcl,$(R)/1_2_macros.odb,$(R)/1_3_blockages.odb,SCAN_ENABLE_FREE=1))
