@@ -2,9 +2,9 @@
 Meltwater-IBP specification
 ===========================
 
-.. |D| replace:: 40
+.. |D| replace:: 23
 .. |RESET_MIN| replace:: 1
-.. |READY_CYCLES| replace:: 4
+.. |READY_CYCLES| replace:: 2
 .. |CELLS| replace:: not yet counted
 
 1 Design

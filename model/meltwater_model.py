@@ -8,7 +8,7 @@ import sys
 
 STRIPE_WIDTH = 976
 PASSES = 3
-LOOKAHEAD = 40
+LOOKAHEAD = 23
 
 # beat kinds on s_axis_tuser
 PIXEL = 0
