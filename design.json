@@ -2,6 +2,7 @@
   "top": "meltwater",
   "files": [
     "rtl/mw_sram.v",
+    "rtl/mw_clock_gate.v",
     "rtl/mw_delay_line.v",
     "rtl/mw_stage_position.v",
     "rtl/mw_input_stream.v",

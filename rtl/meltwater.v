@@ -103,6 +103,7 @@ module meltwater #(
     ) u_config (
         .clk            (clk),
         .reset          (reset_config),
+        .scan_en        (scan_en),
         .command_valid  (command_valid),
         .command        (beat_data),
         .frame_begin    (frame_begin),

@@ -7,6 +7,7 @@ module mw_config #(
 ) (
     input  wire                 clk,
     input  wire                 reset,
+    input  wire                 scan_en,
     input  wire                 command_valid,
     input  wire [15:0]          command,
     input  wire                 frame_begin,
@@ -132,24 +133,51 @@ module mw_config #(
         end
     end
 
-    // snapshot, copied at each start of frame
-    always @(posedge clk) begin
+    // snapshot, copied at each start of frame, behind clock gates
+    wire snapshot_enable = snapshot_copy | reset;
+    wire taps_clk;
+
+    mw_clock_gate u_taps_gate (
+        .clk       (clk),
+        .enable    (snapshot_enable),
+        .scan_en   (scan_en),
+        .gated_clk (taps_clk)
+    );
+
+    always @(posedge taps_clk) begin
         if (reset) begin
             snapshot_htaps <= DEFAULT_TAPS;
             snapshot_vtaps <= DEFAULT_TAPS;
             snapshot_shift <= DEFAULT_SHIFT;
-            for (entry = 0; entry < GAIN_WORDS; entry = entry + 1) begin
-                snapshot_gains[8*entry +: 8] <= DEFAULT_GAIN;
-            end
-        end else if (snapshot_copy) begin
+        end else begin
             snapshot_htaps <= htaps;
             snapshot_vtaps <= vtaps;
             snapshot_shift <= noise_shift;
-            for (entry = 0; entry < GAIN_WORDS; entry = entry + 1) begin
-                snapshot_gains[8*entry +: 8] <= gains[entry];
-            end
         end
     end
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < GAIN_WORDS / 8; bank = bank + 1) begin : g_gain_bank
+            wire bank_clk;
+
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (snapshot_enable),
+                .scan_en   (scan_en),
+                .gated_clk (bank_clk)
+            );
+
+            always @(posedge bank_clk) begin
+                if (reset) begin
+                    snapshot_gains[64*bank +: 64] <= {8{DEFAULT_GAIN}};
+                end else begin
+                    snapshot_gains[64*bank +: 64] <= {gains[8*bank+7], gains[8*bank+6], gains[8*bank+5], gains[8*bank+4],
+                                                      gains[8*bank+3], gains[8*bank+2], gains[8*bank+1], gains[8*bank]};
+                end
+            end
+        end
+    endgenerate
 
     // sticky flags and frame count
     always @(posedge clk) begin

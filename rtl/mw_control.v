@@ -34,9 +34,11 @@ module mw_control #(
     reg [11:0] frame_height;
     reg [3:0]  frame_stripes;
     reg [6:0]  history [0:DEPTH-1];
+    reg        first_column;
+    reg        last_column;
 
-    wire row_start = advance & (column == 10'd0);
-    wire row_end   = advance & (column == 10'd975);
+    wire row_start = advance & first_column;
+    wire row_end   = advance & last_column;
 
     // row kind, decided by the beat in column 0
     wire start_beat   = (kind == START);
@@ -63,14 +65,18 @@ module mw_control #(
     assign frame_begin   = row_start & begins;
     assign snapshot_copy = row_start & start_beat;
 
-    // input column counter
+    // input column counter, with the row's ends decoded one beat early
     always @(posedge clk) begin
         if (reset) begin
             column <= 10'd0;
             phase <= 3'd0;
             group <= 8'd0;
+            first_column <= 1'b1;
+            last_column <= 1'b0;
         end else if (advance) begin
-            if (column == 10'd975) begin
+            first_column <= last_column;
+            last_column <= (column == 10'd974);
+            if (last_column) begin
                 column <= 10'd0;
                 phase <= 3'd0;
                 group <= 8'd0;
@@ -142,12 +148,10 @@ module mw_control #(
     endgenerate
 
     // framing checks
-    wire current_frame_row = (column == 10'd0) ? frame_row : history[0][0];
-
-    assign framing_errors[0] = advance & (last != (column == 10'd975));
-    assign framing_errors[1] = advance & (column != 10'd0) & start_beat;
+    assign framing_errors[0] = advance & (last != last_column);
+    assign framing_errors[1] = advance & ~first_column & start_beat;
     assign framing_errors[2] = row_start & in_frame & (start_beat | flush_beat);
     assign framing_errors[3] = row_start & pixel_beat & ~in_frame;
-    assign framing_errors[4] = advance & (column != 10'd0) & (current_frame_row ? flush_beat : ~flush_beat);
+    assign framing_errors[4] = advance & ~first_column & (history[0][0] ? flush_beat : ~flush_beat);
 
 endmodule

@@ -127,14 +127,18 @@ module mw_correction_pass #(
         end
     end
 
-    reg signed [12:0] correction [0:3];
+    // the product is formed as two partial products, added with the
+    // stored estimate in the next stage
+    reg signed [16:0] product_low  [0:3];
+    reg signed [16:0] product_high [0:3];
 
     integer lane;
 
     always @(posedge clk) begin
         if (advance) begin
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                correction[lane] <= (upsampled[lane] * $signed({1'b0, gain}) + 21'sd128) >>> 8;
+                product_low[lane]  <= upsampled[lane] * $signed({1'b0, gain[3:0]});
+                product_high[lane] <= upsampled[lane] * $signed({1'b0, gain[7:4]});
             end
         end
     end
@@ -154,16 +158,22 @@ module mw_correction_pass #(
         end
     end
 
-    reg [47:0] corrected;
+    reg signed [20:0] product     [0:3];
+    reg signed [12:0] correction  [0:3];
+    reg signed [13:0] sum         [0:3];
+    reg        [47:0] corrected;
 
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            if ($signed({2'b00, estimate[3][12*lane +: 12]}) + correction[lane] < 0) begin
+            product[lane] = product_low[lane] + (product_high[lane] <<< 4) + 21'sd128;
+            correction[lane] = product[lane][20:8];
+            sum[lane] = $signed({2'b00, estimate[3][12*lane +: 12]}) + correction[lane];
+            if (sum[lane] < 0) begin
                 corrected[12*lane +: 12] = 12'd0;
-            end else if ($signed({2'b00, estimate[3][12*lane +: 12]}) + correction[lane] > 14'sd4095) begin
+            end else if (sum[lane] > 14'sd4095) begin
                 corrected[12*lane +: 12] = 12'd4095;
             end else begin
-                corrected[12*lane +: 12] = estimate[3][12*lane +: 12] + correction[lane][11:0];
+                corrected[12*lane +: 12] = sum[lane][11:0];
             end
         end
     end

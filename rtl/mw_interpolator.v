@@ -141,20 +141,27 @@ module mw_interpolator (
     wire [9:0] vertical_below  = vertical_row[BOTTOM] ? row2 : row1;
     wire [9:0] vertical_second = vertical_row[BOTTOM] ? row2 : (vertical_row[SECOND_LAST] ? row1 : row0);
 
-    reg signed [19:0] vertical_product [0:3];
+    // each product is formed as two partial products, added in the next stage
+    reg signed [14:0] vertical_low  [0:3];
+    reg signed [14:0] vertical_high [0:3];
     reg        [11:0] vertical_sum;
 
     always @(posedge clk) begin
         if (advance) begin
-            vertical_product[0] <= $signed(vertical_taps[8:0])   * $signed({1'b0, vertical_above});
-            vertical_product[1] <= $signed(vertical_taps[17:9])  * $signed({1'b0, row2});
-            vertical_product[2] <= $signed(vertical_taps[26:18]) * $signed({1'b0, vertical_below});
-            vertical_product[3] <= $signed(vertical_taps[35:27]) * $signed({1'b0, vertical_second});
+            vertical_low[0]  <= $signed(vertical_taps[8:0])   * $signed({1'b0, vertical_above[4:0]});
+            vertical_low[1]  <= $signed(vertical_taps[17:9])  * $signed({1'b0, row2[4:0]});
+            vertical_low[2]  <= $signed(vertical_taps[26:18]) * $signed({1'b0, vertical_below[4:0]});
+            vertical_low[3]  <= $signed(vertical_taps[35:27]) * $signed({1'b0, vertical_second[4:0]});
+            vertical_high[0] <= $signed(vertical_taps[8:0])   * $signed({1'b0, vertical_above[9:5]});
+            vertical_high[1] <= $signed(vertical_taps[17:9])  * $signed({1'b0, row2[9:5]});
+            vertical_high[2] <= $signed(vertical_taps[26:18]) * $signed({1'b0, vertical_below[9:5]});
+            vertical_high[3] <= $signed(vertical_taps[35:27]) * $signed({1'b0, vertical_second[9:5]});
         end
     end
 
-    wire signed [21:0] vertical_total = vertical_product[0] + vertical_product[1]
-                                      + vertical_product[2] + vertical_product[3] + 22'sd32;
+    wire signed [21:0] vertical_total = vertical_low[0] + vertical_low[1] + vertical_low[2] + vertical_low[3]
+                                      + ((vertical_high[0] + vertical_high[1] + vertical_high[2] + vertical_high[3]) <<< 5)
+                                      + 22'sd32;
     wire signed [15:0] vertical_round = vertical_total[21:6];
 
     always @(posedge clk) begin
@@ -191,20 +198,26 @@ module mw_interpolator (
     wire [9:0] across_right_tap  = across_right ? across_window[1] : across_window[2];
     wire [9:0] across_second_tap = across_right ? across_window[1] : (across_next ? across_window[2] : across_window[3]);
 
-    reg signed [19:0] across_product [0:3];
+    reg signed [14:0] across_low  [0:3];
+    reg signed [14:0] across_high [0:3];
     reg        [11:0] across_sum;
 
     always @(posedge clk) begin
         if (advance) begin
-            across_product[0] <= $signed(across_taps[8:0])   * $signed({1'b0, across_left_tap});
-            across_product[1] <= $signed(across_taps[17:9])  * $signed({1'b0, across_window[1]});
-            across_product[2] <= $signed(across_taps[26:18]) * $signed({1'b0, across_right_tap});
-            across_product[3] <= $signed(across_taps[35:27]) * $signed({1'b0, across_second_tap});
+            across_low[0]  <= $signed(across_taps[8:0])   * $signed({1'b0, across_left_tap[4:0]});
+            across_low[1]  <= $signed(across_taps[17:9])  * $signed({1'b0, across_window[1][4:0]});
+            across_low[2]  <= $signed(across_taps[26:18]) * $signed({1'b0, across_right_tap[4:0]});
+            across_low[3]  <= $signed(across_taps[35:27]) * $signed({1'b0, across_second_tap[4:0]});
+            across_high[0] <= $signed(across_taps[8:0])   * $signed({1'b0, across_left_tap[9:5]});
+            across_high[1] <= $signed(across_taps[17:9])  * $signed({1'b0, across_window[1][9:5]});
+            across_high[2] <= $signed(across_taps[26:18]) * $signed({1'b0, across_right_tap[9:5]});
+            across_high[3] <= $signed(across_taps[35:27]) * $signed({1'b0, across_second_tap[9:5]});
         end
     end
 
-    wire signed [21:0] across_total = across_product[0] + across_product[1]
-                                    + across_product[2] + across_product[3] + 22'sd32;
+    wire signed [21:0] across_total = across_low[0] + across_low[1] + across_low[2] + across_low[3]
+                                    + ((across_high[0] + across_high[1] + across_high[2] + across_high[3]) <<< 5)
+                                    + 22'sd32;
     wire signed [15:0] across_round = across_total[21:6];
 
     always @(posedge clk) begin
@@ -238,19 +251,25 @@ module mw_interpolator (
     wire [11:0] diagonal_right_tap  = diagonal_right ? diagonal_window[1] : diagonal_window[2];
     wire [11:0] diagonal_second_tap = diagonal_right ? diagonal_window[1] : (diagonal_next ? diagonal_window[2] : vertical_sum);
 
-    reg signed [21:0] diagonal_product [0:3];
+    reg signed [15:0] diagonal_low  [0:3];
+    reg signed [15:0] diagonal_high [0:3];
 
     always @(posedge clk) begin
         if (advance) begin
-            diagonal_product[0] <= $signed(diagonal_taps[8:0])   * $signed({1'b0, diagonal_left_tap});
-            diagonal_product[1] <= $signed(diagonal_taps[17:9])  * $signed({1'b0, diagonal_window[1]});
-            diagonal_product[2] <= $signed(diagonal_taps[26:18]) * $signed({1'b0, diagonal_right_tap});
-            diagonal_product[3] <= $signed(diagonal_taps[35:27]) * $signed({1'b0, diagonal_second_tap});
+            diagonal_low[0]  <= $signed(diagonal_taps[8:0])   * $signed({1'b0, diagonal_left_tap[5:0]});
+            diagonal_low[1]  <= $signed(diagonal_taps[17:9])  * $signed({1'b0, diagonal_window[1][5:0]});
+            diagonal_low[2]  <= $signed(diagonal_taps[26:18]) * $signed({1'b0, diagonal_right_tap[5:0]});
+            diagonal_low[3]  <= $signed(diagonal_taps[35:27]) * $signed({1'b0, diagonal_second_tap[5:0]});
+            diagonal_high[0] <= $signed(diagonal_taps[8:0])   * $signed({1'b0, diagonal_left_tap[11:6]});
+            diagonal_high[1] <= $signed(diagonal_taps[17:9])  * $signed({1'b0, diagonal_window[1][11:6]});
+            diagonal_high[2] <= $signed(diagonal_taps[26:18]) * $signed({1'b0, diagonal_right_tap[11:6]});
+            diagonal_high[3] <= $signed(diagonal_taps[35:27]) * $signed({1'b0, diagonal_second_tap[11:6]});
         end
     end
 
-    wire signed [23:0] diagonal_total = diagonal_product[0] + diagonal_product[1]
-                                      + diagonal_product[2] + diagonal_product[3] + 24'sd128;
+    wire signed [23:0] diagonal_total = diagonal_low[0] + diagonal_low[1] + diagonal_low[2] + diagonal_low[3]
+                                      + ((diagonal_high[0] + diagonal_high[1] + diagonal_high[2] + diagonal_high[3]) <<< 6)
+                                      + 24'sd128;
     wire signed [15:0] diagonal_round = diagonal_total[23:8];
 
     reg [11:0] diagonal_clamped;

@@ -79,36 +79,34 @@ module mw_noise_estimator (
     // Lower median
     // ------------------------------------------------------------------
 
-    wire [9:0] median;
+    // Shift and clamp keep the order of the differences, so they are
+    // applied ahead of the network, which then compares 5-bit values.
+    wire [39:0] indices;
 
-    mw_sort_network u_sort (
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            wire [9:0] shifted = differences[10*lane +: 10] >> middle_shift;
+            assign indices[5*lane +: 5] = (shifted > 10'd31) ? 5'd31 : shifted[4:0];
+        end
+    endgenerate
+
+    wire [4:0] median;
+
+    mw_sort_network #(
+        .WIDTH(5)
+    ) u_sort (
         .clk     (clk),
         .advance (advance),
-        .values  (differences),
+        .values  (indices),
         .median  (median)
     );
-
-    // The shift travels with its column, so a change at a row start
-    // leaves the last columns of the previous row alone.
-    reg [2:0] sort_shift;
-
-    always @(posedge clk) begin
-        if (advance) begin
-            sort_shift <= middle_shift;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Shift and clamp
-    // ------------------------------------------------------------------
-
-    wire [9:0] shifted = median >> sort_shift;
 
     reg [4:0] index_register;
 
     always @(posedge clk) begin
         if (advance) begin
-            index_register <= (shifted > 10'd31) ? 5'd31 : shifted[4:0];
+            index_register <= median;
         end
     end
 

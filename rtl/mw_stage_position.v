@@ -16,9 +16,9 @@ module mw_stage_position #(
     output reg  [7:0] group,
     output reg  [6:0] row,
     output wire       row_load,
-    output wire       left_edge,
-    output wire       right_edge,
-    output wire       right_next
+    output reg        left_edge,
+    output reg        right_edge,
+    output reg        right_next
 );
 
     // row descriptor bits
@@ -63,15 +63,27 @@ module mw_stage_position #(
         end
     end
 
-    // segment boundaries: stripe ends, and frame edges in the outer stripes
-    assign left_edge  = (column == 10'd0)
-                      | (row[FIRST_STRIPE] & (column == 10'd8))
-                      | (row[LAST_STRIPE] & (column == 10'd968));
-    assign right_edge = last_column
-                      | (row[FIRST_STRIPE] & (column == 10'd7))
-                      | (row[LAST_STRIPE] & (column == 10'd967));
-    assign right_next = (column == 10'd974)
-                      | (row[FIRST_STRIPE] & (column == 10'd6))
-                      | (row[LAST_STRIPE] & (column == 10'd966));
+    // segment boundaries: stripe ends, and frame edges in the outer
+    // stripes, decoded for the column that the coming advance enters
+    wire [9:0] next_column = last_column ? 10'd0 : column + 10'd1;
+    wire [6:0] next_row    = last_column ? row_in : row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            left_edge <= (START_COLUMN == 10'd0);
+            right_edge <= (START_COLUMN == 10'd975);
+            right_next <= (START_COLUMN == 10'd974);
+        end else if (advance) begin
+            left_edge <= (next_column == 10'd0)
+                       | (next_row[FIRST_STRIPE] & (next_column == 10'd8))
+                       | (next_row[LAST_STRIPE] & (next_column == 10'd968));
+            right_edge <= (next_column == 10'd975)
+                        | (next_row[FIRST_STRIPE] & (next_column == 10'd7))
+                        | (next_row[LAST_STRIPE] & (next_column == 10'd967));
+            right_next <= (next_column == 10'd974)
+                        | (next_row[FIRST_STRIPE] & (next_column == 10'd6))
+                        | (next_row[LAST_STRIPE] & (next_column == 10'd966));
+        end
+    end
 
 endmodule
