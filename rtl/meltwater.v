@@ -277,57 +277,37 @@ module meltwater #(
     assign estimate[47:0] = initial_quad;
 
     // pass k corrects row t-2-k: its live input row is t-1-k, its index row t-2-k
-    assign pass_sample[9:0] = initial_quad[11:2];
+    wire [29:0] stored_rows  = {row4, row3, initial_quad[11:2]};
+    wire [14:0] index_rows   = {index_row2, index_row1, index_row0};
 
-    mw_delay_line #(
-        .WIDTH(10),
-        .DEPTH(FIRST_PASS_LAG + PASS_LAG - 1)
-    ) u_sample_delay_2 (
-        .clk      (clk),
-        .advance  (advance[7]),
-        .data_in  (row3),
-        .data_out (pass_sample[19:10])
-    );
+    assign pass_sample[9:0] = stored_rows[9:0];
 
-    mw_delay_line #(
-        .WIDTH(10),
-        .DEPTH(FIRST_PASS_LAG + 2 * PASS_LAG - 1)
-    ) u_sample_delay_3 (
-        .clk      (clk),
-        .advance  (advance[7]),
-        .data_in  (row4),
-        .data_out (pass_sample[29:20])
-    );
+    genvar lane;
+    generate
+        for (lane = 1; lane < PASSES; lane = lane + 1) begin : g_sample_delay
+            mw_delay_line #(
+                .WIDTH(10),
+                .DEPTH(FIRST_PASS_LAG + PASS_LAG * lane - 1)
+            ) u_sample_delay (
+                .clk      (clk),
+                .advance  (advance[7]),
+                .data_in  (stored_rows[10*lane +: 10]),
+                .data_out (pass_sample[10*lane +: 10])
+            );
+        end
 
-    mw_delay_line #(
-        .WIDTH(5),
-        .DEPTH(FIRST_PASS_LAG + 2 - INDEX_LAG)
-    ) u_index_delay_1 (
-        .clk      (clk),
-        .advance  (advance[7]),
-        .data_in  (index_row0),
-        .data_out (pass_index[4:0])
-    );
-
-    mw_delay_line #(
-        .WIDTH(5),
-        .DEPTH(FIRST_PASS_LAG + PASS_LAG + 2 - INDEX_LAG)
-    ) u_index_delay_2 (
-        .clk      (clk),
-        .advance  (advance[7]),
-        .data_in  (index_row1),
-        .data_out (pass_index[9:5])
-    );
-
-    mw_delay_line #(
-        .WIDTH(5),
-        .DEPTH(FIRST_PASS_LAG + 2 * PASS_LAG + 2 - INDEX_LAG)
-    ) u_index_delay_3 (
-        .clk      (clk),
-        .advance  (advance[7]),
-        .data_in  (index_row2),
-        .data_out (pass_index[14:10])
-    );
+        for (lane = 0; lane < PASSES; lane = lane + 1) begin : g_index_delay
+            mw_delay_line #(
+                .WIDTH(5),
+                .DEPTH(FIRST_PASS_LAG + PASS_LAG * lane + 2 - INDEX_LAG)
+            ) u_index_delay (
+                .clk      (clk),
+                .advance  (advance[7]),
+                .data_in  (index_rows[5*lane +: 5]),
+                .data_out (pass_index[5*lane +: 5])
+            );
+        end
+    endgenerate
 
     genvar pass;
     generate
