@@ -8,7 +8,7 @@ BENCH_DIR     ?= build/tb
 BENCH_THREADS ?= 4
 BENCH_PERIOD  ?= 0.941
 
-BENCH_FILES = $(wildcard rtl/*.v) tb/models/fakeram_256x128.v tb/meltwater_tb.sv
+BENCH_FILES = $(wildcard rtl/*.v) $(wildcard tb/models/*.v) tb/meltwater_tb.sv
 BENCH_DATA  = $(wildcard tests/cases/*.stim tests/cases/*.expect)
 
 # One run for each entry, with commas between its plusargs. The reset run
