@@ -48,8 +48,8 @@ module mw_config #(
     localparam GAIN_WORDS = 32 * PASSES;
 
     reg [8:0]  pointer;
-    reg [35:0] htaps;
-    reg [35:0] vtaps;
+    reg [8:0]  htap [0:3];
+    reg [8:0]  vtap [0:3];
     reg [2:0]  noise_shift;
     reg [11:0] height;
     reg [3:0]  stripes;
@@ -95,19 +95,23 @@ module mw_config #(
     end
 
     // shadow registers
+    integer tap;
+
     always @(posedge clk) begin
         if (reset) begin
-            htaps <= DEFAULT_TAPS;
-            vtaps <= DEFAULT_TAPS;
+            for (tap = 0; tap < 4; tap = tap + 1) begin
+                htap[tap] <= DEFAULT_TAPS[9*tap +: 9];
+                vtap[tap] <= DEFAULT_TAPS[9*tap +: 9];
+            end
             noise_shift <= DEFAULT_SHIFT;
             height <= DEFAULT_HEIGHT;
             stripes <= DEFAULT_STRIPE;
         end else if (write_command) begin
             if (hit_htap) begin
-                htaps[9*pointer[1:0] +: 9] <= value[8:0];
+                htap[pointer[1:0]] <= value[8:0];
             end
             if (hit_vtap) begin
-                vtaps[9*pointer[1:0] +: 9] <= value[8:0];
+                vtap[pointer[1:0]] <= value[8:0];
             end
             if (hit_shift) begin
                 noise_shift <= value[2:0];
@@ -120,6 +124,9 @@ module mw_config #(
             end
         end
     end
+
+    wire [35:0] htaps = {htap[3], htap[2], htap[1], htap[0]};
+    wire [35:0] vtaps = {vtap[3], vtap[2], vtap[1], vtap[0]};
 
     integer entry;
 
@@ -204,10 +211,10 @@ module mw_config #(
     always @(*) begin
         read_value = 12'd0;
         if (hit_htap) begin
-            read_value = {3'd0, htaps[9*pointer[1:0] +: 9]};
+            read_value = {3'd0, htap[pointer[1:0]]};
         end
         if (hit_vtap) begin
-            read_value = {3'd0, vtaps[9*pointer[1:0] +: 9]};
+            read_value = {3'd0, vtap[pointer[1:0]]};
         end
         if (hit_shift) begin
             read_value = {9'd0, noise_shift};
