@@ -7,4 +7,9 @@
 proc hook_load {} {
     set_effort normal
     set_opt_config -keep_reset_gates 1
+
+    # Timing-driven placement rebuilt cones and dropped inverters, after
+    # which eqcheck found no register pairing (INCONCLUSIVE after 280 s).
+    # With the logic kept in form the placed netlist proves in 19 s.
+    set_opt_config -keep_logic 1
 }
