@@ -208,6 +208,8 @@ module mw_config #(
     // status read
     reg [11:0] read_value;
 
+    integer read_entry;
+
     always @(*) begin
         read_value = 12'd0;
         if (hit_htap) begin
@@ -231,8 +233,10 @@ module mw_config #(
         if (hit_frames) begin
             read_value = frames[11:0];
         end
-        if (hit_gain) begin
-            read_value = {4'd0, gains[gain_offset]};
+        for (read_entry = 0; read_entry < GAIN_WORDS; read_entry = read_entry + 1) begin
+            if (hit_gain & (gain_offset == read_entry)) begin
+                read_value = {4'd0, gains[read_entry]};
+            end
         end
     end
 

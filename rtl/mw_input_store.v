@@ -27,6 +27,40 @@ module mw_input_store (
     output reg  [4:0]  index_row2
 );
 
+    // column slots of a word
+    function [23:0] pick_pair;
+        input [119:0] word;
+        input [2:0]   slot;
+        begin
+            case (slot)
+                3'd0:    pick_pair = word[23:0];
+                3'd1:    pick_pair = word[47:24];
+                3'd2:    pick_pair = word[71:48];
+                3'd3:    pick_pair = word[95:72];
+                default: pick_pair = word[119:96];
+            endcase
+        end
+    endfunction
+
+    function [9:0] pick_index;
+        input [99:0] word;
+        input [3:0]  slot;
+        begin
+            case (slot)
+                4'd0:    pick_index = word[9:0];
+                4'd1:    pick_index = word[19:10];
+                4'd2:    pick_index = word[29:20];
+                4'd3:    pick_index = word[39:30];
+                4'd4:    pick_index = word[49:40];
+                4'd5:    pick_index = word[59:50];
+                4'd6:    pick_index = word[69:60];
+                4'd7:    pick_index = word[79:70];
+                4'd8:    pick_index = word[89:80];
+                default: pick_index = word[99:90];
+            endcase
+        end
+    endfunction
+
     // ------------------------------------------------------------------
     // input rows
     // ------------------------------------------------------------------
@@ -49,8 +83,8 @@ module mw_input_store (
     // the word read at the advance before is taken straight from the macro
     wire [119:0] current_upper = read_rows_q ? read_data_upper[119:0] : capture_upper;
     wire [119:0] current_lower = read_rows_q ? read_data_lower[119:0] : capture_lower;
-    wire [23:0]  word_upper = current_upper[24*slot +: 24];
-    wire [23:0]  word_lower = current_lower[24*slot +: 24];
+    wire [23:0]  word_upper = pick_pair(current_upper, slot);
+    wire [23:0]  word_lower = pick_pair(current_lower, slot);
 
     wire [9:0] next_row1 = wrap ? last_upper[9:0]   : word_upper[11:2];
     wire [9:0] next_row2 = wrap ? last_upper[19:10] : word_upper[23:14];
@@ -133,7 +167,7 @@ module mw_input_store (
 
     wire [3:0] take_slot = (index_group[0] ? 4'd5 : 4'd0) + {1'b0, index_phase};
     wire       take_last = (index_column == 10'd975);
-    wire [9:0] taken     = index_group[1] ? capture_odd[10*take_slot +: 10] : capture_even[10*take_slot +: 10];
+    wire [9:0] taken     = pick_index(index_group[1] ? capture_odd : capture_even, take_slot);
 
     // word m is read in phase 2 of group 2m-1, word 0 in phase 2 of group 0
     wire [6:0] read_word  = group[0] ? (group[7:1] + 7'd1) : 7'd0;

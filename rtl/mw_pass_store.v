@@ -22,6 +22,40 @@ module mw_pass_store #(
     output reg  [11:0] stored_residual
 );
 
+    // column slots of a word
+    function [23:0] pick_pair;
+        input [119:0] word;
+        input [2:0]   slot;
+        begin
+            case (slot)
+                3'd0:    pick_pair = word[23:0];
+                3'd1:    pick_pair = word[47:24];
+                3'd2:    pick_pair = word[71:48];
+                3'd3:    pick_pair = word[95:72];
+                default: pick_pair = word[119:96];
+            endcase
+        end
+    endfunction
+
+    function [11:0] pick_residual;
+        input [119:0] word;
+        input [3:0]   slot;
+        begin
+            case (slot)
+                4'd0:    pick_residual = word[11:0];
+                4'd1:    pick_residual = word[23:12];
+                4'd2:    pick_residual = word[35:24];
+                4'd3:    pick_residual = word[47:36];
+                4'd4:    pick_residual = word[59:48];
+                4'd5:    pick_residual = word[71:60];
+                4'd6:    pick_residual = word[83:72];
+                4'd7:    pick_residual = word[95:84];
+                4'd8:    pick_residual = word[107:96];
+                default: pick_residual = word[119:108];
+            endcase
+        end
+    endfunction
+
     // ------------------------------------------------------------------
     // positions
     // ------------------------------------------------------------------
@@ -124,8 +158,8 @@ module mw_pass_store #(
     // the word read at the advance before is taken straight from the macro
     wire [119:0] current_even = read_quad_q ? read_data_even[119:0] : capture_even;
     wire [119:0] current_odd  = read_quad_q ? read_data_odd[119:0] : capture_odd;
-    wire [23:0]  even_pair = current_even[24*slot +: 24];
-    wire [23:0]  odd_pair  = current_odd[24*slot +: 24];
+    wire [23:0]  even_pair = pick_pair(current_even, slot);
+    wire [23:0]  odd_pair  = pick_pair(current_odd, slot);
 
     // quad order: (2r,2c), (2r,2c+1), (2r+1,2c), (2r+1,2c+1)
     always @(posedge clk) begin
@@ -181,7 +215,7 @@ module mw_pass_store #(
             if (held_last) begin
                 stored_residual <= last_residual;
             end else begin
-                stored_residual <= residual_capture[12*held_slot +: 12];
+                stored_residual <= pick_residual(residual_capture, held_slot);
             end
         end
     end
