@@ -110,20 +110,24 @@ module mw_correction_pass #(
     // gain, loaded as a frame's first row reaches this stage
     // ------------------------------------------------------------------
 
-    reg [255:0] gains;
-    reg [7:0]   gain;
+    reg [7:0] gains [0:31];
+    reg [7:0] gain;
+
+    integer entry;
 
     always @(posedge clk) begin
-        if (reset) begin
-            gains <= {32{8'd128}};
-        end else if (up_load & row_in[FIRST_ROW]) begin
-            gains <= snapshot_gains;
+        for (entry = 0; entry < 32; entry = entry + 1) begin
+            if (reset) begin
+                gains[entry] <= 8'd128;
+            end else if (up_load & row_in[FIRST_ROW]) begin
+                gains[entry] <= snapshot_gains[8*entry +: 8];
+            end
         end
     end
 
     always @(posedge clk) begin
         if (advance) begin
-            gain <= gains[8*index_in +: 8];
+            gain <= gains[index_in];
         end
     end
 

@@ -68,8 +68,8 @@ module mw_input_store (
     reg  [9:0]   previous_sample;
     reg  [119:0] capture_upper;
     reg  [119:0] capture_lower;
-    reg  [119:0] write_upper;
-    reg  [119:0] write_lower;
+    reg  [23:0]  write_upper_slot [0:4];
+    reg  [23:0]  write_lower_slot [0:4];
     reg  [19:0]  last_upper;
     reg  [19:0]  last_lower;
     reg          read_rows_q;
@@ -116,12 +116,21 @@ module mw_input_store (
     end
 
     // words to write, one row further down
+    integer fill;
+
     always @(posedge clk) begin
-        if (advance & ~wrap) begin
-            write_upper[24*slot +: 24] <= {next_row1, 2'b00, previous_sample, 2'b00};
-            write_lower[24*slot +: 24] <= {next_row3, 2'b00, next_row2, 2'b00};
+        for (fill = 0; fill < 5; fill = fill + 1) begin
+            if (advance & ~wrap & (slot == fill)) begin
+                write_upper_slot[fill] <= {next_row1, 2'b00, previous_sample, 2'b00};
+                write_lower_slot[fill] <= {next_row3, 2'b00, next_row2, 2'b00};
+            end
         end
     end
+
+    wire [119:0] write_upper = {write_upper_slot[4], write_upper_slot[3], write_upper_slot[2],
+                                write_upper_slot[1], write_upper_slot[0]};
+    wire [119:0] write_lower = {write_lower_slot[4], write_lower_slot[3], write_lower_slot[2],
+                                write_lower_slot[1], write_lower_slot[0]};
 
     // ------------------------------------------------------------------
     // noise index rows
@@ -156,7 +165,7 @@ module mw_input_store (
 
     reg  [99:0] capture_even;
     reg  [99:0] capture_odd;
-    reg  [99:0] write_index;
+    reg  [9:0]  write_index_slot [0:9];
     reg  [9:0]  last_index;
     reg  [3:0]  held_slot;
     reg  [6:0]  held_word;
@@ -201,11 +210,19 @@ module mw_input_store (
         end
     end
 
+    integer index_fill;
+
     always @(posedge clk) begin
-        if (advance & held_valid) begin
-            write_index[10*held_slot +: 10] <= {index_row1, index_row0};
+        for (index_fill = 0; index_fill < 10; index_fill = index_fill + 1) begin
+            if (advance & held_valid & (held_slot == index_fill)) begin
+                write_index_slot[index_fill] <= {index_row1, index_row0};
+            end
         end
     end
+
+    wire [99:0] write_index = {write_index_slot[9], write_index_slot[8], write_index_slot[7], write_index_slot[6],
+                               write_index_slot[5], write_index_slot[4], write_index_slot[3], write_index_slot[2],
+                               write_index_slot[1], write_index_slot[0]};
 
     // ------------------------------------------------------------------
     // SRAM ports

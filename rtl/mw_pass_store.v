@@ -141,8 +141,8 @@ module mw_pass_store #(
     reg          read_quad_q;
     wire [127:0] read_data_even;
     wire [127:0] read_data_odd;
-    reg  [119:0] write_even;
-    reg  [119:0] write_odd;
+    reg  [23:0]  write_even_slot [0:4];
+    reg  [23:0]  write_odd_slot  [0:4];
     reg  [47:0]  last_quad;
 
     wire take_last   = (take_column == 10'd975);
@@ -178,12 +178,21 @@ module mw_pass_store #(
         end
     end
 
+    integer quad_fill;
+
     always @(posedge clk) begin
-        if (advance & ~take_first) begin
-            write_even[24*fill +: 24] <= {quad_in[35:24], quad_in[11:0]};
-            write_odd[24*fill +: 24]  <= {quad_in[47:36], quad_in[23:12]};
+        for (quad_fill = 0; quad_fill < 5; quad_fill = quad_fill + 1) begin
+            if (advance & ~take_first & (fill == quad_fill)) begin
+                write_even_slot[quad_fill] <= {quad_in[35:24], quad_in[11:0]};
+                write_odd_slot[quad_fill]  <= {quad_in[47:36], quad_in[23:12]};
+            end
         end
     end
+
+    wire [119:0] write_even = {write_even_slot[4], write_even_slot[3], write_even_slot[2],
+                               write_even_slot[1], write_even_slot[0]};
+    wire [119:0] write_odd  = {write_odd_slot[4], write_odd_slot[3], write_odd_slot[2],
+                               write_odd_slot[1], write_odd_slot[0]};
 
     // ------------------------------------------------------------------
     // residual row
@@ -191,7 +200,7 @@ module mw_pass_store #(
 
     reg  [119:0] capture_low;
     reg  [119:0] capture_high;
-    reg  [119:0] write_residual;
+    reg  [11:0]  write_residual_slot [0:9];
     reg  [11:0]  last_residual;
     reg          residual_pending;
     reg  [6:0]   pending_word;
@@ -226,11 +235,20 @@ module mw_pass_store #(
         end
     end
 
+    integer residual_fill;
+
     always @(posedge clk) begin
-        if (advance & ~residual_last) begin
-            write_residual[12*residual_slot +: 12] <= residual_in;
+        for (residual_fill = 0; residual_fill < 10; residual_fill = residual_fill + 1) begin
+            if (advance & ~residual_last & (residual_slot == residual_fill)) begin
+                write_residual_slot[residual_fill] <= residual_in;
+            end
         end
     end
+
+    wire [119:0] write_residual = {write_residual_slot[9], write_residual_slot[8], write_residual_slot[7],
+                                   write_residual_slot[6], write_residual_slot[5], write_residual_slot[4],
+                                   write_residual_slot[3], write_residual_slot[2], write_residual_slot[1],
+                                   write_residual_slot[0]};
 
     always @(posedge clk) begin
         if (reset) begin
