@@ -5,7 +5,6 @@ Meltwater-IBP specification
 .. |D| replace:: 23
 .. |RESET_MIN| replace:: 1
 .. |READY_CYCLES| replace:: 2
-.. |CELLS| replace:: not yet counted
 
 1 Design
 ========
@@ -165,23 +164,28 @@ read, and the word is rewritten with rows t-3 and t-4. Each pass store reads
 its word of row t-2-k and rewrites it with row t-1-k, for estimates and
 residuals alike. The one-column group of column 975 needs no SRAM access.
 
-The slots within each five-beat group are listed below. Phase 0 is the first
-beat of a group.
+Each store counts its own columns. The input store counts the column of the
+beat in the input register, and a pass store counts the column that the pass's
+first stage takes at the coming advance. Within a row, group g holds columns
+5g to 5g + 4, and phase p is column 5g + p. The accesses of each SRAM are
+listed below.
 
-=======  ====================================================================
-Phase    Access
-=======  ====================================================================
-0        read of the group's five-column word (input or estimate)
-1        write of the previous group's five-column word
-2 to 4   index and residual words (read and write, see below)
-=======  ====================================================================
+==========================  ====================================  ========================================
+Access                      Input store (SRAMs 0 and 1)           Pass store (SRAMs 2k and 2k + 1)
+==========================  ====================================  ========================================
+five-column word, read      word g in phase 0 of group g          word g + 1 in phase 4 of group g,
+                                                                  word 0 at column 975
+five-column word, write     word g - 1 in phase 1 of group g,     the same as the input store
+                            word 194 in phase 1 of group 0
+ten-column word m, read     phase 2 of group 2m - 1,              phase 2 of group 2m - 1,
+                            word 0 in phase 2 of group 0          word 0 at column 973 of the row before
+ten-column word m, write    the beat after its last column        phase 2 of the even group after
+                            is collected (phase 3 or 4)           its last column is collected
+==========================  ====================================  ========================================
 
-Index and residual words are read in phase 3 and written in phase 4 of the
-count of the stage that uses them. That count runs a multiple of five beats
-behind the store's count, so these slots fall in phases 2 to 4 of the store and
-never meet the accesses of phases 0 and 1. Each SRAM is therefore read at most
-once and written at most once in each five-column group, and a ten-column word
-is read and written once in ten columns.
+The accesses of one SRAM never share a beat. Each SRAM is therefore read at
+most once and written at most once in each five-column group, and a
+ten-column word is read and written once in ten columns.
 
 The following rules hold for every SRAM.
 
@@ -189,9 +193,10 @@ The following rules hold for every SRAM.
 * Every read stream has its own capture register. It is loaded in the cycle
   after the read, enabled by the read strobe delayed by one cycle, not by the
   advance enable.
-* A column is taken from the capture register one beat after the read at the
-  earliest, and before the next read of the same stream. An idle cycle
-  therefore never replaces a word before it is used.
+* A column is taken one beat after the read at the earliest, and before the
+  next read of the same stream. A column taken at the beat right after the
+  read comes straight from the macro's output, which is valid in that cycle.
+  An idle cycle therefore never replaces a word before it is used.
 * Columns are carried from the capture registers through registers to their
   last reader, because pass 3 takes input row t-4 and index row t-5 up to D
   beats after the column entered, later than the word is rewritten.
@@ -247,7 +252,10 @@ the last four vertical results, so the interpolator needs 12 multipliers.
 For row r and column c the estimator takes the eight values
 \|x(r, c) - n\| over the neighbours n of the 3x3 window, by the edge rules. The
 lower median is the 4th smallest of the eight, found by an odd-even merge
-network of eight. The index is min(median >> noise_shift, 31).
+network of eight. The index is min(median >> noise_shift, 31). Shifting and
+clamping keep the order of the values, so the RTL applies them to the eight
+differences ahead of the network, which then compares 5-bit values, and the
+index is the same.
 
 4.4 Correction pass
 -------------------
@@ -358,10 +366,12 @@ starts with a reset.
 
 There is one clock, ``clk``, and no generated clock. It enters at the middle
 of the south edge and is built as one tree, with the SRAM clock pins hung on
-the register tree (section 9). Clock gates stand behind ``mw_clock_gate``, one
-to a register group of at most 64 flip-flops. A gate's enable is the advance
-enable or the local reset, so that registers behind a gate are reset while no
-beat is accepted. The gate's test enable is driven by ``scan_en``.
+the register tree (section 9). Clock gates stand behind ``mw_clock_gate``.
+The frame snapshot, 843 flip-flops loaded once a frame, is clocked through
+thirteen gates of at most 64 flip-flops each. A gate's enable is the snapshot
+copy or the local reset, so that the registers behind it are reset while no
+beat is accepted, and its test enable is ``scan_en``. The other registers
+use enables.
 
 The advance enable and the edge selects reach thousands of flip-flops, clock
 gates and window multiplexers. They are computed one cycle early and driven
@@ -424,7 +434,9 @@ first synthesis with each flip-flop counted at the size of its scan version.
 At the estimate of 6,800 um\ :sup:`2` of cells and 11,240 um\ :sup:`2` of SRAM
 (8 x 16.72 x 84.0 um) the core is about 222 x 148 um. The floorplan step
 recomputes these numbers from the netlist and prints the die, the core and the
-utilization. The outline is fixed at RTL freeze.
+utilization. For the synthesis of section 10 it gave a die of 225.99 x 150.66
+um and a core of 221.67 x 146.34 um at 55.1% (run place-1). The outline is
+fixed at RTL freeze.
 
 8.2 SRAM row
 ------------
@@ -463,7 +475,8 @@ of the following hold.
 * East part, 10 + 5w + 36 + m <= 0.6 W, which gives W >= 219.6 um.
 
 At the estimate the die is about 226 um wide, the core and two margins, which
-is about 7 um more than the east part needs. The floorplan step prints the
+is about 7 um more than the east part needs. At the die of section 8.1 the
+spare width falls beside the keep-out, 6.1 um west of it and 3.8 um east of it. The floorplan step prints the
 least width from the netlist and widens the die if the row does not fit.
 
 The logic lies in the band south of the row, in stream order, with each pass
@@ -534,8 +547,7 @@ cells are not limited.
 ==============
 
 The estimate below is for three passes, with flip-flops counted among the
-cells. It stands until the first synthesis replaces it. The first synthesis
-gave |CELLS| cells.
+cells. The first synthesis replaced it (section 10.1).
 
 ============================================  ===========  ========
 Unit                                          Flip-flops   Cells
@@ -552,8 +564,15 @@ Scan, clock gates, hold and repair buffers                 11,000
 Total                                         10,250       50,300
 ============================================  ===========  ========
 
-Two passes would take about 42,000 cells. The first synthesis sets ``PASSES``
-to the value whose count lies nearer 50,000 cells.
+10.1 First synthesis
+--------------------
+
+The first synthesis of the full RTL gave 39,888 cells and 8,981 flip-flops
+with three passes, and the same RTL with two passes (six SRAMs) gave 30,250
+cells. Three passes lie nearer 50,000 cells, which also counts scan, the clock
+tree and hold buffers, so ``PASSES`` is 3. After the stage balance of the
+arithmetic, the synthesis of the layout's run place-1 has 39,113 cells and
+9,275 flip-flops, 13 of the cells clock gates.
 
 11 Verification
 ===============
