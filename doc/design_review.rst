@@ -89,7 +89,8 @@ The findings of the first review are listed below.
      - Facing pairs share 14 um channels, with three SRAMs west of the
        keep-out and five east, and pass 1 split across it. The x budget is a
        rule in the specification, section 8.2.
-     - floorplan check (listed miss), first placement run (listed miss)
+     - floorplan check (``make check-floorplan``), first placement run
+       (run place-1)
    * - R8
      - Rows in an 8 um channel between macros are under 14 um long and get
        no taps from the stock tap step, and the plan had put 1,024 capture
@@ -97,7 +98,7 @@ The findings of the first review are listed below.
      - medium
      - The channels get taps placed by script or hold no rows. Capture
        registers and hold buffers are placed just south of the row.
-     - ``signoff run --early`` on the placed design (listed miss)
+     - ``signoff run --early`` on the placed design, in CI
    * - R9
      - The kit's model writes ``wd_in | mem[addr_in]``, so a word rewritten
        in place corrupts every later read in simulation.
@@ -122,7 +123,7 @@ The findings of the first review are listed below.
      - If the first synthesis chooses two passes, no residual row is stored
        and each pass recomputes it (1,256 words). Three passes keep eight
        SRAMs.
-     - first synthesis record (listed miss)
+     - first synthesis record (run syn-1), which kept three passes
    * - R12
      - Estimate word g is read at beat b and residual word w at beat b+1.
        The capture register holds g for one cycle only, and if that cycle
