@@ -1,0 +1,42 @@
+Mutants 1 and 2: the mutation check
+===================================
+
+Mutants 1 (commit 92b9617) stopped before drawing a mutant: with no mutant
+on, the workload run failed on the RTL as the mutation check reads it,
+although it passed on the RTL in the simulator. Every quad differed from
+the first one on.
+
+The cause was found by reading the RTL through the same steps in a copy and
+simulating the result with the development harness. The input store's rows
+came out right only in column 5g of each group. The SRAM words held the
+first column of each group and zeros in the other four: the write buffers
+were written with variable part-selects (``write_upper[24*slot +: 24] <=``),
+which that reading turned into writes of slot 0 alone. The write buffers, the
+residual and index buffers and the gain tables are now arrays of slots, which
+every reader takes alike, and reads of capture words go through case
+statements.
+
+Mutants 2 (commit d6d4c18) passed in 184 s: the runs caught at least 26 of
+the 30 mutants drawn over all modules and 14 of the 20 in control logic.
+Three mutants survived.
+
+====  ===============================================  ====================================
+No.   Mutant                                           Finding
+====  ===============================================  ====================================
+4     a constant bit of the gain-table read decode     a real weakness: no run reads back
+      inverted (entry e answers for e with bit 3       every gain entry with distinct
+      flipped)                                         values; a better test is open
+95    pass 3's "last residual word complete" term      changes only SRAM writes: words are
+      inverted                                         written early with part of their
+                                                       columns and again complete before
+                                                       their next read
+102   bit 1 of the input column counter's increment    changes only an idle SRAM read: the
+      inverted                                         count visits every column of each
+                                                       group of four in another order and
+                                                       meets columns 0 and 974 at their own
+                                                       beats, so only the read-enable term
+                                                       for column 975 differs
+====  ===============================================  ====================================
+
+Mutants 95 and 102 were worked through by hand and were not proved by a
+tool; the check itself left them undecided.

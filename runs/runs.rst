@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run that decided something is listed below, with its record. Slack is
+setup slack at SS in the functional mode, with the constraints' 5% derates
+and 30 ps uncertainty; before the clock tree the clocks are ideal. Hold,
+overflow and DRC are not measured before routing.
+
+=========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
+Run        Commit   Stage reached       WNS (ps)   TNS (ps)    Hold   Overflow  DRC    Cells           Record
+=========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
+syn-1      5948b53  synthesis           -22        -156        n/a    n/a       n/a    39,888          syn1_first_count
+syn-2..4   local    synthesis           -118..-25  n/a         n/a    n/a       n/a    40,359..39,113  syn2_balance
+syn-5      686991f  synthesis           -25 (+26)  -201        n/a    n/a       n/a    39,121          syn2_balance
+place-1    82f1da8  detailed placement  +38.2      0           n/a    n/a       n/a    41,660 placed   place1
+mutants-1  92b9617  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
+mutants-2  d6d4c18  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
+place-2    64ded4d  detailed placement  +47.6      0           n/a    n/a       n/a    42,126 placed   place2
+=========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
+
+For synthesis runs the first figure is the ideal-clock slack and the figure in
+brackets the synthesis estimate of the layout. Placed cell counts leave out
+the 2,259 taps and end caps and the eight SRAMs.
