@@ -153,3 +153,19 @@ tool-versions:
 	@$(LAYOUT_TOOL) --version
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
+
+# ======================================================================
+# Four-state reset check
+# ======================================================================
+
+# Every register and SRAM word starts unknown; after a reset of the minimum
+# length no control output may be unknown, with and without traffic.
+FOUR_STATE_DIR   := $(BUILD_DIR)/four_state
+FOUR_STATE_FILES  = $(RTL_FILES) $(wildcard tb/models/*.v) tests/four_state/reset_tb.sv
+
+.PHONY: four-state
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_DIR)/files.f
+	$(SIM_TOOL) sim -f $(FOUR_STATE_DIR)/files.f --top reset_tb --seed 1 > $(FOUR_STATE_DIR)/run.log 2>&1; \
+	    status=$$?; grep -E 'unknown|FOUR-STATE' $(FOUR_STATE_DIR)/run.log; exit $$status
