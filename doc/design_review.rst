@@ -46,7 +46,7 @@ The findings of the first review are listed below.
        mid-traffic clears only the groups that happen to advance.
      - high
      - A gate's enable is the advance enable or the local reset.
-     - four-state simulation (listed miss), test=reset
+     - four-state reset check (``make four-state``), test=reset
    * - R3
      - ``s_axis_tready`` as a register cleared by the same leaf as the input
        register is still 1 in the cycle in which the leaves are in reset, so
@@ -79,7 +79,7 @@ The findings of the first review are listed below.
        is not reset, are unknown after a reset with no traffic.
      - medium
      - ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` are reset.
-     - four-state simulation (listed miss)
+     - four-state reset check (``make four-state``)
    * - R7
      - At 55% the core is about 222 x 148 um. Every 84 um SRAM crosses y 64
        to 84, so none may stand at x 78.8 to 98.8. Three pass pairs with

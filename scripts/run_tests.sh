@@ -16,6 +16,7 @@ steps=(
     "equivalence:eqcheck EQUIV_NETLIST=build/flow/place.v"
     "early:early"
     "floorplan:check-floorplan"
+    "four-state:four-state"
 )
 
 passed=0
