@@ -41,6 +41,7 @@ run in `runs/` that made it and its commit.
 | Register fanout after placement | at most 32 loads | 31 loads at most | place-2, 64ded4d |
 | Placed netlist equal to the RTL | proved | proved | place-2, 64ded4d |
 | Early sign-off of constraints and taps | PARTIAL, no failure | PARTIAL, 4 checks pass | place-2, 64ded4d |
+| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, working tree after 589e0f0 |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | open |
 | Every arithmetic stage uses 60% of the period | at SS | not measured | open |
 
@@ -55,7 +56,9 @@ The test command is `make test`. It runs the model's examples and checks
 the committed test cases against the model, the sign-off command's lock,
 design and bench checks, the mutation check, synthesis, the layout through
 detailed placement, the equivalence check of the placed netlist against
-the RTL, the early sign-off of the placed design and the floorplan check.
+the RTL, the early sign-off of the placed design, the floorplan check and a
+four-state simulation in which no control output may be unknown after a
+reset of the minimum length.
 It prints one line a step and closes with the counts of passed and failed
 steps. CI runs it through `.ci/run`.
 
