@@ -41,7 +41,7 @@ run in `runs/` that made it and its commit.
 | Register fanout after placement | at most 32 loads | 31 loads at most | place-2, 64ded4d |
 | Placed netlist equal to the RTL | proved | proved | place-2, 64ded4d |
 | Early sign-off of constraints and taps | PARTIAL, no failure | PARTIAL, 4 checks pass | place-2, 64ded4d |
-| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, working tree after 589e0f0 |
+| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, 6405f2f |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | open |
 | Every arithmetic stage uses 60% of the period | at SS | not measured | open |
 
