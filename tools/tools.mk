@@ -169,3 +169,17 @@ four-state:
 	printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_DIR)/files.f
 	$(SIM_TOOL) sim -f $(FOUR_STATE_DIR)/files.f --top reset_tb --seed 1 > $(FOUR_STATE_DIR)/run.log 2>&1; \
 	    status=$$?; grep -E 'unknown|FOUR-STATE' $(FOUR_STATE_DIR)/run.log; exit $$status
+
+# ======================================================================
+# Names the rest of the repository uses
+# ======================================================================
+
+.PHONY: equivalence check-tools
+equivalence: eqcheck
+
+check-tools:
+	@for tool in signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad verilator yosys; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing ASAP7 platform under FLOW_HOME"; exit 1; }
+	@echo "tools present"
