@@ -13,7 +13,7 @@ steps=(
     "mutants:signoff-mutants"
     "synthesis:synth"
     "placement:flow-place"
-    "equivalence:eqcheck EQUIV_NETLIST=build/flow/place.v"
+    "equivalence:equivalence EQUIV_NETLIST=build/flow/place.v"
     "early:early"
     "floorplan:check-floorplan"
     "four-state:four-state"

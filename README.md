@@ -64,7 +64,7 @@ steps. CI runs it through `.ci/run`.
 
 Other targets: `make model`, `make cases` (writes `tests/cases/` again from
 the model), `make bench` (the testbench runs in Verilator), `make synth`,
-`make flow-place`, `make eqcheck`, `make early`, `make check-floorplan`,
+`make flow-place`, `make equivalence`, `make early`, `make four-state`, `make check-floorplan`,
 `make signoff` (the whole sign-off run; not yet passing).
 
 Make `build/` a link to a folder with room (the layout databases take
