@@ -1,5 +1,5 @@
-Mutants 1 and 2: the mutation check
-===================================
+Mutants 1 to 3: the mutation check
+==================================
 
 Mutants 1 (commit 92b9617) stopped before drawing a mutant: with no mutant
 on, the workload run failed on the RTL as the mutation check reads it,
@@ -40,3 +40,8 @@ No.   Mutant                                           Finding
 
 Mutants 95 and 102 were worked through by hand and were not proved by a
 tool; the check itself left them undecided.
+
+Mutants 3 (commit 84e0907) followed a change of the configuration case, which
+now writes 32 distinct values into each gain table and reads back every tap
+and every gain entry. Mutant 4 is caught there. The check passed in 158 s
+with mutants 95 and 102 as the only survivors.

@@ -15,6 +15,7 @@ syn-5      686991f  synthesis           -25 (+26)  -201        n/a    n/a       
 place-1    82f1da8  detailed placement  +38.2      0           n/a    n/a       n/a    41,660 placed   place1
 mutants-1  92b9617  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
 mutants-2  d6d4c18  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
+mutants-3  84e0907  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
 place-2    64ded4d  detailed placement  +47.6      0           n/a    n/a       n/a    42,126 placed   place2
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 

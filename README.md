@@ -32,7 +32,7 @@ run in `runs/` that made it and its commit.
 | Throughput, quads per cycle with input held valid | at least 99.9% | 100% | place-2 (bench workload), 64ded4d |
 | Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | place-2 (bench workload), 64ded4d |
 | Bench runs on the RTL | all pass | 9 of 9 runs pass | place-2 (front), 64ded4d |
-| Mutants caught | 26 of 30, 14 of 20 control | pass, 3 survivors | mutants-2, d6d4c18 |
+| Mutants caught | 26 of 30, 14 of 20 control | pass; 2 survivors, both changing only idle SRAM accesses | mutants-3, 84e0907 |
 | Synthesized cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 42,126 placed (without taps) | place-2, 64ded4d |
 | Placed setup WNS with scan, OCV 5%, 30 ps uncertainty | no worse than -47 ps | +47.6 ps worst slack (WNS 0) | place-2, 64ded4d |
 | Utilization at the floorplan | 55% | 55.5% | place-2, 64ded4d |
