@@ -9,12 +9,15 @@ the first one on.
 The cause was found by reading the RTL through the same steps in a copy and
 simulating the result with the development harness. The input store's rows
 came out right only in column 5g of each group. The SRAM words held the
-first column of each group and zeros in the other four: the write buffers
-were written with variable part-selects (``write_upper[24*slot +: 24] <=``),
-which that reading turned into writes of slot 0 alone. The write buffers, the
-residual and index buffers and the gain tables are now arrays of slots, which
-every reader takes alike, and reads of capture words go through case
-statements.
+first column of each group and zeros in the other four. The write buffers
+were written with variable part-selects (``write_upper[24*slot +: 24] <=``).
+The reading turns them into part-selects with a signed index, which the
+simulator that runs the check evaluates wrongly, while the event-driven
+simulator gives the right answer on the same netlist. The write buffers, the
+residual and index buffers and the gain tables are now arrays of slots, and
+reads of capture words go through case statements, so the RTL holds no
+variable part-select that any of these steps must get right. A new variable
+part-select in the RTL can bring the fault back.
 
 Mutants 2 (commit d6d4c18) passed in 184 s: the runs caught at least 26 of
 the 30 mutants drawn over all modules and 14 of the 20 in control logic.
