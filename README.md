@@ -18,11 +18,19 @@ below it.
 
 ## Status
 
-The RTL, the reference model, the testbench, the constraints and the
-layout flow through detailed placement are built. The block is **not
-signed off**: clock tree, routing, GDS and the whole sign-off run are the
-next work, and the RTL is not frozen. Open items stand in
-`signoff/pending`.
+The block is **not signed off**.
+
+Closed: the specification and its review table, the bit-exact model, the
+full RTL at three passes, the testbench with nine runs and the mutation
+check, constraints for both modes, synthesis, and the layout through
+detailed placement with scan chains stitched, which meets the placement
+timing target and is proved equal to the RTL.
+
+Open: clock tree, routing, GDS, the whole sign-off run and the hand-off
+views; the scan shift simulation; a check of the rule that every
+arithmetic stage uses 60% of the period; RTL freeze. Open items stand in
+`signoff/pending`. The figures below come from commits 64ded4d to 84e0907;
+the test command gave the same placement figures at 49e7ef0.
 
 Targets against measured results (SS corner, 941 ps). Each figure names the
 run in `runs/` that made it and its commit.
