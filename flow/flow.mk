@@ -101,3 +101,15 @@ check-floorplan: $(CHECK_DEF)
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 FORCE:
+
+# ======================================================================
+# Stage share of the period
+# ======================================================================
+
+# Every arithmetic stage's worst path, at SS on the placed design, must use
+# at least 60% of the period.
+.PHONY: check-stage-share
+check-stage-share: $(R)/3_place.odb
+	env $(FLOW_ENV) FLOW_INPUT=$(R)/3_place.odb FLOW_OUTPUT=$(R)/stage_share \
+	    $(LAYOUT_TOOL) -no_init -exit flow/stage_share.tcl > $(R)/stage_share.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|stages' $(R)/stage_share.log; exit $$status

@@ -17,8 +17,12 @@ mutants-1  92b9617  mutation check      n/a        n/a         n/a    n/a       
 mutants-2  d6d4c18  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
 mutants-3  84e0907  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
 place-2    64ded4d  detailed placement  +47.6      0           n/a    n/a       n/a    42,126 placed   place2
+cts-1A     49e7ef0  global route        +25.9      0           +1.8   0         n/a    place-1 + tree  cts_trial1
+cts-1B     49e7ef0  global route        +16.2      0           -6.3   0         n/a    place-1 + tree  cts_trial1
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
-brackets the synthesis estimate of the layout. Placed cell counts leave out
+brackets the synthesis estimate of the layout. The clock tree trials (cts-1A
+and cts-1B) ran in a scratch session outside the flow, on the database of
+place-1; their hold figures are at FF. Placed cell counts leave out
 the 2,259 taps and end caps and the eight SRAMs.

@@ -17,6 +17,7 @@ steps=(
     "early:early"
     "floorplan:check-floorplan"
     "four-state:four-state"
+    "stage-share:check-stage-share"
 )
 
 passed=0
