@@ -27,8 +27,9 @@ detailed placement with scan chains stitched, which meets the placement
 timing target and is proved equal to the RTL.
 
 Open: clock tree, routing, GDS, the whole sign-off run and the hand-off
-views; the scan shift simulation; a check of the rule that every
-arithmetic stage uses 60% of the period; RTL freeze. Open items stand in
+views; the scan shift simulation; RTL freeze. A first trial of the clock
+tree and global routing (run cts-1) routed with no overflow and shows
+that the SRAM clock hookup decides the hold buffer count. Open items stand in
 `signoff/pending`. The figures below come from commits 64ded4d to 84e0907;
 the test command gave the same placement figures at 49e7ef0.
 
@@ -51,7 +52,7 @@ run in `runs/` that made it and its commit.
 | Early sign-off of constraints and taps | PARTIAL, no failure | PARTIAL, 4 checks pass | place-2, 64ded4d |
 | No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, 6405f2f |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | open |
-| Every arithmetic stage uses 60% of the period | at SS | not measured | open |
+| Every arithmetic stage uses 60% of the period | at least 60% at SS | 82.4% to 89.2% on the placed design | stage-share check on the database of 49e7ef0, 6d0115e |
 
 ## Using the repository
 
@@ -64,9 +65,10 @@ The test command is `make test`. It runs the model's examples and checks
 the committed test cases against the model, the sign-off command's lock,
 design and bench checks, the mutation check, synthesis, the layout through
 detailed placement, the equivalence check of the placed netlist against
-the RTL, the early sign-off of the placed design, the floorplan check and a
+the RTL, the early sign-off of the placed design, the floorplan check, a
 four-state simulation in which no control output may be unknown after a
-reset of the minimum length.
+reset of the minimum length, and the check that every arithmetic stage
+uses at least 60% of the period.
 It prints one line a step and closes with the counts of passed and failed
 steps. CI runs it through `.ci/run`.
 
