@@ -183,3 +183,20 @@ check-tools:
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing ASAP7 platform under FLOW_HOME"; exit 1; }
 	@echo "tools present"
+
+# ======================================================================
+# Scan shift simulation of the placed netlist
+# ======================================================================
+
+# A random pattern is shifted through all eight chains at 5 ns and compared
+# at every scan_out, by each chain's length and inversion.
+SCAN_SIM_DIR     := $(BUILD_DIR)/scan_sim
+SCAN_SIM_NETLIST ?= $(BUILD_DIR)/flow/place.v
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_SIM_NETLIST)
+	$(PYTHON) scripts/scan_sim_inputs.py --cells $(ASAP7_DIR)/verilog/stdcell \
+	    --chains $(BUILD_DIR)/flow/scan_chains.txt --out $(SCAN_SIM_DIR) --netlist $(SCAN_SIM_NETLIST) \
+	    --extra tb/models/fakeram_256x128.v tests/scan/scan_shift_tb.sv
+	$(SIM_TOOL) sim -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb --seed 1 -nospecify > $(SCAN_SIM_DIR)/run.log 2>&1; \
+	    status=$$?; grep -E 'scan shift|SCAN SHIFT|^chain' $(SCAN_SIM_DIR)/run.log; exit $$status
