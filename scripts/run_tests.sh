@@ -18,6 +18,7 @@ steps=(
     "floorplan:check-floorplan"
     "four-state:four-state"
     "stage-share:check-stage-share"
+    "scan-shift:scan-shift"
 )
 
 passed=0
