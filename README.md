@@ -27,7 +27,7 @@ detailed placement with scan chains stitched, which meets the placement
 timing target and is proved equal to the RTL.
 
 Open: clock tree, routing, GDS, the whole sign-off run and the hand-off
-views; the scan shift simulation; RTL freeze. A first trial of the clock
+views; RTL freeze. A first trial of the clock
 tree and global routing (run cts-1) routed with no overflow and shows
 that the SRAM clock hookup decides the hold buffer count. Open items stand in
 `signoff/pending`. The figures below come from commits 64ded4d to 84e0907;
@@ -51,6 +51,7 @@ run in `runs/` that made it and its commit.
 | Placed netlist equal to the RTL | proved | proved | place-2, 64ded4d |
 | Early sign-off of constraints and taps | PARTIAL, no failure | PARTIAL, 4 checks pass | place-2, 64ded4d |
 | No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, 6405f2f |
+| Scan shift through every chain of the placed netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, d108877 |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | open |
 | Every arithmetic stage uses 60% of the period | at least 60% at SS | 82.4% to 89.2% on the placed design | stage-share check on the database of 49e7ef0, 6d0115e |
 
@@ -67,8 +68,9 @@ design and bench checks, the mutation check, synthesis, the layout through
 detailed placement, the equivalence check of the placed netlist against
 the RTL, the early sign-off of the placed design, the floorplan check, a
 four-state simulation in which no control output may be unknown after a
-reset of the minimum length, and the check that every arithmetic stage
-uses at least 60% of the period.
+reset of the minimum length, the check that every arithmetic stage
+uses at least 60% of the period, and a scan shift simulation of the placed
+netlist that pushes a random pattern through all eight chains.
 It prints one line a step and closes with the counts of passed and failed
 steps. CI runs it through `.ci/run`.
 
