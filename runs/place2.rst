@@ -29,3 +29,10 @@ The largest register fanout rose from 26 to 31 loads, within the limit of
 The equivalence check still treats an unknown constant of the RTL
 reference as free. One such constant is left after the reads past the
 ends of words were removed; which expression gives it was not traced.
+
+The test command ran again from a clean clone of commit 28ef5b7, after the
+four-state reset check, the stage-share check and the scan shift simulation
+joined it, and passed all eleven steps in 8 min 5 s with the same placement
+figures. The stage-share check read 82.4 to 89.2% of the period for the 21
+arithmetic stages, and the scan shift simulation compared 2,053 bits over
+the eight chains with none wrong.
