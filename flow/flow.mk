@@ -67,6 +67,25 @@ $(eval $(call flow_stage,3_place,detail_place.tcl,$(R)/2_global_place.odb,$(R)/3
 # scan enable held low.
 $(eval $(call flow_stage,3_reports,reports.tcl,$(R)/3_place.odb,$(R)/place_summary.rpt,SCAN_ENABLE_FREE=0))
 
+# ======================================================================
+# Stages after placement
+# ======================================================================
+
+# These stages load both corners and read settings of their own, so
+# their stamps count those files too.
+FLOW_COMMON += flow/load_corners.tcl flow/settings_route.tcl
+
+$(eval $(call flow_stage,4_cts,cts.tcl,$(R)/3_place.odb,$(R)/4_cts.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,5_1_global_route,global_route.tcl,$(R)/4_cts.odb,$(R)/5_1_global_route.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,5_2_detail_route,detail_route.tcl,$(R)/5_1_global_route.odb,$(R)/5_2_detail_route.odb,SCAN_ENABLE_FREE=1))
+
+# Nothing is repaired after routing, so the final figures are read as
+# sign-off reads the functional mode.
+$(eval $(call flow_stage,6_finish,finish.tcl,$(R)/5_2_detail_route.odb,$(R)/6_finish.odb,SCAN_ENABLE_FREE=0))
+
+$(R)/final.def: $(R)/6_finish.odb
+	@test -f $@
+
 # A stage's DEF is written with its database.
 $(R)/%.def: $(R)/%.odb
 	@test -f $@
@@ -82,15 +101,48 @@ $(R)/place.png: $(R)/3_place.odb flow/picture.tcl flow/settings.tcl
 	@test -s $@ || { echo "no picture written"; tail -5 $(R)/place_picture.log; exit 1; }
 
 # ======================================================================
+# Stream
+# ======================================================================
+
+KLAYOUT        ?= klayout
+GDS_ALLOW_EMPTY ?= fakeram_256x128
+STREAM_LEFS     = $(shell env PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/list_files.tcl lefs)
+STREAM_GDS      = $(shell env PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/list_files.tcl gds)
+STREAM_TECH     = $(shell env PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/list_files.tcl tech)
+
+# The SRAM has no layout in the kit, so its cell stays empty and
+# sign-off takes it as a black box.
+$(R)/final.gds: $(R)/final.def flow/stream_gds.py flow/list_files.tcl flow/settings_route.tcl
+	@echo "Stream final.gds"
+	@start=$$(date +%s.%N); \
+	$(KLAYOUT) -zz -rd design_name=meltwater -rd in_def=$(R)/final.def -rd out_file=$@.part \
+	    -rd tech_file="$(STREAM_TECH)" -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/stream_gds.py > $(R)/final_gds.log 2>&1 \
+	    || { tail -20 $(R)/final_gds.log; rm -f $@.part; exit 1; }; \
+	awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { printf "%-20s %7.1f s\n", "final_gds", stop - start }' \
+	    > $(R)/final_gds.time
+	@mv $@.part $@
+	@grep -E '^(cells left|wrote)' $(R)/final_gds.log
+
+# ======================================================================
 # Targets
 # ======================================================================
 
-.PHONY: flow-floorplan flow-global-place flow-place flow-times check-floorplan FORCE
+.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final flow-times check-floorplan FORCE
 
 flow-floorplan: $(R)/1_floorplan.odb
 flow-global-place: $(R)/2_global_place.odb $(R)/2_checks.rpt
 flow-place: flow-global-place $(R)/3_place.odb $(R)/place_summary.rpt $(R)/place.png
 	@cat $(R)/place_summary.rpt
+
+flow-cts: $(R)/4_cts.odb
+	@cat $(R)/4_cts.summary
+
+flow-route: flow-cts $(R)/5_2_detail_route.odb
+	@cat $(R)/5_1_global_route.summary $(R)/5_2_detail_route.summary
+
+flow-final: flow-route $(R)/final.gds
+	@cat $(R)/6_finish.summary
 
 flow-times:
 	@cat $(R)/*.time

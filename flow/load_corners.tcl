@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------
+# load_corners.tcl   Opens a stage's database at SS and FF
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+
+set results_dir  $::env(FLOW_RESULTS)
+set stage_input  $::env(FLOW_INPUT)
+set stage_output $::env(FLOW_OUTPUT)
+set_thread_count $flow_threads
+file delete -force $stage_output.summary
+
+# ======================================================================
+# Hooks of the layout tool
+# ======================================================================
+
+proc run_hook {name} {
+    if {[info procs ::hook_$name] ne ""} {
+        ::hook_$name
+    }
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# ======================================================================
+# Corners, database and constraints
+# ======================================================================
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+
+read_db $stage_input
+set_dont_use $dont_use_cells
+
+# The port budgets follow the mean register arrival once
+# ::clock_tree_built is set, which a stage does before it loads.
+read_sdc $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook load
+
+# ======================================================================
+# Stage output
+# ======================================================================
+
+proc write_stage {} {
+    global stage_output
+    write_db  $stage_output.odb.part
+    write_def $stage_output.def
+    file rename -force $stage_output.odb.part $stage_output.odb
+}
+
+# ======================================================================
+# Figures
+# ======================================================================
+
+# One line a figure, appended to the stage's summary
+proc summary_line {label value {unit ""}} {
+    global stage_output
+    set line [format "%-34s %12s %s" $label $value $unit]
+    puts $line
+    set file [open $stage_output.summary a]
+    puts $file $line
+    close $file
+}
+
+proc timing_summary {tag} {
+    summary_line "$tag setup WNS, SS" [format %.1f [worst_slack -max -corner slow]] ps
+    summary_line "$tag setup TNS, SS" [format %.1f [total_negative_slack -max -corner slow]] ps
+    summary_line "$tag hold WNS, FF"  [format %.1f [worst_slack -min -corner fast]] ps
+    summary_line "$tag hold TNS, FF"  [format %.1f [total_negative_slack -min -corner fast]] ps
+    summary_line "$tag hold WNS, SS"  [format %.1f [worst_slack -min -corner slow]] ps
+}
+
+proc timing_reports {tag} {
+    global results_dir
+    report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
+        -digits 1 > $results_dir/${tag}_paths_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
+        -digits 1 > $results_dir/${tag}_paths_hold.rpt
+    report_checks -path_delay max -corner slow -group_path_count 20 -unique_paths_to_endpoint \
+        -format end > $results_dir/${tag}_ends_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 20 -unique_paths_to_endpoint \
+        -format end > $results_dir/${tag}_ends_hold.rpt
+}
+
+# Mean clock arrival at the registers and each SRAM against it, by
+# corner. The SRAMs are left out of the mean.
+proc clock_summary {tag} {
+    global sram_master sram_clock_pin results_dir
+    set table [open $results_dir/${tag}_clock.rpt w]
+    dict for {corner all_pins} [::clock_arrival::sinks clk] {
+        set times {}
+        dict for {pin time} $all_pins {
+            if {[get_property [$pin instance] ref_name] ne $sram_master} {
+                lappend times $time
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        summary_line "$tag insertion mean, $corner" [format %.1f $mean] ps
+        summary_line "$tag insertion min to max, $corner" [format "%.1f-%.1f" $low $high] ps
+        summary_line "$tag register spread, $corner" [format %.1f [expr {$high - $low}]] ps
+        puts $table [format "%-5s registers %5d  min %7.1f  mean %7.1f  max %7.1f ps" \
+            $corner [llength $times] $low $mean $high]
+        set sram_low 1e9
+        set sram_high -1e9
+        foreach inst [get_cells -filter "ref_name == $sram_master" *] {
+            set pin [get_full_name $inst]/$sram_clock_pin
+            set arrival [sram_arrival $pin $corner]
+            set gap [expr {$arrival - $mean}]
+            set sram_low  [expr {min($sram_low, $gap)}]
+            set sram_high [expr {max($sram_high, $gap)}]
+            puts $table [format "%-5s sram %-52s %7.1f  against mean %+7.1f ps" \
+                $corner [get_full_name $inst] $arrival $gap]
+        }
+        summary_line "$tag SRAM against mean, $corner" [format "%+.1f to %+.1f" $sram_low $sram_high] ps
+    }
+    close $table
+}
+
+# Mean of early and late rising arrival at a pin
+proc sram_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no clock arrival read at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc cell_count {} {
+    llength [[ord::get_db_block] getInsts]
+}
+
+proc stage_time {label start} {
+    summary_line "time $label" [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s
+}
