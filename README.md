@@ -9,12 +9,11 @@ by three back-projection passes, whose gain follows a per-pixel noise
 estimate (the lower median of the 3x3 absolute differences, sorted by an
 odd-even merge network). Rows are kept in eight 256 x 128 single-port SRAMs.
 
-<img src="doc/images/place.png" alt="Placed layout" width="480">
+<img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-The picture shows the placed block of run place-2 (commit 64ded4d):
-the SRAM row along the north edge in stream order, split around the 16 x
-16 um keep-out of the process and voltage monitor, and the logic band
-below it.
+The picture shows the routed block of run route-1 (commit ea68230): the
+SRAM row along the north edge in stream order, split around the 16 x 16 um
+keep-out of the process and voltage monitor, and the logic band below it.
 
 ## Status
 
@@ -26,10 +25,11 @@ check, constraints for both modes, synthesis, and the layout through
 detailed placement with scan chains stitched, which meets the placement
 timing target and is proved equal to the RTL.
 
-Open: clock tree, routing, GDS, the whole sign-off run and the hand-off
-views; RTL freeze. A first trial of the clock
-tree and global routing (run cts-1) routed with no overflow and shows
-that the SRAM clock hookup decides the hold buffer count. Open items stand in
+Open: the whole sign-off run (power, IR drop, crossings, gate-level
+simulation and the rest), the hand-off views and RTL freeze. The flow now
+reaches GDS (run route-1, 47,262 cells after routing): timing, electrical
+rules, placement, routing, DRC and LVS pass at sign-off in the groups run
+so far. Open items stand in
 `signoff/pending`. The figures below come from commits 64ded4d to 84e0907;
 the test command gave the same placement figures at 49e7ef0.
 
@@ -52,7 +52,9 @@ run in `runs/` that made it and its commit.
 | Early sign-off of constraints and taps | PARTIAL, no failure | PARTIAL, 4 checks pass | place-2, 64ded4d |
 | No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, 6405f2f |
 | Scan shift through every chain of the placed netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, d108877 |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | open |
+| Setup at SS and hold at FF after routing, sign-off's extraction, both modes | no negative slack | +72.1 ps setup, +5.4 ps hold; slack and electrical pass | route-1, ea68230 |
+| Router DRC, DRC deck, LVS | clean | 0 router violations; drc and lvs pass (SRAM a black box, 74 of 368 windows judged) | route-1, ea68230 |
+| Power, IR drop, whole sign-off run | sign-off | running at the time of writing | open |
 | Every arithmetic stage uses 60% of the period | at least 60% at SS | 82.4% to 89.2% on the placed design | stage-share check on the database of 49e7ef0, 6d0115e |
 
 ## Using the repository
