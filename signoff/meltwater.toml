@@ -36,3 +36,14 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+# A pixel beat carries its sample in bits 9:0 and a command its opcode in
+# bits 15:14 and its value in bits 11:0, so bits 13:12 are read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[12]", "s_axis_tdata[13]"]
+reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the interface"
