@@ -18,6 +18,8 @@ mutants-2  d6d4c18  mutation check      n/a        n/a         n/a    n/a       
 mutants-3  84e0907  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
 place-2    64ded4d  detailed placement  +47.6      0           n/a    n/a       n/a    42,126 placed   place2
 route-1    ea68230  GDS, sign-off part  +72.1      0           +5.4   0         0      47,262 routed   route1
+signoff-1  ea68230  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
+signoff-2  379029d  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
 cts-1A     49e7ef0  global route        +25.9      0           +1.8   0         n/a    place-1 + tree  cts_trial1
 cts-1B     49e7ef0  global route        +16.2      0           -6.3   0         n/a    place-1 + tree  cts_trial1
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
