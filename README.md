@@ -17,45 +17,52 @@ keep-out of the process and voltage monitor, and the logic band below it.
 
 ## Status
 
-The block is **not signed off**.
+The whole sign-off run gives **SIGNOFF PASS** on the layout of commit
+ea68230 (run signoff-2, configuration at commit 379029d): 28 checks pass
+and five have nothing to judge. The project's own checks pass as well
+(four-state reset, scan shift through every chain, stage share, floorplan
+and scan targets on the placed and on the routed layout). The block is
+not released yet: the hand-off views (LEF, Liberty at SS and FF, SPEF,
+SDC, pin order) are not built, `make signoff` does not yet rebuild the
+layout from a clean checkout before it runs the command, coverage does
+not run in CI, and the RTL and the outline are not frozen. Every figure
+that rests on the SRAM's typical-only model is an estimate.
 
 Closed: the specification and its review table, the bit-exact model, the
 full RTL at three passes, the testbench with nine runs and the mutation
-check, constraints for both modes, synthesis, and the layout through
-detailed placement with scan chains stitched, which meets the placement
-timing target and is proved equal to the RTL.
+check, constraints for both modes, synthesis, and the layout from the
+floorplan to GDS with scan chains stitched.
 
-Open: the whole sign-off run (power, IR drop, crossings, gate-level
-simulation and the rest), the hand-off views and RTL freeze. The flow now
-reaches GDS (run route-1, 47,262 cells after routing): timing, electrical
-rules, placement, routing, DRC and LVS pass at sign-off in the groups run
-so far. Open items stand in
-`signoff/pending`. The figures below come from commits 64ded4d to 84e0907;
-the test command gave the same placement figures at 49e7ef0.
+Open: the hand-off views, `make signoff` from a clean checkout, coverage
+in CI and RTL freeze. `signoff/pending` holds the one open item, a locked
+limit that misstates the specification's cell estimate.
 
 Targets against measured results (SS corner, 941 ps). Each figure names the
 run in `runs/` that made it and its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | place-2 (bench workload), 64ded4d |
-| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | place-2 (bench workload), 64ded4d |
-| Bench runs on the RTL | all pass | 9 of 9 runs pass | place-2 (front), 64ded4d |
-| Mutants caught | 26 of 30, 14 of 20 control | pass; 2 survivors, both changing only idle SRAM accesses | mutants-3, 84e0907 |
-| Synthesized cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 42,126 placed (without taps) | place-2, 64ded4d |
+| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-2, 379029d |
+| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-2, 379029d |
+| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-2, 379029d |
+| Coverage of lines and branches | 90% | 100%, 100% | signoff-1, ea68230 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff-1, ea68230 |
+| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-2, 379029d |
+| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,262 after routing | signoff-2, 379029d |
+| Setup slack at SS, both modes, extracted | at least 0 | +72.1 ps | signoff-2, 379029d |
+| Hold slack at FF, both modes, extracted | at least 0 | +5.4 ps | signoff-2, 379029d |
 | Placed setup WNS with scan, OCV 5%, 30 ps uncertainty | no worse than -47 ps | +47.6 ps worst slack (WNS 0) | place-2, 64ded4d |
-| Utilization at the floorplan | 55% | 55.5% | place-2, 64ded4d |
-| Outline | 1.5:1 | 225.99 x 150.66 um, 1.500:1 | place-2, 64ded4d |
-| SLVT share | at most 32% | 7.5% (synthesis) | place-2, 64ded4d |
+| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.02% (7.1 mV) at 62.8 mW | signoff-2, 379029d |
+| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-2, 379029d |
+| Utilization | 55% at the floorplan | 55.5% placed, 56.9% routed | place-2, 64ded4d; route-1, ea68230 |
+| Outline | 1.5:1 | 225.99 x 150.66 um, 1.500:1 | signoff-2, 379029d |
+| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | route-1, ea68230 (floorplan check) |
+| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | signoff-2, 379029d |
+| SLVT share | at most 32% | 7.5% synthesized, 6.4% routed | place-2, 64ded4d; route-1, ea68230 |
 | Register fanout after placement | at most 32 loads | 31 loads at most | place-2, 64ded4d |
-| Placed netlist equal to the RTL | proved | proved | place-2, 64ded4d |
-| Early sign-off of constraints and taps | PARTIAL, no failure | PARTIAL, 4 checks pass | place-2, 64ded4d |
+| Every arithmetic stage uses 60% of the period | at least 60% at SS | 82.4% to 89.2% on the placed design | stage-share check, 6d0115e |
 | No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, 6405f2f |
 | Scan shift through every chain of the placed netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, d108877 |
-| Setup at SS and hold at FF after routing, sign-off's extraction, both modes | no negative slack | +72.1 ps setup, +5.4 ps hold; slack and electrical pass | route-1, ea68230 |
-| Router DRC, DRC deck, LVS | clean | 0 router violations; drc and lvs pass (SRAM a black box, 74 of 368 windows judged) | route-1, ea68230 |
-| Power, IR drop, whole sign-off run | sign-off | running at the time of writing | open |
-| Every arithmetic stage uses 60% of the period | at least 60% at SS | 82.4% to 89.2% on the placed design | stage-share check on the database of 49e7ef0, 6d0115e |
 
 ## Using the repository
 
@@ -79,7 +86,8 @@ steps. CI runs it through `.ci/run`.
 Other targets: `make model`, `make cases` (writes `tests/cases/` again from
 the model), `make bench` (the testbench runs in Verilator), `make synth`,
 `make flow-place`, `make equivalence`, `make early`, `make four-state`, `make check-floorplan`,
-`make signoff` (the whole sign-off run; not yet passing).
+`make flow-final` (the layout to GDS), `make signoff` (the whole sign-off
+run on the built layout).
 
 Make `build/` a link to a folder with room (the layout databases take
 about a gigabyte); results are rebuilt from committed files.
