@@ -15,7 +15,7 @@ OPENROAD       ?= openroad
 CHECK_DEF      ?= $(FLOW_RESULTS)/3_place.def
 CHECK_SETTINGS ?= flow/settings.tcl
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/sram_row.tcl flow/flow.mk $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl flow/load.tcl flow/sram_row.tcl flow/flow.mk $(LAYOUT_HOOKS)
 
 FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FLOW_SDC) \
     LAYOUT_HOOKS=$(LAYOUT_HOOKS)

@@ -4,24 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-set results_dir  $::env(FLOW_RESULTS)
-set stage_input  $::env(FLOW_INPUT)
-set stage_output $::env(FLOW_OUTPUT)
-set_thread_count $flow_threads
-
-# ======================================================================
-# Hooks of the layout tool
-# ======================================================================
-
-proc run_hook {name} {
-    if {[info procs ::hook_$name] ne ""} {
-        ::hook_$name
-    }
-}
-
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    source $::env(LAYOUT_HOOKS)
-}
+source [file join [file dirname [info script]] stage.tcl]
 
 # ======================================================================
 # Database, libraries and constraints
@@ -50,17 +33,6 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 run_hook load
-
-# ======================================================================
-# Stage output
-# ======================================================================
-
-proc write_stage {} {
-    global stage_output
-    write_db  $stage_output.odb.part
-    write_def $stage_output.def
-    file rename -force $stage_output.odb.part $stage_output.odb
-}
 
 # Scan twin of a flip-flop master, or NULL
 proc scan_twin {db master} {

@@ -4,26 +4,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
-
-set results_dir  $::env(FLOW_RESULTS)
-set stage_input  $::env(FLOW_INPUT)
-set stage_output $::env(FLOW_OUTPUT)
-set_thread_count $flow_threads
+source [file join [file dirname [info script]] stage.tcl]
 file delete -force $stage_output.summary
-
-# ======================================================================
-# Hooks of the layout tool
-# ======================================================================
-
-proc run_hook {name} {
-    if {[info procs ::hook_$name] ne ""} {
-        ::hook_$name
-    }
-}
-
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    source $::env(LAYOUT_HOOKS)
-}
 
 # ======================================================================
 # Corners, database and constraints
@@ -49,17 +31,6 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook load
-
-# ======================================================================
-# Stage output
-# ======================================================================
-
-proc write_stage {} {
-    global stage_output
-    write_db  $stage_output.odb.part
-    write_def $stage_output.def
-    file rename -force $stage_output.odb.part $stage_output.odb
-}
 
 # ======================================================================
 # Figures
