@@ -21,7 +21,11 @@ if {![info exists ::env(SCAN_ENABLE_FREE)] || $::env(SCAN_ENABLE_FREE) != 1} {
 # Drivers, loads and derates
 # ======================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views set INPUT_DRIVER_FREE to 1, or a model counts the driver
+# into every arc; sign-off always keeps it.
+if {![info exists ::env(INPUT_DRIVER_FREE)] || $::env(INPUT_DRIVER_FREE) != 1} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95
