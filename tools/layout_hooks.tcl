@@ -13,3 +13,10 @@ proc hook_load {} {
     # With the logic kept in form the placed netlist proves in 19 s.
     set_opt_config -keep_logic 1
 }
+
+# At a hold margin, repair_timing also pads ends that already meet it.
+# On the routed database 13 ends under the margin drew 1,467 buffers, so
+# the ECO keeps to the ends that miss and moves no placed cell.
+proc hook_eco {} {
+    set ::eco_repair_options {-hold_missed_only -skip_cell_moves -skip_placing_again}
+}
