@@ -11,18 +11,6 @@ timing_summary placed
 run_hook cts
 
 # ======================================================================
-# Port buffers
-# ======================================================================
-
-# Sign-off wants a buffer at every switching port, and the placed design
-# still has ports that meet logic directly. They are buffered here so
-# that the placement stages stay as they are.
-set cells_before [cell_count]
-buffer_ports -inputs -outputs
-detailed_placement
-summary_line "port buffers added" [expr {[cell_count] - $cells_before}]
-
-# ======================================================================
 # SRAM clock pins off the tree
 # ======================================================================
 
@@ -184,7 +172,8 @@ stage_time repair_setup $start
 
 set start [clock milliseconds]
 set cells_before [cell_count]
-repair_timing -hold -skip_pin_swap -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -skip_pin_swap -max_buffer_percent $hold_buffer_percent \
+    -hold_margin $tree_hold_margin
 summary_line "hold repair cells added" [expr {[cell_count] - $cells_before}]
 stage_time repair_hold $start
 

@@ -8,6 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 run_hook detail_place
 
+# Sign-off wants a buffer at every switching port.
+buffer_ports -inputs -outputs
 repair_design
 
 # Slew repair strings long chains of buffers along nets that fan out

@@ -78,10 +78,11 @@ FLOW_COMMON += flow/load_corners.tcl flow/settings_route.tcl
 $(eval $(call flow_stage,4_cts,cts.tcl,$(R)/3_place.odb,$(R)/4_cts.odb,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,5_1_global_route,global_route.tcl,$(R)/4_cts.odb,$(R)/5_1_global_route.odb,SCAN_ENABLE_FREE=1))
 $(eval $(call flow_stage,5_2_detail_route,detail_route.tcl,$(R)/5_1_global_route.odb,$(R)/5_2_detail_route.odb,SCAN_ENABLE_FREE=1))
+$(eval $(call flow_stage,5_3_eco,eco.tcl,$(R)/5_2_detail_route.odb,$(R)/5_3_eco.odb,SCAN_ENABLE_FREE=1))
 
 # Nothing is repaired after routing, so the final figures are read as
 # sign-off reads the functional mode.
-$(eval $(call flow_stage,6_finish,finish.tcl,$(R)/5_2_detail_route.odb,$(R)/6_finish.odb,SCAN_ENABLE_FREE=0))
+$(eval $(call flow_stage,6_finish,finish.tcl,$(R)/5_3_eco.odb,$(R)/6_finish.odb,SCAN_ENABLE_FREE=0))
 
 $(R)/final.def: $(R)/6_finish.odb
 	@test -f $@
@@ -128,7 +129,7 @@ $(R)/final.gds: $(R)/final.def flow/stream_gds.py flow/list_files.tcl flow/setti
 # Targets
 # ======================================================================
 
-.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final flow-times check-floorplan FORCE
+.PHONY: flow-floorplan flow-global-place flow-place flow-cts flow-route flow-eco flow-final flow-times check-floorplan FORCE
 
 flow-floorplan: $(R)/1_floorplan.odb
 flow-global-place: $(R)/2_global_place.odb $(R)/2_checks.rpt
@@ -141,7 +142,10 @@ flow-cts: $(R)/4_cts.odb
 flow-route: flow-cts $(R)/5_2_detail_route.odb
 	@cat $(R)/5_1_global_route.summary $(R)/5_2_detail_route.summary
 
-flow-final: flow-route $(R)/final.gds
+flow-eco: flow-route $(R)/5_3_eco.odb
+	@cat $(R)/5_3_eco.summary
+
+flow-final: flow-eco $(R)/final.gds
 	@cat $(R)/6_finish.summary
 
 flow-times:

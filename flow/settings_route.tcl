@@ -38,9 +38,21 @@ set sram_buffer_gap     0.5
 
 set hold_buffer_percent 50
 
+# Hold buffers are placed with the tree at the ECO's margin, so that the
+# ECO after routing mends only what extraction moves.
+set tree_hold_margin    12
+
 # At the default margin the repair on global-route parasitics padded
 # ends that already met (1,077 buffers for 12 failing ends).
 set routed_hold_margin  -0.5
+
+# ======================================================================
+# ECO on the routed database
+# ======================================================================
+
+# A top level that times the block flat can read its hold 4 to 6 ps
+# worse than the block alone, so the ECO mends hold below 10 ps at FF.
+set eco_hold_margin     10
 
 # ======================================================================
 # Finish
