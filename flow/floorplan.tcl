@@ -65,6 +65,11 @@ if {$die_width < $row_width} {
 }
 set die_width [expr {round($die_width / $site_width) * $site_width}]
 
+# The outline was fixed at RTL freeze. The netlist's own outline is still
+# printed, so that a later netlist that outgrows it shows.
+puts [format "Netlist outline %7.2f x %7.2f um" $die_width $die_height]
+lassign $frozen_die die_width die_height
+
 set die_box  [list 0 0 $die_width $die_height]
 set core_box [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 initialize_floorplan -die_area $die_box -core_area $core_box -site $row_site

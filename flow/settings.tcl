@@ -46,6 +46,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 set target_utilization  0.55
 set die_aspect          1.5
 set core_margin         2.16
+set frozen_die          {225.99 150.66}
 set row_site            asap7sc7p5t
 set tracks_script       $platform_dir/openRoad/make_tracks.tcl
 
