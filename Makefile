@@ -8,8 +8,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tests/bench.mk
 include tests/unit/unit.mk
+include scripts/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/meltwater.toml
@@ -33,28 +35,43 @@ model:
 # ======================================================================
 
 # Each run empties its own folder, so every one has a folder of its own.
-.PHONY: signoff-front signoff-mutants early signoff
+.PHONY: signoff-front signoff-mutants signoff-coverage signoff-rebuilt early signoff-run
 signoff-front:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/front
 
 signoff-mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
 
+signoff-coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_DIR)/coverage
+
+signoff-rebuilt:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only rebuilt --out $(SIGNOFF_DIR)/rebuilt
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full
+# The whole run, on what is built. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full $(SIGNOFF_FLAGS)
 
 # ======================================================================
 # Test command (CI)
 # ======================================================================
 
-# Function, the layout through placement, its equivalence with the RTL,
-# the early sign-off of its constraints and taps, and the floorplan check.
-.PHONY: test
+# The test command runs function, coverage, the layout to GDS, its
+# equivalence with the RTL, the early sign-off of the placed design, the
+# views and the project's own checks. The sign-off target rebuilds the
+# block from synthesis to GDS and views, then runs the whole sign-off and
+# the project's own checks.
+.PHONY: test signoff
 test:
-	scripts/run_tests.sh
+	scripts/run_tests.sh test
+
+signoff:
+	scripts/run_tests.sh signoff
 
 .PHONY: all
 all: synth flow-place

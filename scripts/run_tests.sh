@@ -7,27 +7,62 @@ set -u
 cd "$(dirname "$0")/.."
 
 make_flags=${MAKE_FLAGS:-}
-steps=(
-    "model:model"
-    "front:signoff-front"
-    "mutants:signoff-mutants"
-    "synthesis:synth"
-    "placement:flow-place"
-    "equivalence:equivalence EQUIV_NETLIST=build/flow/place.v"
-    "early:early"
-    "floorplan:check-floorplan"
-    "four-state:four-state"
-    "stage-share:check-stage-share"
-    "scan-shift:scan-shift"
-)
+suite=${1:-test}
+
+# Steps as name:target. A step runs even when an earlier one failed, so
+# that every result is seen.
+case $suite in
+    test)
+        steps=(
+            "model:model"
+            "front:signoff-front"
+            "mutants:signoff-mutants"
+            "coverage:signoff-coverage"
+            "synthesis:synth"
+            "placement:flow-place"
+            "equivalence:equivalence EQUIV_NETLIST=build/flow/place.v"
+            "early:early"
+            "cells-placed:check-cells CELLS_DEF=build/flow/3_place.def"
+            "stage-share:check-stage-share"
+            "layout:flow-final"
+            "views:views"
+            "rebuilt:signoff-rebuilt"
+            "floorplan:check-floorplan CHECK_DEF=build/flow/final.def"
+            "cells-final:check-cells CELLS_DEF=build/flow/final.def"
+            "four-state:four-state"
+            "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
+            "latency:check-latency"
+        )
+        ;;
+    signoff)
+        steps=(
+            "synthesis:synth"
+            "layout:flow-final"
+            "views:views"
+            "equivalence:equivalence EQUIV_NETLIST=build/flow/final.v"
+            "sign-off:signoff-run"
+            "floorplan:check-floorplan CHECK_DEF=build/flow/final.def"
+            "cells-placed:check-cells CELLS_DEF=build/flow/3_place.def"
+            "cells-final:check-cells CELLS_DEF=build/flow/final.def"
+            "stage-share:check-stage-share"
+            "four-state:four-state"
+            "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
+            "latency:check-latency"
+        )
+        ;;
+    *)
+        echo "unknown suite: $suite (test or signoff)"
+        exit 2
+        ;;
+esac
 
 passed=0
 failed=0
-mkdir -p build/test_logs
+mkdir -p build/test_logs/$suite
 for step in "${steps[@]}"; do
     name=${step%%:*}
     target=${step#*:}
-    log=build/test_logs/$name.log
+    log=build/test_logs/$suite/$name.log
     start=$(date +%s)
     if make $make_flags $target > "$log" 2>&1; then
         verdict=pass

@@ -47,3 +47,27 @@ model = ["tb/models/fakeram_256x128.v"]
 what   = "unread_input"
 names  = ["s_axis_tdata[12]", "s_axis_tdata[13]"]
 reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the interface"
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+[[rebuilt]]
+committed = "views/meltwater.lef"
+built     = "build/views/meltwater.lef"
+
+[[rebuilt]]
+committed = "views/meltwater_ss.lib"
+built     = "build/views/meltwater_ss.lib"
+
+[[rebuilt]]
+committed = "views/meltwater_ff.lib"
+built     = "build/views/meltwater_ff.lib"
+
+[[rebuilt]]
+committed = "views/meltwater.sdc"
+built     = "build/views/meltwater.sdc"
+
+[[rebuilt]]
+committed = "views/meltwater_pins.txt"
+built     = "build/views/meltwater_pins.txt"
