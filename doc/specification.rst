@@ -435,8 +435,11 @@ At the estimate of 6,800 um\ :sup:`2` of cells and 11,240 um\ :sup:`2` of SRAM
 (8 x 16.72 x 84.0 um) the core is about 222 x 148 um. The floorplan step
 recomputes these numbers from the netlist and prints the die, the core and the
 utilization. For the synthesis of section 10 it gave a die of 225.99 x 150.66
-um and a core of 221.67 x 146.34 um at 55.1% (run place-1). The outline is
-fixed at RTL freeze.
+um and a core of 221.67 x 146.34 um at 55.1% (run place-1). That outline
+was frozen with the RTL (section 11.1): the die is 225.99 x 150.66 um and
+the core 221.67 x 146.34 um, and the floorplan step takes them from its
+settings while it still prints the outline that the netlist alone would
+give.
 
 8.2 SRAM row
 ------------
@@ -613,10 +616,35 @@ filled and before the flush, and ``FIGURE latency_margin_beats``, which is
 (``PASSES`` + 2) x 976 + 64 - L. The quad rate must be at least 99.9% and the
 latency margin at least 0 beats.
 
-The project's own scripts add a scan shift simulation through every chain, a
-short four-state simulation in which no control output is unknown after reset,
-a check of the placed design and the flow settings against the floorplan and
-scan targets, and a check of each target of this specification that the
-sign-off command does not measure. Gate-level simulation uses the project's SRAM model (section 3.2).
-Mutants are run from the first landing whose testbench passes, and coverage is
-collected from RTL freeze on. The RTL is not frozen yet.
+The project's own checks are listed below. Each was seen to fail once on a
+bad input, and a check that cannot run fails.
+
+==========================  ====================================================  ==========================
+Check                       Rule                                                  Layout
+==========================  ====================================================  ==========================
+Scan shift simulation       every bit of a random pattern leaves each of the      placed and final netlist
+                            eight chains in order
+Four-state reset            no control output unknown after a reset of the        RTL
+                            minimum length
+Floorplan and scan targets  utilization, outline, keep-out (no cells, no signal   placed and final DEF
+                            routing below M5, halo), pin edges, clock pin, SRAM
+                            row and orientation, chains, scan enable, routing
+                            layers
+SLVT share                  at most 32% of the standard cells                     placed and final DEF
+Register fanout             no register output drives more than 32 loads          placed and final DEF
+Stage share                 every arithmetic stage's worst path uses at least     placed design, SS
+                            60% of the period
+Latency                     the workload run's latency equals L (section 2.3)     RTL
+==========================  ====================================================  ==========================
+
+Gate-level simulation uses the project's SRAM model (section 3.2). Mutants
+are run from the first landing whose testbench passes, and coverage of lines
+and branches (at least 90%) is collected by the sign-off command in every CI
+run.
+
+11.1 RTL freeze
+---------------
+
+The RTL is frozen at commit d6d4c18, its last change, together with the
+outline of section 8.1. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, and is recorded with it.
