@@ -27,6 +27,10 @@ if {[file extension $stage_input] eq ".odb"} {
 
 set_dont_use $dont_use_cells
 read_sdc $::env(FUNC_SDC)
+
+# Repair keeps register outputs within the specification's 32 loads.
+set_max_fanout $fanout_limit [current_design]
+
 source $platform_dir/setRC.tcl
 
 # The kit gives M8 and M9 no resistance, which grid analysis needs.

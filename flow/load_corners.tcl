@@ -25,6 +25,10 @@ set_dont_use $dont_use_cells
 # The port budgets follow the mean register arrival once
 # ::clock_tree_built is set, which a stage does before it loads.
 read_sdc $::env(FUNC_SDC)
+
+# Repair keeps register outputs within the specification's 32 loads.
+set_max_fanout $fanout_limit [current_design]
+
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
