@@ -144,9 +144,11 @@ Commands, from the repository root::
     signoff run signoff/meltwater.toml --only placement,macros,grid,routing,antenna,clocks \
         --out build/flow/signoff_layout
     signoff run signoff/meltwater.toml --only drc,lvs --out build/flow/signoff_decks
-    make equivalence EQUIV_NETLIST=build/flow/final.v EQUIV_WORK=<real path>/build/flow/eqcheck_final \
-        SYNTH_REF=build/flow/eqcheck_ref/meltwater_ref.v \
-        SYNTH_REF_FINDINGS=build/flow/eqcheck_ref/meltwater_ref.findings
+    make equivalence EQUIV_NETLIST=build/flow/final.v
+
+The equivalence run was given a work folder and a copy of the reference
+of its own under build/flow, so that it did not share them with the
+placed netlist's run.
 
 5. Open and unchecked
 ---------------------
