@@ -49,6 +49,16 @@ names  = ["s_axis_tdata[12]", "s_axis_tdata[13]"]
 reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the interface"
 
 # ======================================================================
+# ECO on the routed database
+# ======================================================================
+
+# The ECO may add and size cells and reroute their nets, and nothing else.
+[frozen]
+start  = "build/flow/5_2_detail_route.def"
+keep   = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO stage mends hold on the routed database without moving placed cells"
+
+# ======================================================================
 # Hand-off views
 # ======================================================================
 
