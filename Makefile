@@ -58,6 +58,19 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full $(SIGNOFF_FLAGS)
 
 # ======================================================================
+# Picture
+# ======================================================================
+
+# The routed layout's picture in the README is made by this rule.
+ROUTED_PICTURE := doc/images/routed.png
+
+.PHONY: picture
+picture: $(FLOW_RESULTS)/final.def flow/picture.tcl flow/settings.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_RESULTS)/final.def \
+	    PICTURE_PNG=$(abspath $(ROUTED_PICTURE)) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_RESULTS)/final_picture.log 2>&1 || { tail -20 $(FLOW_RESULTS)/final_picture.log; exit 1; }
+
+# ======================================================================
 # Test command (CI)
 # ======================================================================
 
