@@ -70,22 +70,32 @@ leave room for the block's.
 5 Hand-off views
 ================
 
-The views that the block hands to the chip are listed below. None has been
-built yet, and each is a target of the flow.
+The views that the block hands to the chip are listed below. They are
+written from the routed block by ``make views``, each timing view in a
+session with its corner alone, and the datasheet Meltwater hand-off views
+gives their conditions, figures and checks. The LEF, both Liberty files,
+the SDC and the pin order are kept with the design and are compared with
+each new build by the sign-off run. The netlist and SPEF are rebuilt only.
 
 =================  ==========================================================
 View               Content
 =================  ==========================================================
-GDS                merged layout of the block
-LEF                outline, pins, keep-out and routing obstructions
+GDS                merged layout of the block, the SRAMs left empty
+LEF                outline, pins and obstructions over every layer in use
 Liberty, SS        timing model at SS, 0.63 V, 100 C
-Liberty, FF        timing model at FF, for hold
-Netlist            routed Verilog netlist
+Liberty, FF        timing model at FF, 0.77 V, 0 C, for hold
+Netlist            routed Verilog netlist without fill and tap cells
 SPEF               parasitics of the routed block
-SDC                constraints of the functional and scan shift modes
+SDC                functional mode constraints after the clock tree
 Pin order          pins by edge and position
 Latency            L beats, L + 2 cycles with a position beat every cycle
 =================  ==========================================================
+
+The timing models hold no derate, so the chip derates the block as one
+cell. Sign-off reads hold at FF with 8.6 ps to spare (run signoff-5), which
+covers the 4 to 6 ps by which flat timing at a top can read a block's hold
+worse than the block alone. No view is written for the scan shift mode,
+whose port budgets are given in section 2.
 
 6 Configuration
 ===============

@@ -22,10 +22,20 @@ signoff-1  ea68230  whole sign-off      +72.1      0           +5.4   0         
 signoff-2  379029d  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
 cts-1A     49e7ef0  global route        +25.9      0           +1.8   0         n/a    place-1 + tree  cts_trial1
 cts-1B     49e7ef0  global route        +16.2      0           -6.3   0         n/a    place-1 + tree  cts_trial1
+signoff-3  a2819b9  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff2
+own-1      a2819b9  own cell checks     n/a        n/a         n/a    n/a       n/a    47,262 routed   own_checks
+route-2    ac84533  GDS, ECO            +37.8      0           +10.2  0         0      46,922 routed   route2
+signoff-4  8a35d1e  whole sign-off      +45.5      0           +10.4  0         0      46,922 routed   signoff2
+route-3    a47e2d9  GDS, ECO            +42.1      0           +10.2  0         0      47,829 routed   route2
+signoff-5  0352c05  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
+ci-3       0352c05  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
 brackets the synthesis estimate of the layout. The clock tree trials (cts-1A
 and cts-1B) ran in a scratch session outside the flow, on the database of
 place-1; their hold figures are at FF. Placed cell counts leave out
-the 2,259 taps and end caps and the eight SRAMs.
+the 2,259 taps and end caps and the eight SRAMs. Route figures are the
+flow's own, on its single extraction; sign-off rows give the command's
+figures, from its own extraction at each corner. Run ci-3 is the test
+command on a fresh clone with an empty home folder, as CI runs it.

@@ -11,83 +11,105 @@ odd-even merge network). Rows are kept in eight 256 x 128 single-port SRAMs.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-The picture shows the routed block of run route-1 (commit ea68230): the
-SRAM row along the north edge in stream order, split around the 16 x 16 um
-keep-out of the process and voltage monitor, and the logic band below it.
+The picture shows the routed block of run route-3 (commit a47e2d9), made by
+`make picture`: the SRAM row along the north edge in stream order, split
+around the 16 x 16 um keep-out of the process and voltage monitor, and the
+logic band below it.
 
 ## Status
 
-The whole sign-off run gives **SIGNOFF PASS** on the layout of commit
-ea68230 (run signoff-2, configuration at commit 379029d): 28 checks pass
-and five have nothing to judge. The project's own checks pass as well
-(four-state reset, scan shift through every chain, stage share, floorplan
-and scan targets on the placed and on the routed layout). The block is
-not released yet: the hand-off views (LEF, Liberty at SS and FF, SPEF,
-SDC, pin order) are not built, `make signoff` does not yet rebuild the
-layout from a clean checkout before it runs the command, coverage does
-not run in CI, and the RTL and the outline are not frozen. Every figure
-that rests on the SRAM's typical-only model is an estimate.
+The block is signed off. `make signoff` rebuilt it from synthesis to GDS
+and views at commit 0352c05, and the whole sign-off run gave
+**SIGNOFF PASS** (run signoff-5): 30 checks pass and four have nothing to
+judge (antenna rules, hardened blocks, listed faults, and the record,
+which this run wrote). Every own check of the target passed as well. The
+RTL is frozen at commit d6d4c18 with the outline (die 225.99 x 150.66 um,
+core 221.67 x 146.34 um), and the test command passed its 18 steps on a
+fresh clone in 13 min 22 s (run ci-3).
 
 Closed: the specification and its review table, the bit-exact model, the
-full RTL at three passes, the testbench with nine runs and the mutation
-check, constraints for both modes, synthesis, and the layout from the
-floorplan to GDS with scan chains stitched.
+full RTL at three passes, the testbench with nine runs, coverage and the
+mutation check, constraints for both modes, synthesis, the layout from the
+floorplan to GDS with scan chains stitched and a scripted ECO stage on the
+routed database, the hand-off views (LEF, Liberty at SS and FF, routed
+netlist, SPEF, SDC, pin order), and `make signoff` from a clean checkout.
 
-Open: the hand-off views, `make signoff` from a clean checkout, coverage
-in CI and RTL freeze. `signoff/pending` holds the one open item, a locked
-limit that misstates the specification's cell estimate.
+Open: `signoff/pending` holds one item, a locked limit that misstates the
+specification's cell estimate (the planned 100,000 cells are twice the
+specification's 50,000). The platform has no layout for the SRAM, so it
+is a black box in DRC and LVS, and every figure that rests on its
+typical-only model is an estimate. Two control mutants survive (95 and
+102); they were worked through by hand as changing only idle SRAM
+accesses and are not proved.
 
-Targets against measured results (SS corner, 941 ps). Each figure names the
-run in `runs/` that made it and its commit.
+Targets against measured results (SS corner, 941 ps). Each figure names
+the run in `runs/` that made it and its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-2, 379029d |
-| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-2, 379029d |
-| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-2, 379029d |
-| Coverage of lines and branches | 90% | 100%, 100% | signoff-1, ea68230 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | signoff-1, ea68230 |
-| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-2, 379029d |
-| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,262 after routing | signoff-2, 379029d |
-| Setup slack at SS, both modes, extracted | at least 0 | +72.1 ps | signoff-2, 379029d |
-| Hold slack at FF, both modes, extracted | at least 0 | +5.4 ps | signoff-2, 379029d |
-| Placed setup WNS with scan, OCV 5%, 30 ps uncertainty | no worse than -47 ps | +47.6 ps worst slack (WNS 0) | place-2, 64ded4d |
-| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.02% (7.1 mV) at 62.8 mW | signoff-2, 379029d |
-| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-2, 379029d |
-| Utilization | 55% at the floorplan | 55.5% placed, 56.9% routed | place-2, 64ded4d; route-1, ea68230 |
-| Outline | 1.5:1 | 225.99 x 150.66 um, 1.500:1 | signoff-2, 379029d |
-| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | route-1, ea68230 (floorplan check) |
-| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | signoff-2, 379029d |
-| SLVT share | at most 32% | 7.5% synthesized, 6.4% routed | place-2, 64ded4d; route-1, ea68230 |
-| Register fanout after placement | at most 32 loads | 31 loads at most | place-2, 64ded4d |
-| Every arithmetic stage uses 60% of the period | at least 60% at SS | 82.4% to 89.2% on the placed design | stage-share check, 6d0115e |
-| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, 6405f2f |
-| Scan shift through every chain of the placed netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, d108877 |
+| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-5, 0352c05 |
+| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-5, 0352c05 |
+| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | latency check, signoff-5, 0352c05 |
+| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-5, 0352c05 |
+| Coverage of lines and branches | at least 90% | 100%, 100% | signoff-5, 0352c05 |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | signoff-5, 0352c05 |
+| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-5, 0352c05 |
+| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,829 after routing | signoff-5, 0352c05 |
+| Setup slack at SS, both modes, extracted | at least 0 | +48.4 ps | signoff-5, 0352c05 |
+| Hold slack at FF, both modes, extracted | at least 0 | +8.6 ps | signoff-5, 0352c05 |
+| ECO on the routed database | placed cells kept | 13 cells added, 0 moved, 26 nets routed again | signoff-5 (frozen), 0352c05 |
+| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.43% (10.0 mV) at 63.4 mW | signoff-5, 0352c05 |
+| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-5, 0352c05 |
+| Committed views equal to a rebuild | equal | 5 of 5 | signoff-5, 0352c05 |
+| Utilization | 55% at the floorplan | 55.1% estimated, 57.0% routed | route-3, a47e2d9; signoff-5 |
+| Outline | 1.5:1 | 225.99 x 150.66 um, 1.500:1 | signoff-5, 0352c05 |
+| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | floorplan check, signoff-5, 0352c05 |
+| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | floorplan check, signoff-5, 0352c05 |
+| SLVT share | at most 32% | 5.5% placed, 4.6% routed | cell check, signoff-5, 0352c05 |
+| Register fanout | at most 32 loads | 26 placed, 27 routed | cell check, signoff-5, 0352c05 |
+| Every arithmetic stage uses 60% of the period | at least 60% at SS | 78.7% to 88.5% on the placed design | stage-share check, signoff-5, 0352c05 |
+| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, signoff-5, 0352c05 |
+| Scan shift through every chain of the final netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, signoff-5, 0352c05 |
+
+The block is one flat level, so no flat timing across a hierarchy arises.
 
 ## Using the repository
 
 The tools the project needs are the installed `signoff` command (the
 project's sign-off), the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD, Yosys,
-Verilator and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
+Verilator, KLayout and Python 3, with the ASAP7 platform under
+`$FLOW_HOME`.
 
 The test command is `make test`. It runs the model's examples and checks
 the committed test cases against the model, the sign-off command's lock,
-design and bench checks, the mutation check, synthesis, the layout through
-detailed placement, the equivalence check of the placed netlist against
-the RTL, the early sign-off of the placed design, the floorplan check, a
-four-state simulation in which no control output may be unknown after a
-reset of the minimum length, the check that every arithmetic stage
-uses at least 60% of the period, and a scan shift simulation of the placed
-netlist that pushes a random pattern through all eight chains.
-It prints one line a step and closes with the counts of passed and failed
-steps. CI runs it through `.ci/run`.
+design and bench checks, the mutation check and coverage, synthesis, the
+layout through detailed placement, the equivalence check of the placed
+netlist against the RTL, the early sign-off of the placed design, the
+SLVT and fanout check and the stage-share check of the placed design, the
+layout to GDS with its ECO stage, the views and the sign-off command's
+check that they equal the committed ones, the floorplan, SLVT and fanout
+checks of the final DEF, a four-state simulation in which no control
+output may be unknown after a reset of the minimum length, a scan shift
+simulation of the final netlist through all eight chains, and the latency
+check of the workload run. It prints one line a step and closes with the
+counts of passed and failed steps. CI runs it through `.ci/run`.
+
+`make signoff` is the sign-off target. It rebuilds synthesis, the layout
+to GDS and the views, proves the final netlist equal to the RTL, runs the
+whole sign-off command (`signoff run signoff/meltwater.toml`, both modes
+at SS, TT and FF) and then the project's own checks, and reports every
+step even after a failure. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` after a change that moves the main figures. It takes
+about 20 minutes on 15 cores.
 
 Other targets: `make model`, `make cases` (writes `tests/cases/` again from
 the model), `make bench` (the testbench runs in Verilator), `make synth`,
-`make flow-place`, `make equivalence`, `make early`, `make four-state`, `make check-floorplan`,
-`make flow-final` (the layout to GDS), `make signoff` (the whole sign-off
-run on the built layout).
+`make flow-place`, `make flow-final` (the layout to GDS),
+`make equivalence`, `make early`, `make views`, `make views-commit` (copies
+the committed views after a layout change), `make picture`,
+`make four-state`, `make scan-shift`, `make check-floorplan`,
+`make check-cells`, `make check-stage-share`, `make check-latency`.
 
 Make `build/` a link to a folder with room (the layout databases take
 about a gigabyte); results are rebuilt from committed files.
@@ -102,6 +124,7 @@ about a gigabyte); results are rebuilt from committed files.
 - `doc/integration.rst`: integration notes.
 - `doc/design_review.rst`: the review of the plan and the cover of each
   finding.
+- `views/README.rst`: the hand-off views, their conditions and checks.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tools/README.rst`: the tools, their versions and which one runs each
