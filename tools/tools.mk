@@ -171,6 +171,38 @@ four-state:
 	    status=$$?; grep -E 'unknown|FOUR-STATE' $(FOUR_STATE_DIR)/run.log; exit $$status
 
 # ======================================================================
+# SRAM access order
+# ======================================================================
+
+# Every bench run again, with a monitor in each of the eight SRAM models
+# that checks the order of reads and writes of every word. A run passes
+# only if the bench passes and all eight monitors pass.
+SRAM_ORDER_DIR    := $(BUILD_DIR)/sram_order
+SRAM_ORDER_FILES   = $(RTL_FILES) $(wildcard tb/models/*.v) tests/sram_order/sram_order_monitor.sv \
+                     tb/meltwater_tb.sv
+SRAM_ORDER_MODELS := 8
+
+.PHONY: sram-order
+sram-order:
+	@mkdir -p $(SRAM_ORDER_DIR)
+	@printf '%s\n' $(SRAM_ORDER_FILES) > $(SRAM_ORDER_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(SRAM_ORDER_DIR)/run.$$(echo $$run | tr '=,' '-_').log; \
+	    $(SIM_TOOL) sim -f $(SRAM_ORDER_DIR)/files.f -DSRAM_ORDER_CHECK --top meltwater_tb --seed 1 \
+	        $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; passes=$$(grep -c '^SRAM ORDER PASS' $$log); \
+	    if [ $$status -eq 0 ] && [ $$passes -eq $(SRAM_ORDER_MODELS) ] && grep -q '^BENCH PASS' $$log \
+	            && ! grep -q 'SRAM ORDER FAIL\|BENCH FAIL' $$log; then \
+	        echo "pass  $$run"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$run ($$log, exit $$status, $$passes monitors passed)"; \
+	        grep -m 3 'FAIL' $$log | sed 's/^/      /'; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SRAM ORDER PASS"; else echo "SRAM ORDER FAIL: $$failed runs"; exit 1; fi
+
+# ======================================================================
 # Names the rest of the repository uses
 # ======================================================================
 
