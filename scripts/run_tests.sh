@@ -30,6 +30,7 @@ case $suite in
             "floorplan:check-floorplan CHECK_DEF=build/flow/final.def"
             "cells-final:check-cells CELLS_DEF=build/flow/final.def"
             "four-state:four-state"
+            "sram-order:sram-order"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
         )
@@ -46,6 +47,7 @@ case $suite in
             "cells-final:check-cells CELLS_DEF=build/flow/final.def"
             "stage-share:check-stage-share"
             "four-state:four-state"
+            "sram-order:sram-order"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
         )

@@ -81,3 +81,28 @@ built     = "build/views/meltwater.sdc"
 [[rebuilt]]
 committed = "views/meltwater_pins.txt"
 built     = "build/views/meltwater_pins.txt"
+
+# ======================================================================
+# Faults of the project's own checks
+# ======================================================================
+
+# The SRAM order check must catch an idle read of an unused word, which
+# no port of the block shows, and a word written or read twice.
+[[fault]]
+name    = "column_bit"
+patch   = "tests/sram_order/column_bit.patch"
+command = "make sram-order"
+says    = "SRAM ORDER FAIL"
+
+[[fault]]
+name    = "double_write"
+patch   = "tests/sram_order/double_write.patch"
+command = "make sram-order"
+says    = "written twice without a read"
+
+[[fault]]
+name    = "double_read"
+patch   = "tests/sram_order/double_read.patch"
+command = "make sram-order"
+says    = "read twice without a write"
+
