@@ -635,6 +635,8 @@ Register fanout             no register output drives more than 32 loads        
 Stage share                 every arithmetic stage's worst path uses at least     placed design, SS
                             60% of the period
 Latency                     the workload run's latency equals L (section 2.3)     RTL
+SRAM access order           no unused word accessed, no word read or written      RTL, every bench run
+                            twice in a row (section 3.2)
 ==========================  ====================================================  ==========================
 
 Gate-level simulation uses the project's SRAM model (section 3.2). Mutants

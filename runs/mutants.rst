@@ -48,3 +48,46 @@ Mutants 3 (commit 84e0907) followed a change of the configuration case, which
 now writes 32 distinct values into each gain table and reads back every tap
 and every gain entry. Mutant 4 is caught there. The check passed in 158 s
 with mutants 95 and 102 as the only survivors.
+
+Mutants 4: the two survivors against an SRAM order check
+---------------------------------------------------------
+
+The two survivors change nothing at the block's ports, so no run of the
+sign-off bench, which sees only the ports, can catch them. A project check
+was added that watches the SRAMs instead (``make sram-order``). It runs
+every bench case again in the event-driven simulator with a monitor in each
+of the eight SRAM models, which fails a run on an access to an unused word
+(195 and 245 to 255) and on a word read twice or written twice without the
+other access between, as the access schedule of the Meltwater-IBP
+specification (section 3.2) gives it. A reset cuts a word's cycle short, so
+the monitor forgets the order from the first edge at which ``rst_n`` is
+sampled low until ``s_axis_tready`` may rise again. A first version that
+forgot it only while ``rst_n`` was low failed on the RTL itself in the
+reset run, because the beat accepted at the reset edge still reads its
+word one cycle later (section 7.2).
+
+Each survivor was applied to a scratch copy of the RTL by hand.
+
+====  ================================================  ===========================================
+No.   Change in the copy                                Result
+====  ================================================  ===========================================
+95    the term inverted in pass 3 only (``LAG == 17``)  every access of pass 3's two SRAMs (time,
+                                                        word, read or write, write data) equal to
+                                                        the RTL's in all nine bench runs
+102   ``column[1]`` inverted ahead of the increment     caught in all nine runs: the input store
+                                                        reads the unused word 195 at each row end
+====  ================================================  ===========================================
+
+The earlier reading of mutant 95 was wrong. It sets the pending flag of
+the residual write at almost every beat, but the write's beat, word and
+data come from other terms, so pass 3's SRAMs see exactly the same
+accesses. It changes only the flag's value between writes, which nothing
+reads. That was measured over the nine runs and is not proved.
+
+The change of mutant 102 is committed as a deliberate fault of the SRAM
+order check (``tests/sram_order/column_bit.patch``), beside two others
+that write or read every input-store word twice. The sign-off command's
+fault check plants each in a copy of the project and passed: the order
+check passes on the clean copy and fails on each patched one with the
+expected message. The sign-off mutation check itself does not run the
+order check, so it still lists 95 and 102 as survivors.
