@@ -29,6 +29,7 @@ signoff-4  8a35d1e  whole sign-off      +45.5      0           +10.4  0         
 route-3    a47e2d9  GDS, ECO            +42.1      0           +10.2  0         0      47,829 routed   route2
 signoff-5  0352c05  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
 ci-3       0352c05  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
+signoff-6  0b94f26  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in

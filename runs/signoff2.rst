@@ -1,10 +1,10 @@
-Sign-off 3 to 5: the whole run with the ECO, views and frozen checks
-====================================================================
+Sign-off 3 to 6: the whole run with the ECO, views, frozen and fault checks
+===========================================================================
 
 1. Runs
 -------
 
-Three whole sign-off runs were made with sign-off version 1.6d, each in
+Four whole sign-off runs were made with sign-off version 1.6d, each in
 both modes at SS, TT and FF. They are listed below.
 
 =========  =========================  ==================  ===========================================
@@ -13,6 +13,7 @@ Run        Layout                     Configuration       Verdict
 signoff-3  route 1 (ea68230)          a2819b9             PASS, 29 passed; 5 not applicable
 signoff-4  route 2 (ac84533)          8a35d1e             PASS, 29 passed; 5 not applicable
 signoff-5  route 3 (a47e2d9)          0352c05             PASS, 30 passed; 4 not applicable
+signoff-6  route 3 (a47e2d9)          0b94f26             PASS, 32 passed; 2 not applicable
 =========  =========================  ==================  ===========================================
 
 Signoff-3 repeated signoff-2 on the same layout with the newer sign-off
@@ -104,7 +105,21 @@ placed design (175 s), the layout from placement to GDS (73 s) and the
 floorplan check of the final DEF (73 s). Coverage took 30 s and the views
 with their rebuilt check 31 s.
 
-5. Not judged
+5. Signoff-6: the fault and record checks
+-----------------------------------------
+
+After the SRAM order check and its three planted faults were added (commit
+0b94f26), ``make signoff`` ran again on the same layout and took 16 min
+26 s. The whole run gave the figures of signoff-5, now compared with
+``runs/signoff.csv``, and its 13 steps passed, the SRAM order check among
+them.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS meltwater: 32 passed; not applicable: antenna, levels
+
+6. Not judged
 -------------
 
 The SRAM is a black box in drc and lvs, because the platform ships no

@@ -19,10 +19,12 @@ logic band below it.
 ## Status
 
 The block is signed off. `make signoff` rebuilt it from synthesis to GDS
-and views at commit 0352c05, and the whole sign-off run gave
-**SIGNOFF PASS** (run signoff-5): 30 checks pass and four have nothing to
-judge (antenna rules, hardened blocks, listed faults, and the record,
-which this run wrote). Every own check of the target passed as well. The
+and views at commit 0b94f26, and the whole sign-off run gave
+**SIGNOFF PASS** (run signoff-6): 32 checks pass, and two have nothing to
+judge (the kit has no antenna rules, and the block holds no hardened
+block). Every own check of the target passed as well. Its figures equal
+those of signoff-5 (commit 0352c05, the same layout), which wrote
+`runs/signoff.csv` and gives the figures below. The
 RTL is frozen at commit d6d4c18 with the outline (die 225.99 x 150.66 um,
 core 221.67 x 146.34 um), and the test command passed its 18 steps on a
 fresh clone in 13 min 22 s (run ci-3).
@@ -38,9 +40,11 @@ Open: `signoff/pending` holds one item, a locked limit that misstates the
 specification's cell estimate (the planned 100,000 cells are twice the
 specification's 50,000). The platform has no layout for the SRAM, so it
 is a black box in DRC and LVS, and every figure that rests on its
-typical-only model is an estimate. Two control mutants survive (95 and
-102); they were worked through by hand as changing only idle SRAM
-accesses and are not proved.
+typical-only model is an estimate. The sign-off mutation check lists two
+control mutants as survivors (95 and 102), which change nothing at the
+ports. The project's SRAM order check catches 102. Mutant 95 left every
+SRAM access of its pass unchanged in all nine bench runs, so no test of
+the block can catch it, but its equivalence is measured, not proved.
 
 Targets against measured results (SS corner, 941 ps). Each figure names
 the run in `runs/` that made it and its commit.
@@ -69,6 +73,8 @@ the run in `runs/` that made it and its commit.
 | Register fanout | at most 32 loads | 26 placed, 27 routed | cell check, signoff-5, 0352c05 |
 | Every arithmetic stage uses 60% of the period | at least 60% at SS | 78.7% to 88.5% on the placed design | stage-share check, signoff-5, 0352c05 |
 | No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, signoff-5, 0352c05 |
+| SRAM access order of section 3.2 in every bench run | no miss | 9 of 9 runs, 8 SRAMs each | SRAM order check, signoff-6, 0b94f26 |
+| Own checks catch their planted faults | every fault | 3 of 3 | sign-off faults check, signoff-6, 0b94f26 |
 | Scan shift through every chain of the final netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, signoff-5, 0352c05 |
 
 The block is one flat level, so no flat timing across a hierarchy arises.
@@ -90,7 +96,8 @@ SLVT and fanout check and the stage-share check of the placed design, the
 layout to GDS with its ECO stage, the views and the sign-off command's
 check that they equal the committed ones, the floorplan, SLVT and fanout
 checks of the final DEF, a four-state simulation in which no control
-output may be unknown after a reset of the minimum length, a scan shift
+output may be unknown after a reset of the minimum length, the SRAM
+access order check of every bench run, a scan shift
 simulation of the final netlist through all eight chains, and the latency
 check of the workload run. It prints one line a step and closes with the
 counts of passed and failed steps. CI runs it through `.ci/run`.
@@ -108,7 +115,7 @@ the model), `make bench` (the testbench runs in Verilator), `make synth`,
 `make flow-place`, `make flow-final` (the layout to GDS),
 `make equivalence`, `make early`, `make views`, `make views-commit` (copies
 the committed views after a layout change), `make picture`,
-`make four-state`, `make scan-shift`, `make check-floorplan`,
+`make four-state`, `make sram-order`, `make scan-shift`, `make check-floorplan`,
 `make check-cells`, `make check-stage-share`, `make check-latency`.
 
 Make `build/` a link to a folder with room (the layout databases take
