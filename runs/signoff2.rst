@@ -105,6 +105,10 @@ placed design (175 s), the layout from placement to GDS (73 s) and the
 floorplan check of the final DEF (73 s). Coverage took 30 s and the views
 with their rebuilt check 31 s.
 
+After the SRAM order check joined it, the test command ran again on a
+fresh clone of commit 057a094 (run ci-4) and passed its 19 steps in
+13 min 15 s, with the same final DEF. The SRAM order check took 5 s.
+
 5. Signoff-6: the fault and record checks
 -----------------------------------------
 
