@@ -12,17 +12,8 @@ run_hook eco
 # Extracted timing
 # ======================================================================
 
-proc extract_both_corners {spef} {
-    global rcx_rules
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
 define_process_corner -ext_model_index 0 X
-extract_both_corners $stage_output.spef
+extract_corners $stage_output.spef
 timing_summary before
 
 # Ends that miss setup at SS, or hold at FF by the ECO's margin
@@ -112,7 +103,7 @@ if {$setup_ends + $hold_ends == 0} {
     stage_time detailed_route $start
     check_placement -verbose
 
-    extract_both_corners $stage_output.spef
+    extract_corners $stage_output.spef
     timing_summary after
     lassign [failing_ends] setup_ends hold_ends
     summary_line "setup ends below 0 after" $setup_ends

@@ -59,15 +59,9 @@ summary_line "wire length" [format %.0f $wire_total] um
 # Extracted timing
 # ======================================================================
 
-# The extraction gives one model at a time, and each corner reads its
-# own copy of the result so that hold at FF is not read with slow wires.
 define_process_corner -ext_model_index 0 X
 set start [clock milliseconds]
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results_dir/$final_name.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/$final_name.spef
-}
+extract_corners $results_dir/$final_name.spef
 stage_time extraction $start
 
 timing_summary final

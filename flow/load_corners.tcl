@@ -117,6 +117,17 @@ proc sram_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+# The extraction gives one model at a time, and each corner reads its
+# own copy of the result so that hold at FF is not read with slow wires.
+proc extract_corners {spef} {
+    global rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 proc cell_count {} {
     llength [[ord::get_db_block] getInsts]
 }

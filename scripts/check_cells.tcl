@@ -9,21 +9,7 @@ source $flow_dir/settings.tcl
 set slvt_percent_limit  32.0
 set register_load_limit 32
 
-set failures 0
-proc result {name passed detail} {
-    global failures
-    if {!$passed} {
-        incr failures
-    }
-    puts [format "%-4s  %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
-
-# A check that stops with an error counts as failed.
-proc check {name body} {
-    if {[catch {uplevel 1 $body} message]} {
-        result $name 0 "could not run: $message"
-    }
-}
+source [file join [file dirname [info script]] check_results.tcl]
 
 # The kit's Liberty files repeat this warning on every flavour.
 suppress_message STA 1212

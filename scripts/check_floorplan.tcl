@@ -7,21 +7,7 @@ set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETT
 source $settings_file
 source $flow_dir/sram_row.tcl
 
-set failures 0
-proc result {name passed detail} {
-    global failures
-    if {!$passed} {
-        incr failures
-    }
-    puts [format "%-4s  %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-}
-
-# A check that stops with an error counts as failed.
-proc check {name body} {
-    if {[catch {uplevel 1 $body} message]} {
-        result $name 0 "could not run: $message"
-    }
-}
+source [file join [file dirname [info script]] check_results.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
