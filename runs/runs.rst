@@ -31,6 +31,7 @@ signoff-5  0352c05  whole sign-off      +48.4      0           +8.6   0         
 ci-3       0352c05  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
 signoff-6  0b94f26  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
 ci-4       057a094  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
+ci-5       3a55c0c  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -39,5 +40,5 @@ and cts-1B) ran in a scratch session outside the flow, on the database of
 place-1; their hold figures are at FF. Placed cell counts leave out
 the 2,259 taps and end caps and the eight SRAMs. Route figures are the
 flow's own, on its single extraction; sign-off rows give the command's
-figures, from its own extraction at each corner. Runs ci-3 and ci-4 are
+figures, from its own extraction at each corner. Runs ci-3 to ci-5 are
 the test command on a fresh clone with an empty home folder, as CI runs it.

@@ -108,6 +108,10 @@ with their rebuilt check 31 s.
 After the SRAM order check joined it, the test command ran again on a
 fresh clone of commit 057a094 (run ci-4) and passed its 19 steps in
 13 min 15 s, with the same final DEF. The SRAM order check took 5 s.
+After the extraction and the checks' result lines were shared (commit
+3a55c0c), the final DEF and every committed view rebuilt byte-identical,
+and the test command passed its 19 steps on a fresh clone in 10 min 44 s
+(run ci-5), again with the same final DEF.
 
 5. Signoff-6: the fault and record checks
 -----------------------------------------

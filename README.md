@@ -27,7 +27,7 @@ those of signoff-5 (commit 0352c05, the same layout), which wrote
 `runs/signoff.csv` and gives the figures below. The
 RTL is frozen at commit d6d4c18 with the outline (die 225.99 x 150.66 um,
 core 221.67 x 146.34 um), and the test command passed its 19 steps on a
-fresh clone of commit 057a094 in 13 min 15 s (run ci-4).
+fresh clone of commit 3a55c0c in 10 min 44 s (run ci-5).
 
 Closed: the specification and its review table, the bit-exact model, the
 full RTL at three passes, the testbench with nine runs, coverage and the
