@@ -50,13 +50,7 @@ foreach inst [$block getInsts] {
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set register_times {}
-dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
-    if {[get_property [$pin instance] ref_name] ne $sram_master} {
-        lappend register_times $time
-    }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set register_mean [mean [dict values [dict get [register_clock_arrivals] slow]]]
 
 proc input_net {inst} {
     foreach pin [$inst getITerms] {
@@ -127,7 +121,7 @@ foreach iterm $sram_pins {
         $buffer_input connect $candidate
         detailed_placement
         estimate_parasitics -placement
-        set gap [expr {[sram_arrival [get_full_name [$iterm getInst]]/$sram_clock_pin slow] - $register_mean}]
+        set gap [expr {[clock_pin_arrival [get_full_name [$iterm getInst]]/$sram_clock_pin slow] - $register_mean}]
         if {abs($gap) < abs($chosen_gap)} {
             set chosen $candidate
             set chosen_gap $gap

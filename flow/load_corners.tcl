@@ -70,19 +70,45 @@ proc timing_reports {tag} {
         -format end > $results_dir/${tag}_ends_hold.rpt
 }
 
-# Mean clock arrival at the registers and each SRAM against it, by
-# corner. The SRAMs are left out of the mean.
+# Clock arrival at every register clock pin, by corner. The SRAMs and
+# the clock gates are left out.
+proc register_clock_arrivals {} {
+    global sram_master
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set master [get_property [$pin instance] ref_name]
+        if {$master eq $sram_master || [string match ICG* $master]} {
+            continue
+        }
+        foreach corner {slow fast} {
+            dict set arrivals $corner $pin [clock_pin_arrival $pin $corner]
+        }
+    }
+    return $arrivals
+}
+
+# Mean of early and late rising arrival at a pin
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no clock arrival read at [get_full_name [get_pins $pin]]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Register insertion delay and each SRAM against its mean, by corner
 proc clock_summary {tag} {
     global sram_master sram_clock_pin results_dir
     set table [open $results_dir/${tag}_clock.rpt w]
-    dict for {corner all_pins} [::clock_arrival::sinks clk] {
-        set times {}
-        dict for {pin time} $all_pins {
-            if {[get_property [$pin instance] ref_name] ne $sram_master} {
-                lappend times $time
-            }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {corner pins} [register_clock_arrivals] {
+        set times [dict values $pins]
+        set mean [mean $times]
         set low  [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         summary_line "$tag insertion mean, $corner" [format %.1f $mean] ps
@@ -93,8 +119,7 @@ proc clock_summary {tag} {
         set sram_low 1e9
         set sram_high -1e9
         foreach inst [get_cells -filter "ref_name == $sram_master" *] {
-            set pin [get_full_name $inst]/$sram_clock_pin
-            set arrival [sram_arrival $pin $corner]
+            set arrival [clock_pin_arrival [get_full_name $inst]/$sram_clock_pin $corner]
             set gap [expr {$arrival - $mean}]
             set sram_low  [expr {min($sram_low, $gap)}]
             set sram_high [expr {max($sram_high, $gap)}]
@@ -104,17 +129,6 @@ proc clock_summary {tag} {
         summary_line "$tag SRAM against mean, $corner" [format "%+.1f to %+.1f" $sram_low $sram_high] ps
     }
     close $table
-}
-
-# Mean of early and late rising arrival at a pin
-proc sram_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-    set head "(clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "no clock arrival read at $pin"
-    }
-    expr {($early + $late) / 2}
 }
 
 # The extraction gives one model at a time, and each corner reads its
