@@ -552,6 +552,12 @@ cells are not limited.
 The estimate below is for three passes, with flip-flops counted among the
 cells. The first synthesis replaced it (section 10.1).
 
+The planned ceiling of the sign-off limits is 100,000 cells. It is set at
+twice the estimate because synthesis settings alone move the count by half,
+and the sign-off size check bars a synthesized netlist above 1.5 times the
+ceiling. It is not the estimate, so the placed count is compared with the
+estimate of about 50,000 cells in the project's table of results.
+
 ============================================  ===========  ========
 Unit                                          Flip-flops   Cells
 ============================================  ===========  ========
