@@ -638,8 +638,8 @@ Floorplan and scan targets  utilization, outline, keep-out (no cells, no signal 
                             layers
 SLVT share                  at most 32% of the standard cells                     placed and final DEF
 Register fanout             no register output drives more than 32 loads          placed and final DEF
-Stage share                 every arithmetic stage's worst path uses at least     placed design, SS
-                            60% of the period
+Stage share                 every arithmetic stage's worst path uses at least     placed design and final
+                            60% of the period                                     layout with extraction, SS
 Latency                     the workload run's latency equals L (section 2.3)     RTL
 SRAM access order           no unused word accessed, no word read or written      RTL, every bench run
                             twice in a row (section 3.2)

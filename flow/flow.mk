@@ -162,10 +162,15 @@ FORCE:
 # Stage share of the period
 # ======================================================================
 
-# Every arithmetic stage's worst path, at SS on the placed design, must use
-# at least 60% of the period.
-.PHONY: check-stage-share
+# Every arithmetic stage's worst path at SS must use at least 60% of the
+# period, on the placed design and on the routed one with its extraction.
+.PHONY: check-stage-share check-stage-share-final
 check-stage-share: $(R)/3_place.odb
 	env $(FLOW_ENV) FLOW_INPUT=$(R)/3_place.odb FLOW_OUTPUT=$(R)/stage_share \
 	    $(LAYOUT_TOOL) -no_init -exit flow/stage_share.tcl > $(R)/stage_share.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)|stages' $(R)/stage_share.log; exit $$status
+
+check-stage-share-final: $(R)/6_finish.odb $(R)/final.spef
+	env $(FLOW_ENV) FLOW_INPUT=$(R)/6_finish.odb FLOW_OUTPUT=$(R)/stage_share_final STAGE_SHARE_SPEF=$(R)/final.spef \
+	    $(LAYOUT_TOOL) -no_init -exit flow/stage_share.tcl > $(R)/stage_share_final.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)|stages' $(R)/stage_share_final.log; exit $$status

@@ -2,10 +2,21 @@
 # stage_share.tcl   Share of the period used by each arithmetic stage
 # ----------------------------------------------------------------------
 
+# A routed layout is measured on its extracted parasitics, with the clock
+# propagated, so the SDC must see the tree before it is read.
+set routed [expr {[info exists ::env(STAGE_SHARE_SPEF)] && $::env(STAGE_SHARE_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 source [file join [file dirname [info script]] load.tcl]
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(STAGE_SHARE_SPEF)
+} else {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+}
 
 # Every arithmetic stage's worst path must use at least this share of the
 # period at SS, so that no stage is left mostly idle.
@@ -32,7 +43,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lappend stages pass[expr {$pass + 1}]_add_back  [list $prefix.quad_out*]
 }
 
-set report [open $results_dir/stage_share.rpt w]
+# Late rising clock arrival at the clock pin of a start register
+proc launch_arrival {start} {
+    set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
+    if {[llength $clock_pin] == 0} {
+        error "no clock pin at the start of a stage path: [get_full_name $start]"
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $clock_pin]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no clock arrival read at [get_full_name $clock_pin]"
+    }
+    return $late
+}
+
+set report [open $stage_output.rpt w]
 set failed 0
 foreach {name patterns} $stages {
     set pins {}
@@ -48,15 +74,17 @@ foreach {name patterns} $stages {
         set line [format "FAIL  %-34s no registers match %s" $name $patterns]
         incr failed
     } else {
+        # The launch clock's insertion delay is not part of the stage.
         set worst [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
-        set arrival [get_property $worst arrival]
+        set start [get_property $worst startpoint]
+        set arrival [expr {[get_property $worst arrival] - [launch_arrival $start]}]
         set share [expr {$arrival / $period}]
         set verdict [expr {$share >= $least_share ? "PASS" : "FAIL"}]
         if {$verdict eq "FAIL"} {
             incr failed
         }
         set line [format "%-5s %-34s %4d registers  %6.1f ps  %5.1f %%  from %s" $verdict $name \
-            [llength $pins] $arrival [expr {100.0 * $share}] [get_full_name [get_property $worst startpoint]]]
+            [llength $pins] $arrival [expr {100.0 * $share}] [get_full_name $start]]
     }
     puts $line
     puts $report $line
