@@ -174,3 +174,16 @@ check-stage-share-final: $(R)/6_finish.odb $(R)/final.spef
 	env $(FLOW_ENV) FLOW_INPUT=$(R)/6_finish.odb FLOW_OUTPUT=$(R)/stage_share_final STAGE_SHARE_SPEF=$(R)/final.spef \
 	    $(LAYOUT_TOOL) -no_init -exit flow/stage_share.tcl > $(R)/stage_share_final.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)|stages' $(R)/stage_share_final.log; exit $$status
+
+# ======================================================================
+# Clock tree figures
+# ======================================================================
+
+# Insertion delay, skew and SRAM clock arrivals of the final layout at SS
+# and FF, for the integration notes
+.PHONY: clock-figures
+clock-figures: $(R)/6_finish.odb $(R)/final.spef
+	env $(FLOW_ENV) FLOW_INPUT=$(R)/6_finish.odb FLOW_OUTPUT=$(R)/clock_figures CLOCK_FIGURES_SPEF=$(R)/final.spef \
+	    $(LAYOUT_TOOL) -no_init -exit flow/clock_figures.tcl > $(R)/clock_figures.log 2>&1; \
+	    status=$$?; if [ $$status -eq 0 ]; then cat $(R)/clock_figures.rpt; else tail -5 $(R)/clock_figures.log; fi; \
+	    exit $$status
