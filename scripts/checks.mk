@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# checks.mk   Cell, fanout and latency checks of the project
+# checks.mk   Cell, fanout and latency checks, path class report
 # ----------------------------------------------------------------------
 
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -31,3 +31,29 @@ check-latency: $(BENCH_DIR)/obj/meltwater_tb
 	$(BENCH_DIR)/obj/meltwater_tb +test=workload +period_ns=$(BENCH_PERIOD) \
 	    > $(CHECKS_DIR)/workload.log 2>&1 || { tail -20 $(CHECKS_DIR)/workload.log; exit 1; }
 	$(PYTHON) scripts/check_latency.py $(CHECKS_DIR)/workload.log
+
+# ======================================================================
+# Setup paths and hold cells by class
+# ======================================================================
+
+# The layout is read as it stands and never rebuilt here, so that the
+# report can be pointed at a copy of another build through FLOW_RESULTS.
+# An empty CLASSES_SPEF times a stage database on placement estimates.
+CLASSES_DIR  ?= $(CHECKS_DIR)
+CLASSES_DB   ?= $(FLOW_RESULTS)/6_finish.odb
+CLASSES_SPEF ?= $(FLOW_RESULTS)/final.spef
+
+.PHONY: report-classes
+report-classes:
+	@test -n "$(LAYOUT_TOOL)" || { echo "LAYOUT_TOOL is not set: include tools/tools.mk"; exit 1; }
+	@for file in $(CLASSES_DB) $(CLASSES_SPEF); do \
+	    test -f $$file || { echo "report-classes: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CLASSES_DIR)
+	env $(FLOW_ENV) SCAN_ENABLE_FREE=0 FLOW_INPUT=$(CLASSES_DB) FLOW_OUTPUT=$(abspath $(CLASSES_DIR))/path_classes \
+	    CLASSES_SPEF=$(CLASSES_SPEF) $(LAYOUT_TOOL) -no_init -exit scripts/path_classes.tcl \
+	    > $(CLASSES_DIR)/path_classes.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|classes written)' $(CLASSES_DIR)/path_classes.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^classes written' $(CLASSES_DIR)/path_classes.log; then \
+	        tail -5 $(CLASSES_DIR)/path_classes.log; echo "report-classes failed with exit status $$status"; exit 1; \
+	    fi

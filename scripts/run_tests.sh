@@ -50,6 +50,7 @@ case $suite in
             "stage-share:check-stage-share"
             "stage-share-final:check-stage-share-final"
             "clock-figures:clock-figures"
+            "classes:report-classes"
             "four-state:four-state"
             "sram-order:sram-order"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
