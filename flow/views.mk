@@ -16,9 +16,11 @@ VIEWS_DB      := $(FLOW_RESULTS)/6_finish.odb
 VIEWS_SPEF    := $(FLOW_RESULTS)/final.spef
 VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl flow/settings_route.tcl flow/views.mk
 
-# Small views are committed; the netlist and parasitics are built only.
-VIEWS_COMMITTED := meltwater.lef meltwater_ss.lib meltwater_ff.lib meltwater.sdc meltwater_pins.txt
-VIEWS_BUILT     := $(VIEWS_COMMITTED) meltwater.v meltwater.spef
+# Small views are committed; the layout, netlist and parasitics are
+# built only. The latency view is written by the latency check.
+VIEWS_COMMITTED := meltwater.lef meltwater_ss.lib meltwater_ff.lib meltwater.sdc meltwater_pins.txt \
+                   meltwater_latency.txt
+VIEWS_BUILT     := $(VIEWS_COMMITTED) meltwater.gds meltwater.v meltwater.spef
 
 # The finish stage writes the parasitics with its database.
 $(VIEWS_SPEF): $(VIEWS_DB)
@@ -56,6 +58,10 @@ $(VIEWS_DIR)/meltwater.v: $(VIEWS_DB) $(VIEWS_SCRIPTS)
 	$(call view_session,netlist,views.tcl,VIEW=netlist,$@)
 
 $(VIEWS_DIR)/meltwater.spef: $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/meltwater.gds: $(FLOW_RESULTS)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

@@ -21,6 +21,7 @@ QUAD_MISMATCH = re.compile(r"latency -?\d+ beats, earlier quads -?\d+")
 def main():
     parser = argparse.ArgumentParser(description="Compare the workload latency with the specification.")
     parser.add_argument("log", help="log of the testbench's workload run")
+    parser.add_argument("--write", metavar="FILE", help="write the latency view after a pass")
     arguments = parser.parse_args()
 
     try:
@@ -60,7 +61,23 @@ def main():
         print(f"      {problem}")
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict:<4}  {'latency':<22} latency lines {len(measured)}, problems {len(problems)}")
-    return 1 if problems else 0
+    if problems:
+        return 1
+    if arguments.write:
+        write_view(arguments.write, measured[0])
+    return 0
+
+
+# The quad of position p leaves two cycles after the beat of position
+# p + L is accepted, so with a position beat every cycle it leaves L + 2
+# cycles after its own beat.
+def write_view(file_name, beats):
+    with open(file_name, "w") as view:
+        view.write("# meltwater latency, written by scripts/check_latency.py from the workload run\n")
+        view.write(f"latency_beats                 {beats}\n")
+        view.write(f"output_delay_cycles           2\n")
+        view.write(f"latency_cycles_at_full_rate   {beats + 2}\n")
+    print(f"Wrote {file_name}")
 
 
 if __name__ == "__main__":

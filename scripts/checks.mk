@@ -26,11 +26,19 @@ check-cells: $(CELLS_DEF)
 # Latency
 # ======================================================================
 
-check-latency: $(BENCH_DIR)/obj/meltwater_tb
+$(CHECKS_DIR)/workload.log: $(BENCH_DIR)/obj/meltwater_tb
 	@mkdir -p $(CHECKS_DIR)
 	$(BENCH_DIR)/obj/meltwater_tb +test=workload +period_ns=$(BENCH_PERIOD) \
-	    > $(CHECKS_DIR)/workload.log 2>&1 || { tail -20 $(CHECKS_DIR)/workload.log; exit 1; }
+	    > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+check-latency: $(CHECKS_DIR)/workload.log
 	$(PYTHON) scripts/check_latency.py $(CHECKS_DIR)/workload.log
+
+# The latency view of the hand-off set, written only when the check passes
+$(VIEWS_DIR)/meltwater_latency.txt: $(CHECKS_DIR)/workload.log scripts/check_latency.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/check_latency.py $(CHECKS_DIR)/workload.log --write $@
 
 # ======================================================================
 # Setup paths and hold cells by class

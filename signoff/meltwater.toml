@@ -82,6 +82,10 @@ built     = "build/views/meltwater.sdc"
 committed = "views/meltwater_pins.txt"
 built     = "build/views/meltwater_pins.txt"
 
+[[rebuilt]]
+committed = "views/meltwater_latency.txt"
+built     = "build/views/meltwater_latency.txt"
+
 # ======================================================================
 # Faults of the project's own checks
 # ======================================================================
