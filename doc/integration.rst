@@ -15,23 +15,51 @@ Meltwater-IBP interface.
 The block has one clock, ``clk``, shared with its neighbours, and no generated
 clock. It runs at 941 ps in the functional mode and at 5 ns in the scan shift
 mode. The pin is at the middle of the south edge, and the block builds its own
-tree from it.
+tree from it, with 370 clock buffers.
+
+The chip balances its own tree to the block's insertion delay, measured from
+the ``clk`` pin to the register clock pins on the final layout with its own
+extraction (``make clock-figures``, a step of run signoff-7). The figures
+are listed below in ps.
+
+=============================================  ========  ========
+Figure                                         SS        FF
+=============================================  ========  ========
+Insertion delay, minimum                       177.0     101.3
+Insertion delay, mean                          184.7     107.5
+Insertion delay, maximum                       201.9     123.2
+Register spread (maximum less minimum)         24.9      22.0
+Worst setup skew of a timed pair               71.7      43.7
+Worst hold skew of a timed pair                -46.4     -34.1
+SRAM clock pins against the register mean      -16.6 to  -1.1 to
+                                               +25.5     +20.6
+=============================================  ========  ========
+
+The skews are the timer's, over every pair of registers, clock gates and
+SRAMs that a path joins, with the pessimism removal taken and the
+uncertainty left out. The worst setup skew lies between a register of the
+control unit and a clock gate of the configuration, which has +343 ps of
+setup slack. The port budgets of section 2 count from the register
+nearest the mean at SS.
 
 ``rst_n`` is active low and synchronous to ``clk``. The top must drive it from
-a register on ``clk`` and hold it low for at least the minimum length given in
-the Meltwater-IBP specification, section 7.2. Resetting the block resets all of
-it, because it has one reset domain. ``s_axis_tready`` is low while any stage
-is in reset, and the reader holds its beat until ``s_axis_tready`` rises.
-
-``scan_en`` must be held at 0 in the functional mode. In the scan shift mode
-the eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
+a register on ``clk``. Edge a is the first rising edge at which ``rst_n`` is
+sampled low and edge b the first after it at which it is sampled high. A
+reset of one edge (b - a = 1) is the minimum, as the Meltwater-IBP
+specification, section 7.2, gives. ``s_axis_tready`` is low from cycle a and
+high again from cycle b + 2, so the first beat after a reset is taken in
+cycle b + 2 at the earliest, at the edge b + 3 that ends it. The last beat accepted before the reset is the
+one at edge a. Resetting the block resets all of it, because it has one reset
+domain, and the reader holds its beat until ``s_axis_tready`` rises.
 
 2 Port timing
 =============
 
 The block is timed with the external delays listed below, a setup uncertainty
 of 30 ps and a hold uncertainty of 8 ps. Each port is driven by a
-``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The delays count from the clock
+arrival at the register nearest the mean insertion delay, so the chip clocks
+the neighbouring registers at that mean (184.7 ps at SS).
 
 ==========================  ===============  ==================  ===========
 Ports                       Mode             External delay      Inside
@@ -48,24 +76,46 @@ the channel to the writer and the writer's own input path.
 3 Placement
 ===========
 
-The pins stand on the edges listed in the Meltwater-IBP interface, section 1.
-The block uses the signal layers M1 to M7 over its whole area, and its power
-grid takes M8 and M9, so the top routes no signals over it.
+The block is 225.99 x 150.66 um. The pins stand on the edges listed in the
+Meltwater-IBP interface, section 1. The block uses the signal layers M1 to
+M7 over its whole area, and its power grid takes M8 and M9, so the top routes
+no signals over it.
 
 The top level places its process and voltage monitor in a 16 x 16 um keep-out
-centred 40% of the block width from the west edge and at mid-height. The area
-and a 2 um halo around it hold no cells of the block, no block routing on M1 to
-M4 and no M1 or M2 rails. Block signals may cross it on M5 to M7. The exact
-position follows from the outline, which is fixed at RTL freeze.
+at 40% of the block width from the west edge and at mid-height. In block
+coordinates (um, origin at the lower left corner of the outline) the
+keep-out and its 2 um halo are the boxes listed below, read from the final
+DEF.
+
+=======================  ======================================  ===========================
+Box                      Lower left to upper right (um)          Holds
+=======================  ======================================  ===========================
+Keep-out                 (82.396, 67.330) to (98.396, 83.330)    the monitor
+Keep-out with halo       (80.396, 65.330) to (100.396, 85.330)   no cells, no block routing
+                                                                 on M1 to M4
+=======================  ======================================  ===========================
+
+Block signals may cross the keep-out on M5 to M7. The outline was frozen at
+RTL freeze, so the boxes do not move.
 
 4 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are on M9, where the block's M8 and M9
-grid covers its whole area. The block keeps its static IR drop within 3% of the
-supply on each rail, counting each SRAM at 1.5 mW. The drop of the chip's grid
-down to these pins adds to it, so the chip's share of the IR drop limit must
-leave room for the block's.
+The supply pins ``VDD`` and ``VSS`` are vertical M9 straps over the full
+height of the block, from y = 2.151 to 148.509 um. Each strap is 1.6 um wide,
+and the straps of one net repeat every 10.8 um. The 21 ``VSS`` straps begin
+at x = 2.36 um and the 20 ``VDD`` straps at x = 7.76 um (left edges), so
+each ``VDD`` strap lies 3.8 um to the right of a ``VSS`` strap. The chip's
+upper grid lands on them at that pitch.
+
+The block's static IR drop, measured by the sign-off run on the final
+layout with ideal supplies at these pins (run signoff-7), is 1.43% (10.0 mV)
+on ``VDD`` and 1.25% (8.8 mV) on ``VSS``, at 63.4 mW and with each SRAM
+counted at 1.5 mW. The drop of the chip's grid down to the pins adds to the
+block's, so the chip's grid may drop at most the rest of the
+specification's 3%, which is 1.57% (11.0 mV) on ``VDD`` and 1.75% (12.2 mV)
+on ``VSS`` at the block's pins. The SRAM has no power model beyond its
+typical Liberty, so both the power and the drop are estimates.
 
 5 Hand-off views
 ================
@@ -73,9 +123,10 @@ leave room for the block's.
 The views that the block hands to the chip are listed below. They are
 written from the routed block by ``make views``, each timing view in a
 session with its corner alone, and the datasheet Meltwater hand-off views
-gives their conditions, figures and checks. The LEF, both Liberty files,
-the SDC and the pin order are kept with the design and are compared with
-each new build by the sign-off run. The netlist and SPEF are rebuilt only.
+gives their conditions, figures, checks and the run that made them. The LEF,
+both Liberty files, the SDC, the pin order and the latency are kept with the
+design and are compared with each new build by the sign-off run. The GDS,
+netlist and SPEF are rebuilt only.
 
 =================  ==========================================================
 View               Content
@@ -88,14 +139,15 @@ Netlist            routed Verilog netlist without fill and tap cells
 SPEF               parasitics of the routed block
 SDC                functional mode constraints after the clock tree
 Pin order          pins by edge and position
-Latency            L beats, L + 2 cycles with a position beat every cycle
+Latency            4,903 beats, 4,905 cycles with a position beat every cycle
 =================  ==========================================================
 
 The timing models hold no derate, so the chip derates the block as one
-cell. Sign-off reads hold at FF with 8.6 ps to spare (run signoff-5), which
+cell. Sign-off reads hold at FF with 8.6 ps to spare (run signoff-7), which
 covers the 4 to 6 ps by which flat timing at a top can read a block's hold
-worse than the block alone. No view is written for the scan shift mode,
-whose port budgets are given in section 2.
+worse than the block alone.
+No view is written for the scan shift mode, whose port
+budgets are given in section 2.
 
 6 Configuration
 ===============
@@ -173,8 +225,33 @@ a beat stays shifted until this is done.
 ==========
 
 The quad of position p leaves two cycles after the beat of position p + L is
-accepted, with L = (``PASSES`` + 2) x 976 + D beats as given in the
-Meltwater-IBP specification, section 2.3. The latency is constant in beats.
-While the reader sends a position beat every cycle, the quad leaves L + 2
-cycles after the beat of position p, and every idle or configuration cycle in
-between adds one cycle.
+accepted, with L = (``PASSES`` + 2) x 976 + D = 4,903 beats, as given in the
+Meltwater-IBP specification, section 2.3, and measured by the workload run
+(latency check, run signoff-7). The latency is constant in beats, not in
+cycles. While the reader sends a position beat every cycle, the quad leaves
+4,905 cycles after the beat of position p, and every idle or configuration
+cycle in between adds one cycle.
+
+The output stream has no backpressure, so the writer must take a quad in
+every cycle in which ``m_axis_tvalid`` is high. It places the quads by
+counting them, not by time: the quad with ``m_axis_tuser[0]`` set is column
+0 of row 0 of stripe 0 of a frame, and every later quad takes the next
+position, row by row and stripe by stripe. The writer keeps stripe columns
+8 to 967 and drops the overlap columns. The last 4,903 positions of a
+stream leave only when the reader pushes them out, with the next stripe or
+with a flush (section 7).
+
+11 Scan
+=======
+
+The block has eight scan chains of 1,159 or 1,160 flip-flops, 9,275 in
+all, stitched by location. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chip connects the chains to its test controller and
+ties ``scan_en`` low in the functional mode. With ``scan_en`` high every
+clock gate is enabled and the chains shift on ``clk`` at 200 MHz (5 ns),
+timed with the scan shift budgets of section 2. ``scan_out`` of chains 0,
+1, 3, 4 and 6 gives the complement of the bit shifted in, and chains 2, 5
+and 7 give the bit itself, as the chain list written by the flow
+(``scan_chains.txt``) states. The scan shift simulation of the final
+netlist shifted 2,053 bits through all eight chains with none wrong (run
+signoff-7). No test patterns are generated for the block.

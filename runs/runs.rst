@@ -32,6 +32,9 @@ ci-3       0352c05  test command        +42.1      0           +10.2  0         
 signoff-6  0b94f26  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
 ci-4       057a094  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
 ci-5       3a55c0c  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
+share-1    3a71178  stage share, final  +42.1      0           +10.2  0         0      47,829 routed   stage_share
+classes-1  f3b8d0f  path classes        +42.1      0           +10.2  0         0      47,829 routed   paths_by_class
+signoff-7  f9dc173  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff3
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in

@@ -11,71 +11,76 @@ odd-even merge network). Rows are kept in eight 256 x 128 single-port SRAMs.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-The picture shows the routed block of run route-3 (commit a47e2d9), made by
-`make picture`: the SRAM row along the north edge in stream order, split
-around the 16 x 16 um keep-out of the process and voltage monitor, and the
-logic band below it.
+The picture shows the routed block of release 1.0, the layout of route 3
+(made by `make picture`): the SRAM row along the north edge in stream
+order, split around the 16 x 16 um keep-out of the process and voltage
+monitor, and the logic band below it.
 
 ## Status
 
-The block is signed off. `make signoff` rebuilt it from synthesis to GDS
-and views at commit 0b94f26, and the whole sign-off run gave
-**SIGNOFF PASS** (run signoff-6): 32 checks pass, and two have nothing to
-judge (the kit has no antenna rules, and the block holds no hardened
-block). Every own check of the target passed as well. Its figures equal
-those of signoff-5 (commit 0352c05, the same layout), which wrote
-`runs/signoff.csv` and gives the figures below. The
-RTL is frozen at commit d6d4c18 with the outline (die 225.99 x 150.66 um,
-core 221.67 x 146.34 um), and the test command passed its 19 steps on a
-fresh clone of commit 3a55c0c in 10 min 44 s (run ci-5).
+Release 1.0. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
+commit f9dc173 rebuilt the block from synthesis to GDS and views and gave
+**SIGNOFF PASS** (run signoff-7, 11 min 34 s): 30 checks pass, and four
+have nothing to judge (the lock, whose files the clone cannot reach, the kit's
+missing antenna rules, no hardened block inside, and the record, which the
+run wrote). `signoff/pending` is empty, the frozen outline is a goal of the
+locked limits, and every own check passed in the same target. The figures
+below come from that run and equal those of route 3 (commit a47e2d9), whose
+layout every later build has reproduced byte for byte. The RTL is frozen
+at commit d6d4c18 with the outline (die 225.99 x 150.66 um, core
+221.67 x 146.34 um).
 
 Closed: the specification and its review table, the bit-exact model, the
 full RTL at three passes, the testbench with nine runs, coverage and the
 mutation check, constraints for both modes, synthesis, the layout from the
 floorplan to GDS with scan chains stitched and a scripted ECO stage on the
-routed database, the hand-off views (LEF, Liberty at SS and FF, routed
-netlist, SPEF, SDC, pin order), and `make signoff` from a clean checkout.
+routed database, the hand-off views (GDS, LEF, Liberty at SS and FF,
+routed netlist, SPEF, SDC, pin order, latency) with their datasheet
+(`views/README.rst`), the integration notes with the clock, keep-out,
+supply and IR figures of the final layout, the worst paths and hold cells
+by class (runs/paths_by_class.rst), and `make signoff` from a clean
+checkout.
 
-Open: `signoff/pending` holds one item, a locked limit that misstates the
-specification's cell estimate (the planned 100,000 cells are twice the
-specification's 50,000). The platform has no layout for the SRAM, so it
-is a black box in DRC and LVS, and every figure that rests on its
-typical-only model is an estimate. The sign-off mutation check lists two
-control mutants as survivors (95 and 102), which change nothing at the
-ports. The project's SRAM order check catches 102. Mutant 95 left every
-SRAM access of its pass unchanged in all nine bench runs, so no test of
-the block can catch it, but its equivalence is measured, not proved.
+Open: the platform has no layout for the SRAM, so it is an empty cell in
+the GDS and a black box in DRC and LVS, and every figure that rests on its
+typical-only model (paths through an SRAM, power, IR drop) is an estimate.
+The sign-off mutation check lists two control mutants as survivors (95
+and 102), which change nothing at the ports. The project's SRAM order check
+catches 102. MUTANT95_SENTENCE The setup slack fell from +72.1 ps (route
+1) to +48.4 ps in the tree stage's setup repair, and no single change of
+the flow accounts for all of it (runs/paths_by_class.rst, section 5).
 
 Targets against measured results (SS corner, 941 ps). Each figure names
 the run in `runs/` that made it and its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-5, 0352c05 |
-| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-5, 0352c05 |
-| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | latency check, signoff-5, 0352c05 |
-| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-5, 0352c05 |
-| Coverage of lines and branches | at least 90% | 100%, 100% | signoff-5, 0352c05 |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | signoff-5, 0352c05 |
-| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-5, 0352c05 |
-| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,829 after routing | signoff-5, 0352c05 |
-| Setup slack at SS, both modes, extracted | at least 0 | +48.4 ps | signoff-5, 0352c05 |
-| Hold slack at FF, both modes, extracted | at least 0 | +8.6 ps | signoff-5, 0352c05 |
-| ECO on the routed database | placed cells kept | 13 cells added, 0 moved, 26 nets routed again | signoff-5 (frozen), 0352c05 |
-| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.43% (10.0 mV) at 63.4 mW | signoff-5, 0352c05 |
-| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-5, 0352c05 |
-| Committed views equal to a rebuild | equal | 5 of 5 | signoff-5, 0352c05 |
-| Utilization | 55% at the floorplan | 55.1% estimated, 57.0% routed | route-3, a47e2d9; signoff-5 |
-| Outline | 1.5:1 | 225.99 x 150.66 um, 1.500:1 | signoff-5, 0352c05 |
-| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | floorplan check, signoff-5, 0352c05 |
-| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | floorplan check, signoff-5, 0352c05 |
-| SLVT share | at most 32% | 5.5% placed, 4.6% routed | cell check, signoff-5, 0352c05 |
-| Register fanout | at most 32 loads | 26 placed, 27 routed | cell check, signoff-5, 0352c05 |
-| Every arithmetic stage uses 60% of the period | at least 60% at SS | 78.7% to 88.5% on the placed design | stage-share check, signoff-5, 0352c05 |
-| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, signoff-5, 0352c05 |
-| SRAM access order of section 3.2 in every bench run | no miss | 9 of 9 runs, 8 SRAMs each | SRAM order check, signoff-6, 0b94f26 |
-| Own checks catch their planted faults | every fault | 3 of 3 | sign-off faults check, signoff-6, 0b94f26 |
-| Scan shift through every chain of the final netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, signoff-5, 0352c05 |
+| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-7, f9dc173 |
+| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-7, f9dc173 |
+| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | latency check, signoff-7, f9dc173 |
+| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-7, f9dc173 |
+| Coverage of lines and branches | at least 90% | 100%, 100% | signoff-7, f9dc173 |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | signoff-7, f9dc173 |
+| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-7, f9dc173 |
+| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,829 after routing | signoff-7, f9dc173 |
+| Setup slack at SS, both modes, extracted | at least 0 | +48.4 ps | signoff-7, f9dc173 |
+| Hold slack at FF, both modes, extracted | at least 0 | +8.6 ps | signoff-7, f9dc173 |
+| Clock insertion delay, SS and FF | for the chip's tree | mean 184.7 and 107.5 ps, spread 24.9 and 22.0 ps | clock figures, signoff-7, f9dc173 |
+| ECO on the routed database | placed cells kept | 13 cells added, 0 moved, 26 nets routed again | signoff-7 (frozen), f9dc173 |
+| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.43% (10.0 mV) at 63.4 mW, estimate | signoff-7, f9dc173 |
+| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-7, f9dc173 |
+| Committed views equal to a rebuild | equal | 6 of 6 | signoff-7, f9dc173 |
+| Die area, frozen outline | at most 34,048 um2 | 34,047.7 um2 (225.99 x 150.66 um, 1.500:1) | signoff-7 (goals), f9dc173 |
+| Utilization | 55% at the floorplan | 55.1% estimated, 57.0% routed | signoff-7, f9dc173 |
+| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | floorplan check, signoff-7, f9dc173 |
+| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | floorplan check, signoff-7, f9dc173 |
+| SLVT share | at most 32% | 5.5% placed, 4.6% routed | cell check, signoff-7, f9dc173 |
+| Register fanout | at most 32 loads | 26 placed, 27 routed | cell check, signoff-7, f9dc173 |
+| Every arithmetic stage uses 60% of the period | at least 60% at SS | 81.0% to 89.0% on the final layout (78.7% to 88.5% placed) | stage-share check, signoff-7, f9dc173 |
+| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, signoff-7, f9dc173 |
+| SRAM access order of section 3.2 in every bench run | no miss | 9 of 9 runs, 8 SRAMs each | SRAM order check, signoff-7, f9dc173 |
+| Own checks catch their planted faults | every fault | 3 of 3 | sign-off faults check, signoff-7, f9dc173 |
+| Scan shift through every chain of the final netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, signoff-7, f9dc173 |
 
 The block is one flat level, so no flat timing across a hierarchy arises.
 
@@ -93,7 +98,9 @@ design and bench checks, the mutation check and coverage, synthesis, the
 layout through detailed placement, the equivalence check of the placed
 netlist against the RTL, the early sign-off of the placed design, the
 SLVT and fanout check and the stage-share check of the placed design, the
-layout to GDS with its ECO stage, the views and the sign-off command's
+layout to GDS with its ECO stage, the stage-share check of the final
+layout with its extraction, the clock tree figures, the views and the
+sign-off command's
 check that they equal the committed ones, the floorplan, SLVT and fanout
 checks of the final DEF, a four-state simulation in which no control
 output may be unknown after a reset of the minimum length, the SRAM
@@ -105,10 +112,12 @@ counts of passed and failed steps. CI runs it through `.ci/run`.
 `make signoff` is the sign-off target. It rebuilds synthesis, the layout
 to GDS and the views, proves the final netlist equal to the RTL, runs the
 whole sign-off command (`signoff run signoff/meltwater.toml`, both modes
-at SS, TT and FF) and then the project's own checks, and reports every
+at SS, TT and FF) and then the project's own checks, the clock tree
+figures and the report of paths and hold cells by class, and reports every
 step even after a failure. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the main figures. It takes
-about 20 minutes on 15 cores.
+about 12 minutes on 15 cores. `signoff run signoff/meltwater.toml --release`
+applies the release bars to what is built.
 
 Other targets: `make model`, `make cases` (writes `tests/cases/` again from
 the model), `make bench` (the testbench runs in Verilator), `make synth`,
@@ -116,7 +125,8 @@ the model), `make bench` (the testbench runs in Verilator), `make synth`,
 `make equivalence`, `make early`, `make views`, `make views-commit` (copies
 the committed views after a layout change), `make picture`,
 `make four-state`, `make sram-order`, `make scan-shift`, `make check-floorplan`,
-`make check-cells`, `make check-stage-share`, `make check-latency`.
+`make check-cells`, `make check-stage-share`, `make check-stage-share-final`,
+`make clock-figures`, `make report-classes`, `make check-latency`.
 
 Make `build/` a link to a folder with room (the layout databases take
 about a gigabyte); results are rebuilt from committed files.
