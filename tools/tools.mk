@@ -232,3 +232,6 @@ scan-shift: $(SCAN_SIM_NETLIST)
 	    --extra tb/models/fakeram_256x128.v tests/scan/scan_shift_tb.sv
 	$(SIM_TOOL) sim -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb --seed 1 -nospecify > $(SCAN_SIM_DIR)/run.log 2>&1; \
 	    status=$$?; grep -E 'scan shift|SCAN SHIFT|^chain' $(SCAN_SIM_DIR)/run.log; exit $$status
+
+# Sequential check of mutant 95 against the RTL
+include tools/mutant95/mutant95.mk
