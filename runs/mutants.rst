@@ -91,3 +91,43 @@ fault check plants each in a copy of the project and passed: the order
 check passes on the clean copy and fails on each patched one with the
 expected message. The sign-off mutation check itself does not run the
 order check, so it still lists 95 and 102 as survivors.
+
+Mutants 5: a sequential check of mutant 95
+------------------------------------------
+
+The sign-off mutation run (version 1.6d) names mutant 95 exactly: the term
+``(residual_word == 7'd97) & (residual_slot == 4'd4)`` of ``word_complete``
+in ``rtl/mw_pass_store.v``, line 213, inverted in
+``g_pass[2].u_pass_store`` only. It lies in the pass 3 store, not in the
+correction pass as the first reading had it. ``make mutant-95`` applies it
+to a copy of the RTL, synthesizes the copy and checks it against the
+unchanged RTL with the equivalence tool's sequential mode, from one reset
+cycle. The results are listed below.
+
+==========================================  ===========  ====================================================
+Run                                         Wall time    Outcome
+==========================================  ===========  ====================================================
+whole block, macro pins unchanged           48 s         different at the even macro's address in frame 16,
+                                                         while the macro is not enabled
+whole block, idle macro pins held at zero   38 min       no answer (exit 2), the time budget used up
+pass 3 store alone, idle pins held at zero  16 min       no answer (exit 2), no relation between registers
+control mutant 0, pass 3 store alone        2 s          different at the even macro's enable, frame 2
+control mutant 0, whole block               44 s         different at the even macro's enable, frame 14
+==========================================  ===========  ====================================================
+
+The mutant drives the pending word register, which sets the even macro's
+address even in cycles in which the macro is not enabled, so a comparison
+at the macro pins differs at once. Both copies were therefore given a
+patch that holds an idle macro's address and write data at zero, which
+the macro's model ignores. With it, the tool found no difference and gave
+no proof. The pending word register really differs between the copies, and
+a proof needs an invariant that ties it to the column counters, which the
+tool's search did not find. The tool reports no bound or induction depth,
+so none can be given. The pass 3 store reaches the rest of the block only
+through its ports and its two macros, so a proof on it would have covered
+every point that the change can reach.
+
+Mutant 95 therefore stays measured, not proved: every SRAM access of pass
+3 is equal over the nine bench runs (Mutants 4), and the sequential check
+neither proved it nor found a difference. The control, mutant 0 of the
+same module, which the bench catches, was found different on both scopes.

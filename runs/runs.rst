@@ -35,6 +35,7 @@ ci-5       3a55c0c  test command        +42.1      0           +10.2  0         
 share-1    3a71178  stage share, final  +42.1      0           +10.2  0         0      47,829 routed   stage_share
 classes-1  f3b8d0f  path classes        +42.1      0           +10.2  0         0      47,829 routed   paths_by_class
 signoff-7  f9dc173  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff3
+mutant95-1 9342f70  sequential check    n/a        n/a         n/a    n/a       n/a    pass 3 store    mutants
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in

@@ -46,7 +46,10 @@ the GDS and a black box in DRC and LVS, and every figure that rests on its
 typical-only model (paths through an SRAM, power, IR drop) is an estimate.
 The sign-off mutation check lists two control mutants as survivors (95
 and 102), which change nothing at the ports. The project's SRAM order check
-catches 102. MUTANT95_SENTENCE The setup slack fell from +72.1 ps (route
+catches 102. Mutant 95 left every SRAM access of its pass unchanged in all nine bench
+runs, and the sequential equivalence check from reset (`make mutant-95`)
+neither proved it equal nor found a difference (runs/mutants.rst), so it is
+measured, not proved. The setup slack fell from +72.1 ps (route
 1) to +48.4 ps in the tree stage's setup repair, and no single change of
 the flow accounts for all of it (runs/paths_by_class.rst, section 5).
 
