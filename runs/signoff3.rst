@@ -73,3 +73,11 @@ The mutation check still lists mutants 95 and 102 as survivors, in
 project's SRAM order check catches 102 (runs/mutants.rst). DRC ran on 74 of
 the die's 368 windows, as the command draws them, and the SRAM stayed a
 black box in DRC and LVS.
+
+5. Test command
+---------------
+
+Run ci-6 was ``.ci/run`` on a fresh clone of commit 4876b41 with an empty
+home folder, as CI runs it. All 21 steps of the test command passed in
+406 s (6 min 46 s), among them the new stage-share check of the final
+layout and the clock figures, and the final DEF had route 3's checksum.
