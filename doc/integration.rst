@@ -15,7 +15,7 @@ Meltwater-IBP interface.
 The block has one clock, ``clk``, shared with its neighbours, and no generated
 clock. It runs at 941 ps in the functional mode and at 5 ns in the scan shift
 mode. The pin is at the middle of the south edge, and the block builds its own
-tree from it, with 370 clock buffers.
+tree from it, with 370 clock buffers (route 3, commit a47e2d9).
 
 The chip balances its own tree to the block's insertion delay, measured from
 the ``clk`` pin to the register clock pins on the final layout with its own
@@ -39,7 +39,7 @@ The skews are the timer's, over every pair of registers, clock gates and
 SRAMs that a path joins, with the pessimism removal taken and the
 uncertainty left out. The worst setup skew lies between a register of the
 control unit and a clock gate of the configuration, which has +343 ps of
-setup slack. The port budgets of section 2 count from the register
+setup slack (run classes-1). The port budgets of section 2 count from the register
 nearest the mean at SS.
 
 ``rst_n`` is active low and synchronous to ``clk``. The top must drive it from
@@ -85,7 +85,7 @@ The top level places its process and voltage monitor in a 16 x 16 um keep-out
 at 40% of the block width from the west edge and at mid-height. In block
 coordinates (um, origin at the lower left corner of the outline) the
 keep-out and its 2 um halo are the boxes listed below, read from the final
-DEF.
+DEF of run signoff-7.
 
 =======================  ======================================  ===========================
 Box                      Lower left to upper right (um)          Holds
@@ -102,8 +102,9 @@ RTL freeze, so the boxes do not move.
 =======
 
 The supply pins ``VDD`` and ``VSS`` are vertical M9 straps over the full
-height of the block, from y = 2.151 to 148.509 um. Each strap is 1.6 um wide,
-and the straps of one net repeat every 10.8 um. The 21 ``VSS`` straps begin
+height of the block, from y = 2.151 to 148.509 um, as the abstract of run
+signoff-7 gives them. Each strap is 1.6 um wide, and the straps of one net
+repeat every 10.8 um. The 21 ``VSS`` straps begin
 at x = 2.36 um and the 20 ``VDD`` straps at x = 7.76 um (left edges), so
 each ``VDD`` strap lies 3.8 um to the right of a ``VSS`` strap. The chip's
 upper grid lands on them at that pitch.
