@@ -210,7 +210,7 @@ sram-order:
 equivalence: eqcheck
 
 check-tools:
-	@for tool in signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad verilator yosys; do \
+	@for tool in signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) openroad verilator yosys sby yices-smt2; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing ASAP7 platform under FLOW_HOME"; exit 1; }
