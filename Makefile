@@ -12,6 +12,7 @@ include flow/views.mk
 include tests/bench.mk
 include tests/unit/unit.mk
 include scripts/checks.mk
+include tests/mutant95/mutant95_proof.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/meltwater.toml

@@ -643,6 +643,8 @@ Stage share                 every arithmetic stage's worst path uses at least   
 Latency                     the workload run's latency equals L (section 2.3)     RTL
 SRAM access order           no unused word accessed, no word read or written      RTL, every bench run
                             twice in a row (section 3.2)
+Mutant 95 proof             the surviving mutant of the pass 3 store equals the   RTL, pass 3 store
+                            RTL at the store's ports and macro pins
 ==========================  ====================================================  ==========================
 
 Gate-level simulation uses the project's SRAM model (section 3.2). Mutants

@@ -127,7 +127,58 @@ so none can be given. The pass 3 store reaches the rest of the block only
 through its ports and its two macros, so a proof on it would have covered
 every point that the change can reach.
 
-Mutant 95 therefore stays measured, not proved: every SRAM access of pass
-3 is equal over the nine bench runs (Mutants 4), and the sequential check
-neither proved it nor found a difference. The control, mutant 0 of the
+The equivalence tool thus neither proved mutant 95 nor found a
+difference, and the proof of Mutants 6 was made with open tools instead. The control, mutant 0 of the
 same module, which the bench catches, was found different on both scopes.
+
+Mutants 6: mutant 95 proved equal by induction
+----------------------------------------------
+
+Because the equivalence tool gave no answer, the same cut was checked
+with the open formal tools (``make mutant-95-proof``,
+``tests/mutant95/``). Yosys reads both copies of the pass 3 store, each
+with the idle pin patch, cuts both SRAM macros to ports and builds a
+miter that compares the store's outputs and every input pin of both
+macros (enable, write enable, address, write data, clock) in every cycle.
+The macros' read data are free inputs shared by both copies, so a pass
+holds for any read data. Both copies start from one unknown state, since
+the mutant is the same silicon with one gate changed: every register of
+the mutant reads the golden copy's value in the first cycle. Reset is
+assumed high in the first cycle and is free after it.
+
+Two kinds of auxiliary assertion are added, and the engine proves them with
+the miter rather than assuming them: every register pair other than the
+pending flag and the pending word is equal, and a lemma ties the three
+column counters of the store to each other and the pending flag and word
+of both copies to the residual column (``tests/mutant95/store_lemma.v``).
+With them the miter is 2-inductive. The results are listed below.
+
+=====================================  ===========  ====================================================
+Run                                    Wall time    Outcome
+=====================================  ===========  ====================================================
+mutant 95, k-induction (depth 2)       7 s          proved: base case and induction pass
+control mutant 0                       2 s          fails the base case with a trace, at the reset cycle
+late control, row-end word one early   3 s          base case passes, induction fails, no proof (exit 1)
+mutant 95, PDR, same miter             28 min       no answer at frame 72, stopped
+=====================================  ===========  ====================================================
+
+The engine's summary for mutant 95 reads:
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+Mutant 95 is therefore proved equal to the RTL at the ports of the pass 3
+store and at the pins of its two macros, with an idle macro's address and
+write data held at zero in both copies. The store reaches the rest of the
+block only through these, so the mutant changes nothing that the block
+does, but the proof rests on the macro ignoring its address and write
+data while it is not enabled, which the macro's simulation model does
+and its Liberty does not state. The lemma names registers and the
+976-column row, so a change of the store needs it revised. The late
+control shows that a change that the bench catches long after reset ends
+the proof without a pass; it gives no trace, because k-induction at depth
+2 does not reach it. The proof runs in both test suites.

@@ -33,6 +33,7 @@ case $suite in
             "cells-final:check-cells CELLS_DEF=build/flow/final.def"
             "four-state:four-state"
             "sram-order:sram-order"
+            "mutant-95:mutant-95-proof"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
         )
@@ -53,6 +54,7 @@ case $suite in
             "classes:report-classes"
             "four-state:four-state"
             "sram-order:sram-order"
+            "mutant-95:mutant-95-proof"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
         )

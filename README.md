@@ -46,10 +46,10 @@ the GDS and a black box in DRC and LVS, and every figure that rests on its
 typical-only model (paths through an SRAM, power, IR drop) is an estimate.
 The sign-off mutation check lists two control mutants as survivors (95
 and 102), which change nothing at the ports. The project's SRAM order check
-catches 102. Mutant 95 left every SRAM access of its pass unchanged in all nine bench
-runs, and the sequential equivalence check from reset (`make mutant-95`)
-neither proved it equal nor found a difference (runs/mutants.rst), so it is
-measured, not proved. The setup slack fell from +72.1 ps (route
+catches 102. Mutant 95 is proved equal to the RTL by k-induction on the pass 3
+store and its macro pins (`make mutant-95-proof`), with an idle macro's
+address and write data held at zero in both copies; the equivalence
+tool's own sequential check gave no answer (runs/mutants.rst). The setup slack fell from +72.1 ps (route
 1) to +48.4 ps in the tree stage's setup repair, and no single change of
 the flow accounts for all of it (runs/paths_by_class.rst, section 5).
 
@@ -109,7 +109,7 @@ checks of the final DEF, a four-state simulation in which no control
 output may be unknown after a reset of the minimum length, the SRAM
 access order check of every bench run, a scan shift
 simulation of the final netlist through all eight chains, and the latency
-check of the workload run. It prints one line a step and closes with the
+check of the workload run, and the proof of mutant 95. It prints one line a step and closes with the
 counts of passed and failed steps. CI runs it through `.ci/run`.
 
 `make signoff` is the sign-off target. It rebuilds synthesis, the layout
@@ -129,7 +129,8 @@ the model), `make bench` (the testbench runs in Verilator), `make synth`,
 the committed views after a layout change), `make picture`,
 `make four-state`, `make sram-order`, `make scan-shift`, `make check-floorplan`,
 `make check-cells`, `make check-stage-share`, `make check-stage-share-final`,
-`make clock-figures`, `make report-classes`, `make check-latency`.
+`make clock-figures`, `make report-classes`, `make check-latency`,
+`make mutant-95` and `make mutant-95-proof`.
 
 Make `build/` a link to a folder with room (the layout databases take
 about a gigabyte); results are rebuilt from committed files.
