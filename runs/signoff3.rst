@@ -81,3 +81,19 @@ Run ci-6 was ``.ci/run`` on a fresh clone of commit 4876b41 with an empty
 home folder, as CI runs it. All 21 steps of the test command passed in
 406 s (6 min 46 s), among them the new stage-share check of the final
 layout and the clock figures, and the final DEF had route 3's checksum.
+
+6. Release candidate 8bdc74d
+----------------------------
+
+Commit 8bdc74d was checked as a release candidate on fresh clones. Run
+signoff-8, ``make signoff SIGNOFF_FLAGS=--record`` in a clone beside the
+project, where the lock can be compared, gave SIGNOFF PASS with 31 checks
+passing (lock included) and antenna, levels and record not applicable, and
+all 16 steps passed in 846 s. Run rel-0, ``signoff run
+signoff/meltwater.toml --release`` on that build, gave SIGNOFF PASS with
+32 checks passing and antenna and levels not applicable, in 546 s. Run
+ci-7, the test command on another fresh clone with an empty home folder,
+passed its 21 steps in 564 s. Every figure equalled signoff-7's, and the
+final DEF had route 3's checksum. The proof of mutant 95 (Mutants 6 of the
+mutation record) followed this candidate, so the release was checked
+again on the commit that carries it.
