@@ -19,7 +19,7 @@ tree from it, with 370 clock buffers (route 3, commit a47e2d9).
 
 The chip balances its own tree to the block's insertion delay, measured from
 the ``clk`` pin to the register clock pins on the final layout with its own
-extraction (``make clock-figures``, a step of run signoff-7). The figures
+extraction (``make clock-figures``, a step of run signoff-9). The figures
 are listed below in ps.
 
 =============================================  ========  ========
@@ -85,7 +85,7 @@ The top level places its process and voltage monitor in a 16 x 16 um keep-out
 at 40% of the block width from the west edge and at mid-height. In block
 coordinates (um, origin at the lower left corner of the outline) the
 keep-out and its 2 um halo are the boxes listed below, read from the final
-DEF of run signoff-7.
+DEF of run signoff-9.
 
 =======================  ======================================  ===========================
 Box                      Lower left to upper right (um)          Holds
@@ -103,14 +103,14 @@ RTL freeze, so the boxes do not move.
 
 The supply pins ``VDD`` and ``VSS`` are vertical M9 straps over the full
 height of the block, from y = 2.151 to 148.509 um, as the abstract of run
-signoff-7 gives them. Each strap is 1.6 um wide, and the straps of one net
+signoff-9 gives them. Each strap is 1.6 um wide, and the straps of one net
 repeat every 10.8 um. The 21 ``VSS`` straps begin
 at x = 2.36 um and the 20 ``VDD`` straps at x = 7.76 um (left edges), so
 each ``VDD`` strap lies 3.8 um to the right of a ``VSS`` strap. The chip's
 upper grid lands on them at that pitch.
 
 The block's static IR drop, measured by the sign-off run on the final
-layout with ideal supplies at these pins (run signoff-7), is 1.43% (10.0 mV)
+layout with ideal supplies at these pins (run signoff-9), is 1.43% (10.0 mV)
 on ``VDD`` and 1.25% (8.8 mV) on ``VSS``, at 63.4 mW and with each SRAM
 counted at 1.5 mW. The drop of the chip's grid down to the pins adds to the
 block's, so the chip's grid may drop at most the rest of the
@@ -144,7 +144,7 @@ Latency            4,903 beats, 4,905 cycles with a position beat every cycle
 =================  ==========================================================
 
 The timing models hold no derate, so the chip derates the block as one
-cell. Sign-off reads hold at FF with 8.6 ps to spare (run signoff-7), which
+cell. Sign-off reads hold at FF with 8.6 ps to spare (run signoff-9), which
 covers the 4 to 6 ps by which flat timing at a top can read a block's hold
 worse than the block alone.
 No view is written for the scan shift mode, whose port
@@ -228,7 +228,7 @@ a beat stays shifted until this is done.
 The quad of position p leaves two cycles after the beat of position p + L is
 accepted, with L = (``PASSES`` + 2) x 976 + D = 4,903 beats, as given in the
 Meltwater-IBP specification, section 2.3, and measured by the workload run
-(latency check, run signoff-7). The latency is constant in beats, not in
+(latency check, run signoff-9). The latency is constant in beats, not in
 cycles. While the reader sends a position beat every cycle, the quad leaves
 4,905 cycles after the beat of position p, and every idle or configuration
 cycle in between adds one cycle.
@@ -255,4 +255,4 @@ timed with the scan shift budgets of section 2. ``scan_out`` of chains 0,
 and 7 give the bit itself, as the chain list written by the flow
 (``scan_chains.txt``) states. The scan shift simulation of the final
 netlist shifted 2,053 bits through all eight chains with none wrong (run
-signoff-7). No test patterns are generated for the block.
+signoff-9). No test patterns are generated for the block.

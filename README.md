@@ -18,17 +18,18 @@ monitor, and the logic band below it.
 
 ## Status
 
-Release 1.0. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of
-commit f9dc173 rebuilt the block from synthesis to GDS and views and gave
-**SIGNOFF PASS** (run signoff-7, 11 min 34 s): 30 checks pass, and four
-have nothing to judge (the lock, whose files the clone cannot reach, the kit's
-missing antenna rules, no hardened block inside, and the record, which the
-run wrote). `signoff/pending` is empty, the frozen outline is a goal of the
-locked limits, and every own check passed in the same target. The figures
-below come from that run and equal those of route 3 (commit a47e2d9), whose
-layout every later build has reproduced byte for byte. The RTL is frozen
-at commit d6d4c18 with the outline (die 225.99 x 150.66 um, core
-221.67 x 146.34 um).
+Release 1.0 is commit df435a6, tagged `v1.0`. On fresh clones of that
+commit `make signoff SIGNOFF_FLAGS=--record` rebuilt the block from
+synthesis to GDS and views and gave **SIGNOFF PASS** with all 17 steps
+passing (run signoff-9, 13 min 9 s), `signoff run signoff/meltwater.toml
+--release` on that build gave **SIGNOFF PASS** with nothing open (run
+rel-1: 32 checks pass, antenna and levels have nothing to judge), and the
+test command passed its 22 steps in 7 min 52 s (run ci-8). The release
+record is runs/release_1_0.rst. `signoff/pending` is empty, and the frozen
+outline is a goal of the locked limits. The figures below come from
+signoff-9 and equal those of route 3 (commit a47e2d9), whose final DEF
+each of these builds reproduced. The RTL is frozen at commit d6d4c18 with
+the outline (die 225.99 x 150.66 um, core 221.67 x 146.34 um).
 
 Closed: the specification and its review table, the bit-exact model, the
 full RTL at three passes, the testbench with nine runs, coverage and the
@@ -58,32 +59,32 @@ the run in `runs/` that made it and its commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-7, f9dc173 |
-| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-7, f9dc173 |
-| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | latency check, signoff-7, f9dc173 |
-| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-7, f9dc173 |
-| Coverage of lines and branches | at least 90% | 100%, 100% | signoff-7, f9dc173 |
-| Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | signoff-7, f9dc173 |
-| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-7, f9dc173 |
-| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,829 after routing | signoff-7, f9dc173 |
-| Setup slack at SS, both modes, extracted | at least 0 | +48.4 ps | signoff-7, f9dc173 |
-| Hold slack at FF, both modes, extracted | at least 0 | +8.6 ps | signoff-7, f9dc173 |
-| Clock insertion delay, SS and FF | for the chip's tree | mean 184.7 and 107.5 ps, spread 24.9 and 22.0 ps | clock figures, signoff-7, f9dc173 |
-| ECO on the routed database | placed cells kept | 13 cells added, 0 moved, 26 nets routed again | signoff-7 (frozen), f9dc173 |
-| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.43% (10.0 mV) at 63.4 mW, estimate | signoff-7, f9dc173 |
-| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-7, f9dc173 |
-| Committed views equal to a rebuild | equal | 6 of 6 | signoff-7, f9dc173 |
-| Die area, frozen outline | at most 34,048 um2 | 34,047.7 um2 (225.99 x 150.66 um, 1.500:1) | signoff-7 (goals), f9dc173 |
-| Utilization | 55% at the floorplan | 55.1% estimated, 57.0% routed | signoff-7, f9dc173 |
-| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | floorplan check, signoff-7, f9dc173 |
-| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | floorplan check, signoff-7, f9dc173 |
-| SLVT share | at most 32% | 5.5% placed, 4.6% routed | cell check, signoff-7, f9dc173 |
-| Register fanout | at most 32 loads | 26 placed, 27 routed | cell check, signoff-7, f9dc173 |
-| Every arithmetic stage uses 60% of the period | at least 60% at SS | 81.0% to 89.0% on the final layout (78.7% to 88.5% placed) | stage-share check, signoff-7, f9dc173 |
-| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, signoff-7, f9dc173 |
-| SRAM access order of section 3.2 in every bench run | no miss | 9 of 9 runs, 8 SRAMs each | SRAM order check, signoff-7, f9dc173 |
-| Own checks catch their planted faults | every fault | 3 of 3 | sign-off faults check, signoff-7, f9dc173 |
-| Scan shift through every chain of the final netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, signoff-7, f9dc173 |
+| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | signoff-9, df435a6 |
+| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | signoff-9, df435a6 |
+| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | latency check, signoff-9, df435a6 |
+| Bench runs on the RTL | all pass | 9 of 9 runs pass | signoff-9, df435a6 |
+| Coverage of lines and branches | at least 90% | 100%, 100% | signoff-9, df435a6 |
+| Mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 | signoff-9, df435a6 |
+| Gate-level bench on the synthesized and routed netlists | all pass | 18 of 18 items | signoff-9, df435a6 |
+| Cells (PASSES = 3) | about 50,000 placed | 39,587 synthesized, 47,829 after routing | signoff-9, df435a6 |
+| Setup slack at SS, both modes, extracted | at least 0 | +48.4 ps | signoff-9, df435a6 |
+| Hold slack at FF, both modes, extracted | at least 0 | +8.6 ps | signoff-9, df435a6 |
+| Clock insertion delay, SS and FF | for the chip's tree | mean 184.7 and 107.5 ps, spread 24.9 and 22.0 ps | clock figures, signoff-9, df435a6 |
+| ECO on the routed database | placed cells kept | 13 cells added, 0 moved, 26 nets routed again | signoff-9 (frozen), df435a6 |
+| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 1.43% (10.0 mV) at 63.4 mW, estimate | signoff-9, df435a6 |
+| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | signoff-9, df435a6 |
+| Committed views equal to a rebuild | equal | 6 of 6 | signoff-9, df435a6 |
+| Die area, frozen outline | at most 34,048 um2 | 34,047.7 um2 (225.99 x 150.66 um, 1.500:1) | signoff-9 (goals), df435a6 |
+| Utilization | 55% at the floorplan | 55.1% estimated, 57.0% routed | signoff-9, df435a6 |
+| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | floorplan check, signoff-9, df435a6 |
+| Signal routing layers | M1 to M7 | M2 to M7 signal, M4 to M7 clock | floorplan check, signoff-9, df435a6 |
+| SLVT share | at most 32% | 5.5% placed, 4.6% routed | cell check, signoff-9, df435a6 |
+| Register fanout | at most 32 loads | 26 placed, 27 routed | cell check, signoff-9, df435a6 |
+| Every arithmetic stage uses 60% of the period | at least 60% at SS | 81.0% to 89.0% on the final layout (78.7% to 88.5% placed) | stage-share check, signoff-9, df435a6 |
+| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | four-state check, signoff-9, df435a6 |
+| SRAM access order of section 3.2 in every bench run | no miss | 9 of 9 runs, 8 SRAMs each | SRAM order check, signoff-9, df435a6 |
+| Own checks catch their planted faults | every fault | 3 of 3 | sign-off faults check, signoff-9, df435a6 |
+| Scan shift through every chain of the final netlist | every bit | 2,053 of 2,053 bits over 8 chains | scan shift simulation, signoff-9, df435a6 |
 
 The block is one flat level, so no flat timing across a hierarchy arises.
 
