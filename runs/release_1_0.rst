@@ -143,3 +143,10 @@ command makes. The proof of mutant 95 covers the pass 3 store with its
 macro pins and assumes that an idle macro ignores its address and write
 data. No test patterns are generated for the scan chains, and the timing
 views hold no scan shift mode.
+
+6. After the tag
+----------------
+
+The commit that adds this record changes only documents and run records.
+The test command on a fresh clone of it (run ci-9, commit 1c0db73, empty
+home folder) passed its 22 steps in 461 s.
