@@ -502,15 +502,16 @@ set end_classes [list \
     "output port"       $outputs \
     "clock gate enable" $gate_pins]
 
-# Worst hold slack at FF of each endpoint class, or "" where no path
-proc hold_by_class {} {
+# Worst slack and its endpoint for each endpoint class, left out where
+# the class has no path
+proc worst_by_class {delay corner} {
     global end_classes
     set slacks [dict create]
     foreach {class pins} $end_classes {
         if {[llength $pins] == 0} {
             continue
         }
-        set path [lindex [find_timing_paths -path_delay min -corner fast -to $pins -group_path_count 1] 0]
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1] 0]
         if {$path ne ""} {
             dict set slacks $class [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
         }
@@ -518,23 +519,6 @@ proc hold_by_class {} {
     return $slacks
 }
 
-proc setup_by_class {} {
-    global end_classes
-    set slacks [dict create]
-    foreach {class pins} $end_classes {
-        if {[llength $pins] == 0} {
-            continue
-        }
-        set path [lindex [find_timing_paths -path_delay max -corner slow -to $pins -group_path_count 1] 0]
-        if {$path ne ""} {
-            dict set slacks $class [get_property $path slack]
-        }
-    }
-    return $slacks
-}
-
-# Ends of each class with hold slack at FF below 0 and below the tree
-# stage's hold margin
 proc hold_ends_by_class {} {
     global end_classes tree_hold_margin
     set counts [dict create]
@@ -556,7 +540,7 @@ proc hold_ends_by_class {} {
     return $counts
 }
 
-set hold_layout [hold_by_class]
+set hold_layout [worst_by_class min fast]
 
 # ======================================================================
 # SLVT cells by setup slack at SS
@@ -602,8 +586,8 @@ line ""
 # estimates, because the extracted parasitics do not cover the nets
 # that the removal joins.
 estimate_parasitics -placement
-set hold_with [hold_by_class]
-set setup_with [setup_by_class]
+set hold_with [worst_by_class min fast]
+set setup_with [worst_by_class max slow]
 set hold_names {}
 foreach inst $hold_cells {
     lappend hold_names [$inst getName]
@@ -616,9 +600,9 @@ if {[llength $hold_names]} {
     set removed [expr {$cells_before - [cell_count]}]
 }
 estimate_parasitics -placement
-set hold_without [hold_by_class]
+set hold_without [worst_by_class min fast]
 set ends_without [hold_ends_by_class]
-set setup_without [setup_by_class]
+set setup_without [worst_by_class max slow]
 if {$removed == 0} {
     fail "no hold cell could be removed"
 }
