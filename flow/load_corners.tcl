@@ -89,13 +89,7 @@ proc register_clock_arrivals {} {
 
 # Mean of early and late rising arrival at a pin
 proc clock_pin_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-    set head "(clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "no clock arrival read at [get_full_name [get_pins $pin]]"
-    }
-    expr {($early + $late) / 2}
+    mean [clock_rise_arrival [get_pins $pin] $corner]
 }
 
 proc mean {values} {

@@ -49,13 +49,7 @@ proc launch_arrival {start} {
     if {[llength $clock_pin] == 0} {
         error "no clock pin at the start of a stage path: [get_full_name $start]"
     }
-    with_output_to_variable text [list report_arrival -digits 6 $clock_pin]
-    set head "(clk ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "no clock arrival read at [get_full_name $clock_pin]"
-    }
-    return $late
+    lindex [clock_rise_arrival $clock_pin] 1
 }
 
 set report [open $stage_output.rpt w]
