@@ -150,3 +150,11 @@ views hold no scan shift mode.
 The commit that adds this record changes only documents and run records.
 The test command on a fresh clone of it (run ci-9, commit 1c0db73, empty
 home folder) passed its 22 steps in 461 s.
+
+Two later commits merged repeated code without a change of behaviour:
+the twin setup and hold searches of the class report (e59f4cb, report
+byte-identical) and the three copies of the clock arrival reader of the
+layout scripts (21b0ad1, final DEF with the same checksum and every
+stage summary and clock report unchanged). The test command on a fresh
+clone of 21b0ad1 (run ci-10) passed its 22 steps in 435 s. These commits
+come after the tag, so release 1.0 stays df435a6.

@@ -45,6 +45,7 @@ ci-8       df435a6  test command        +42.1      0           +10.2  0         
 signoff-9  df435a6  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   release_1_0
 rel-1      df435a6  release bars        +48.4      0           +8.6   0         0      47,829 routed   release_1_0
 ci-9       1c0db73  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
+ci-10      21b0ad1  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
 =========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -53,5 +54,5 @@ and cts-1B) ran in a scratch session outside the flow, on the database of
 place-1; their hold figures are at FF. Placed cell counts leave out
 the 2,259 taps and end caps and the eight SRAMs. Route figures are the
 flow's own, on its single extraction; sign-off rows give the command's
-figures, from its own extraction at each corner. Runs ci-3 to ci-9 are
+figures, from its own extraction at each corner. Runs ci-3 to ci-10 are
 the test command on a fresh clone with an empty home folder, as CI runs it.
