@@ -133,6 +133,7 @@ module meltwater #(
     ) u_control (
         .clk            (clk),
         .reset          (reset_control),
+        .scan_en        (scan_en),
         .advance        (advance[0]),
         .kind           (beat_kind),
         .last           (beat_last),
@@ -164,6 +165,7 @@ module meltwater #(
     mw_input_store u_input_store (
         .clk        (clk),
         .reset      (reset_front),
+        .scan_en    (scan_en),
         .advance    (advance[1]),
         .column     (column),
         .phase      (phase),
@@ -189,6 +191,7 @@ module meltwater #(
     mw_interpolator u_interpolator (
         .clk            (clk),
         .reset          (reset_front),
+        .scan_en        (scan_en),
         .advance        (advance[2]),
         .row_in         (row_history[7*2 +: 7]),
         .snapshot_htaps (snapshot_htaps),
@@ -219,6 +222,7 @@ module meltwater #(
     ) u_noise_position (
         .clk        (clk),
         .reset      (reset_front),
+        .scan_en    (scan_en),
         .advance    (advance[2]),
         .row_in     (row_history[7*3 +: 7]),
         .column     (noise_column),
@@ -231,20 +235,25 @@ module meltwater #(
         .right_next (noise_next)
     );
 
-    reg [2:0] noise_shift;
+    reg  [2:0] noise_shift;
+    wire       noise_shift_clk;
 
-    always @(posedge clk) begin
-        if (reset_front) begin
-            noise_shift <= 3'd2;
-        end else if (noise_load & row_history[7*3 + FIRST_ROW]) begin
-            noise_shift <= snapshot_shift;
-        end
+    mw_clock_gate u_noise_shift_gate (
+        .clk       (clk),
+        .enable    ((noise_load & row_history[7*3 + FIRST_ROW]) | reset_front),
+        .scan_en   (scan_en),
+        .gated_clk (noise_shift_clk)
+    );
+
+    always @(posedge noise_shift_clk) begin
+        noise_shift <= reset_front ? 3'd2 : snapshot_shift;
     end
 
     wire [4:0] noise_index;
 
     mw_noise_estimator u_noise_estimator (
         .clk         (clk),
+        .scan_en     (scan_en),
         .advance     (advance[2]),
         .above       (noise_row[TOP] ? row3 : row4),
         .centre      (row3),
@@ -261,6 +270,7 @@ module meltwater #(
         .DEPTH(INDEX_LAG - 2 - NOISE_LATENCY)
     ) u_index_delay (
         .clk      (clk),
+        .scan_en  (scan_en),
         .advance  (advance[2]),
         .data_in  (noise_index),
         .data_out (index_live)
@@ -290,6 +300,7 @@ module meltwater #(
                 .DEPTH(FIRST_PASS_LAG + PASS_LAG * lane - 1)
             ) u_sample_delay (
                 .clk      (clk),
+                .scan_en  (scan_en),
                 .advance  (advance[7]),
                 .data_in  (stored_rows[10*lane +: 10]),
                 .data_out (pass_sample[10*lane +: 10])
@@ -302,6 +313,7 @@ module meltwater #(
                 .DEPTH(FIRST_PASS_LAG + PASS_LAG * lane + 2 - INDEX_LAG)
             ) u_index_delay (
                 .clk      (clk),
+                .scan_en  (scan_en),
                 .advance  (advance[7]),
                 .data_in  (index_rows[5*lane +: 5]),
                 .data_out (pass_index[5*lane +: 5])
@@ -321,6 +333,7 @@ module meltwater #(
             ) u_pass_store (
                 .clk             (clk),
                 .reset           (reset_passes),
+                .scan_en         (scan_en),
                 .advance         (advance[3 + pass]),
                 .quad_in         (estimate[48*pass +: 48]),
                 .residual_in     (residual),
@@ -333,6 +346,7 @@ module meltwater #(
             ) u_correction_pass (
                 .clk             (clk),
                 .reset           (reset_passes),
+                .scan_en         (scan_en),
                 .advance         (advance[3 + pass]),
                 .row_in          (row_history[7*(3 + pass) +: 7]),
                 .snapshot_gains  (snapshot_gains[256*pass +: 256]),
@@ -356,6 +370,7 @@ module meltwater #(
     ) u_output_stream (
         .clk           (clk),
         .reset         (reset_output),
+        .scan_en       (scan_en),
         .advance       (advance[6]),
         .row_in        (row_history[7*(PASSES+2) +: 7]),
         .quad_in       (estimate[48*PASSES +: 48]),

@@ -48,12 +48,12 @@ module mw_config #(
     localparam GAIN_WORDS = 32 * PASSES;
 
     reg [8:0]  pointer;
-    reg [8:0]  htap [0:3];
-    reg [8:0]  vtap [0:3];
+    reg [35:0] htaps;
+    reg [35:0] vtaps;
     reg [2:0]  noise_shift;
     reg [11:0] height;
     reg [3:0]  stripes;
-    reg [7:0]  gains [0:GAIN_WORDS-1];
+    reg [8*GAIN_WORDS-1:0] gains;
     reg [5:0]  flags;
     reg [15:0] frames;
 
@@ -84,83 +84,127 @@ module mw_config #(
     assign shadow_stripes = stripes;
 
     // pointer
-    always @(posedge clk) begin
+    wire pointer_clk;
+
+    mw_clock_gate u_pointer_gate (
+        .clk       (clk),
+        .enable    ((command_valid & ((op == OP_POINTER) | (op == OP_WRITE))) | reset),
+        .scan_en   (scan_en),
+        .gated_clk (pointer_clk)
+    );
+
+    always @(posedge pointer_clk) begin
         if (reset) begin
             pointer <= 9'd0;
-        end else if (command_valid & (op == OP_POINTER)) begin
+        end else if (op == OP_POINTER) begin
             pointer <= command[8:0];
-        end else if (write_command) begin
+        end else begin
             pointer <= pointer + 9'd1;
         end
     end
 
-    // shadow registers
-    integer tap;
+    // shadow registers, a clock gate for each word
+    localparam SHADOW_WORDS = 11;
 
-    always @(posedge clk) begin
-        if (reset) begin
-            for (tap = 0; tap < 4; tap = tap + 1) begin
-                htap[tap] <= DEFAULT_TAPS[9*tap +: 9];
-                vtap[tap] <= DEFAULT_TAPS[9*tap +: 9];
+    wire [SHADOW_WORDS-1:0] shadow_write;
+    wire [SHADOW_WORDS-1:0] shadow_clk;
+
+    genvar word;
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : g_tap_write
+            assign shadow_write[word]     = hit_htap & (pointer[1:0] == word);
+            assign shadow_write[4 + word] = hit_vtap & (pointer[1:0] == word);
+        end
+    endgenerate
+
+    assign shadow_write[8]  = hit_shift;
+    assign shadow_write[9]  = hit_height & height_legal;
+    assign shadow_write[10] = hit_stripe & stripe_legal;
+
+    generate
+        for (word = 0; word < SHADOW_WORDS; word = word + 1) begin : g_shadow_gate
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    ((write_command & shadow_write[word]) | reset),
+                .scan_en   (scan_en),
+                .gated_clk (shadow_clk[word])
+            );
+        end
+    endgenerate
+
+    generate
+        for (word = 0; word < 4; word = word + 1) begin : g_tap
+            always @(posedge shadow_clk[word]) begin
+                htaps[9*word +: 9] <= reset ? DEFAULT_TAPS[9*word +: 9] : value[8:0];
             end
-            noise_shift <= DEFAULT_SHIFT;
-            height <= DEFAULT_HEIGHT;
-            stripes <= DEFAULT_STRIPE;
-        end else if (write_command) begin
-            if (hit_htap) begin
-                htap[pointer[1:0]] <= value[8:0];
-            end
-            if (hit_vtap) begin
-                vtap[pointer[1:0]] <= value[8:0];
-            end
-            if (hit_shift) begin
-                noise_shift <= value[2:0];
-            end
-            if (hit_height & height_legal) begin
-                height <= value;
-            end
-            if (hit_stripe & stripe_legal) begin
-                stripes <= value[3:0];
+
+            always @(posedge shadow_clk[4 + word]) begin
+                vtaps[9*word +: 9] <= reset ? DEFAULT_TAPS[9*word +: 9] : value[8:0];
             end
         end
+    endgenerate
+
+    always @(posedge shadow_clk[8]) begin
+        noise_shift <= reset ? DEFAULT_SHIFT : value[2:0];
     end
 
-    wire [35:0] htaps = {htap[3], htap[2], htap[1], htap[0]};
-    wire [35:0] vtaps = {vtap[3], vtap[2], vtap[1], vtap[0]};
+    always @(posedge shadow_clk[9]) begin
+        height <= reset ? DEFAULT_HEIGHT : value;
+    end
 
-    integer entry;
+    always @(posedge shadow_clk[10]) begin
+        stripes <= reset ? DEFAULT_STRIPE : value[3:0];
+    end
 
-    always @(posedge clk) begin
-        if (reset) begin
-            for (entry = 0; entry < GAIN_WORDS; entry = entry + 1) begin
-                gains[entry] <= DEFAULT_GAIN;
+    // gain words
+    wire [GAIN_WORDS-1:0] gain_clk;
+
+    generate
+        for (word = 0; word < GAIN_WORDS; word = word + 1) begin : g_gain
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    ((write_command & hit_gain & (gain_offset == word)) | reset),
+                .scan_en   (scan_en),
+                .gated_clk (gain_clk[word])
+            );
+
+            always @(posedge gain_clk[word]) begin
+                gains[8*word +: 8] <= reset ? DEFAULT_GAIN : value[7:0];
             end
-        end else if (write_command & hit_gain) begin
-            gains[gain_offset] <= value[7:0];
         end
-    end
+    endgenerate
 
-    // snapshot, copied at each start of frame, behind clock gates
+    // snapshot, copied at each start of frame
     wire snapshot_enable = snapshot_copy | reset;
-    wire taps_clk;
+    wire htaps_clk;
+    wire vtaps_clk;
 
-    mw_clock_gate u_taps_gate (
+    mw_clock_gate u_htaps_gate (
         .clk       (clk),
         .enable    (snapshot_enable),
         .scan_en   (scan_en),
-        .gated_clk (taps_clk)
+        .gated_clk (htaps_clk)
     );
 
-    always @(posedge taps_clk) begin
+    mw_clock_gate u_vtaps_gate (
+        .clk       (clk),
+        .enable    (snapshot_enable),
+        .scan_en   (scan_en),
+        .gated_clk (vtaps_clk)
+    );
+
+    always @(posedge htaps_clk) begin
         if (reset) begin
             snapshot_htaps <= DEFAULT_TAPS;
-            snapshot_vtaps <= DEFAULT_TAPS;
             snapshot_shift <= DEFAULT_SHIFT;
         end else begin
             snapshot_htaps <= htaps;
-            snapshot_vtaps <= vtaps;
             snapshot_shift <= noise_shift;
         end
+    end
+
+    always @(posedge vtaps_clk) begin
+        snapshot_vtaps <= reset ? DEFAULT_TAPS : vtaps;
     end
 
     genvar bank;
@@ -179,8 +223,7 @@ module mw_config #(
                 if (reset) begin
                     snapshot_gains[64*bank +: 64] <= {8{DEFAULT_GAIN}};
                 end else begin
-                    snapshot_gains[64*bank +: 64] <= {gains[8*bank+7], gains[8*bank+6], gains[8*bank+5], gains[8*bank+4],
-                                                      gains[8*bank+3], gains[8*bank+2], gains[8*bank+1], gains[8*bank]};
+                    snapshot_gains[64*bank +: 64] <= gains[64*bank +: 64];
                 end
             end
         end
@@ -197,15 +240,33 @@ module mw_config #(
         end
     end
 
-    always @(posedge clk) begin
-        if (reset) begin
-            frames <= 16'd0;
-        end else if (frame_begin) begin
-            frames <= frames + 16'd1;
-        end
+    wire frames_clk;
+
+    mw_clock_gate u_frames_gate (
+        .clk       (clk),
+        .enable    (frame_begin | reset),
+        .scan_en   (scan_en),
+        .gated_clk (frames_clk)
+    );
+
+    always @(posedge frames_clk) begin
+        frames <= reset ? 16'd0 : frames + 16'd1;
     end
 
     // status read
+    function [8:0] pick_tap;
+        input [35:0] taps;
+        input [1:0]  slot;
+        begin
+            case (slot)
+                2'd0:    pick_tap = taps[8:0];
+                2'd1:    pick_tap = taps[17:9];
+                2'd2:    pick_tap = taps[26:18];
+                default: pick_tap = taps[35:27];
+            endcase
+        end
+    endfunction
+
     reg [11:0] read_value;
 
     integer read_entry;
@@ -213,10 +274,10 @@ module mw_config #(
     always @(*) begin
         read_value = 12'd0;
         if (hit_htap) begin
-            read_value = {3'd0, htap[pointer[1:0]]};
+            read_value = {3'd0, pick_tap(htaps, pointer[1:0])};
         end
         if (hit_vtap) begin
-            read_value = {3'd0, vtap[pointer[1:0]]};
+            read_value = {3'd0, pick_tap(vtaps, pointer[1:0])};
         end
         if (hit_shift) begin
             read_value = {9'd0, noise_shift};
@@ -235,7 +296,7 @@ module mw_config #(
         end
         for (read_entry = 0; read_entry < GAIN_WORDS; read_entry = read_entry + 1) begin
             if (hit_gain & (gain_offset == read_entry)) begin
-                read_value = {4'd0, gains[read_entry]};
+                read_value = {4'd0, gains[8*read_entry +: 8]};
             end
         end
     end

@@ -7,6 +7,7 @@ module mw_control #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        advance,
     input  wire [1:0]  kind,
     input  wire        last,
@@ -65,15 +66,49 @@ module mw_control #(
     assign frame_begin   = row_start & begins;
     assign snapshot_copy = row_start & start_beat;
 
+    // clock gates
+    wire count_clk;
+    wire frame_clk;
+    wire size_clk;
+    wire history_clk;
+
+    mw_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (advance | reset),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
+    mw_clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    (row_start | (row_end & in_frame) | reset),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk)
+    );
+
+    mw_clock_gate u_size_gate (
+        .clk       (clk),
+        .enable    ((row_start & start_beat) | reset),
+        .scan_en   (scan_en),
+        .gated_clk (size_clk)
+    );
+
+    mw_clock_gate u_history_gate (
+        .clk       (clk),
+        .enable    (row_start | reset),
+        .scan_en   (scan_en),
+        .gated_clk (history_clk)
+    );
+
     // input column counter, with the row's ends decoded one beat early
-    always @(posedge clk) begin
+    always @(posedge count_clk) begin
         if (reset) begin
             column <= 10'd0;
             phase <= 3'd0;
             group <= 8'd0;
             first_column <= 1'b1;
             last_column <= 1'b0;
-        end else if (advance) begin
+        end else begin
             first_column <= last_column;
             last_column <= (column == 10'd974);
             if (last_column) begin
@@ -93,23 +128,27 @@ module mw_control #(
     end
 
     // frame state
-    always @(posedge clk) begin
+    always @(posedge size_clk) begin
+        if (reset) begin
+            frame_height <= 12'd2160;
+            frame_stripes <= 4'd4;
+        end else begin
+            frame_height <= shadow_height;
+            frame_stripes <= shadow_stripes;
+        end
+    end
+
+    always @(posedge frame_clk) begin
         if (reset) begin
             in_frame <= 1'b0;
             stripe <= 4'd0;
             stripe_row <= 12'd0;
-            frame_height <= 12'd2160;
-            frame_stripes <= 4'd4;
         end else begin
-            if (row_start & start_beat) begin
-                frame_height <= shadow_height;
-                frame_stripes <= shadow_stripes;
-            end
             if (row_start) begin
                 in_frame <= frame_row;
                 stripe <= stripe_now;
                 stripe_row <= row_now;
-            end else if (row_end & in_frame) begin
+            end else begin
                 if (stripe_row == frame_height - 12'd1) begin
                     stripe_row <= 12'd0;
                     if (stripe == frame_stripes - 4'd1) begin
@@ -127,12 +166,12 @@ module mw_control #(
     // row descriptors of the rows in flight
     integer index;
 
-    always @(posedge clk) begin
+    always @(posedge history_clk) begin
         if (reset) begin
             for (index = 0; index < DEPTH; index = index + 1) begin
                 history[index] <= 7'b0000110;
             end
-        end else if (row_start) begin
+        end else begin
             history[0] <= new_descriptor;
             for (index = 1; index < DEPTH; index = index + 1) begin
                 history[index] <= history[index-1];

@@ -9,6 +9,7 @@ module mw_correction_pass #(
 ) (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
     input  wire         advance,
     input  wire [6:0]   row_in,
     input  wire [255:0] snapshot_gains,
@@ -33,15 +34,30 @@ module mw_correction_pass #(
     wire [11:0] box     = (box_sum + 14'd2) >> 2;
     wire signed [13:0] difference = $signed({2'b00, sample_in, 2'b00}) - $signed({2'b00, box});
 
-    always @(posedge clk) begin
-        if (advance) begin
-            if (difference > 14'sd2047) begin
-                residual <= 12'd2047;
-            end else if (difference < -14'sd2047) begin
-                residual <= -12'sd2047;
-            end else begin
-                residual <= difference[11:0];
-            end
+    // pipeline clock gates
+    localparam RESIDUAL  = 0;
+    localparam UPSAMPLE  = 1;
+    localparam PRODUCT_A = 2;
+    localparam PRODUCT_B = 3;
+    localparam PRODUCT_C = 4;
+    localparam QUAD      = 5;
+
+    wire [5:0] pipe_clk;
+
+    mw_clock_gate u_pipe_gate [5:0] (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (pipe_clk)
+    );
+
+    always @(posedge pipe_clk[RESIDUAL]) begin
+        if (difference > 14'sd2047) begin
+            residual <= 12'd2047;
+        end else if (difference < -14'sd2047) begin
+            residual <= -12'sd2047;
+        end else begin
+            residual <= difference[11:0];
         end
     end
 
@@ -63,6 +79,7 @@ module mw_correction_pass #(
     ) u_up_position (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .advance    (advance),
         .row_in     (row_in),
         .column     (up_column),
@@ -78,11 +95,9 @@ module mw_correction_pass #(
     reg [11:0] residual_below;
     reg [11:0] residual_above;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            residual_below <= residual;
-            residual_above <= stored_residual;
-        end
+    always @(posedge pipe_clk[RESIDUAL]) begin
+        residual_below <= residual;
+        residual_above <= stored_residual;
     end
 
     // e(r,c), e(r,c+1), e(r+1,c), e(r+1,c+1) with the edge rules applied
@@ -97,38 +112,53 @@ module mw_correction_pass #(
 
     reg signed [11:0] upsampled [0:3];
 
-    always @(posedge clk) begin
-        if (advance) begin
-            upsampled[0] <= here;
-            upsampled[1] <= pair_across[12:1];
-            upsampled[2] <= pair_down[12:1];
-            upsampled[3] <= four[13:2];
-        end
+    always @(posedge pipe_clk[UPSAMPLE]) begin
+        upsampled[0] <= here;
+        upsampled[1] <= pair_across[12:1];
+        upsampled[2] <= pair_down[12:1];
+        upsampled[3] <= four[13:2];
     end
 
     // ------------------------------------------------------------------
     // gain, loaded as a frame's first row reaches this stage
     // ------------------------------------------------------------------
 
-    reg [7:0] gains [0:31];
-    reg [7:0] gain;
+    reg [255:0] gains;
+    reg [7:0]   gain;
+
+    wire [3:0] gains_clk;
+
+    mw_clock_gate u_gains_gate [3:0] (
+        .clk       (clk),
+        .enable    ((up_load & row_in[FIRST_ROW]) | reset),
+        .scan_en   (scan_en),
+        .gated_clk (gains_clk)
+    );
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_gain_bank
+            always @(posedge gains_clk[bank]) begin
+                gains[64*bank +: 64] <= reset ? {8{8'd128}} : snapshot_gains[64*bank +: 64];
+            end
+        end
+    endgenerate
+
+    reg [7:0] gain_entry;
 
     integer entry;
 
-    always @(posedge clk) begin
+    always @(*) begin
+        gain_entry = 8'd0;
         for (entry = 0; entry < 32; entry = entry + 1) begin
-            if (reset) begin
-                gains[entry] <= 8'd128;
-            end else if (up_load & row_in[FIRST_ROW]) begin
-                gains[entry] <= snapshot_gains[8*entry +: 8];
+            if (index_in == entry) begin
+                gain_entry = gains[8*entry +: 8];
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            gain <= gains[index_in];
-        end
+    always @(posedge pipe_clk[RESIDUAL]) begin
+        gain <= gain_entry;
     end
 
     // the product is formed as two partial products, added with the
@@ -136,42 +166,70 @@ module mw_correction_pass #(
     reg signed [16:0] product_low  [0:3];
     reg signed [16:0] product_high [0:3];
 
-    integer lane;
+    wire signed [4:0] gain_low  = $signed({1'b0, gain[3:0]});
+    wire signed [4:0] gain_high = $signed({1'b0, gain[7:4]});
 
-    always @(posedge clk) begin
-        if (advance) begin
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                product_low[lane]  <= upsampled[lane] * $signed({1'b0, gain[3:0]});
-                product_high[lane] <= upsampled[lane] * $signed({1'b0, gain[7:4]});
-            end
-        end
+    always @(posedge pipe_clk[PRODUCT_A]) begin
+        product_low[0] <= upsampled[0] * gain_low;
+        product_low[1] <= upsampled[1] * gain_low;
+        product_low[2] <= upsampled[2] * gain_low;
+    end
+
+    always @(posedge pipe_clk[PRODUCT_B]) begin
+        product_low[3]  <= upsampled[3] * gain_low;
+        product_high[0] <= upsampled[0] * gain_high;
+        product_high[1] <= upsampled[1] * gain_high;
+    end
+
+    always @(posedge pipe_clk[PRODUCT_C]) begin
+        product_high[2] <= upsampled[2] * gain_high;
+        product_high[3] <= upsampled[3] * gain_high;
     end
 
     // ------------------------------------------------------------------
     // add back and clamp
     // ------------------------------------------------------------------
 
-    reg [47:0] estimate [0:3];
+    // the stored estimate waits four stages, a gate for each slice of bits
+    wire [47:0] estimate_late;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            estimate[0] <= stored_quad;
-            estimate[1] <= estimate[0];
-            estimate[2] <= estimate[1];
-            estimate[3] <= estimate[2];
+    genvar slice;
+    generate
+        for (slice = 0; slice < 3; slice = slice + 1) begin : g_estimate
+            wire slice_clk;
+
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (advance),
+                .scan_en   (scan_en),
+                .gated_clk (slice_clk)
+            );
+
+            reg [15:0] estimate [0:3];
+
+            always @(posedge slice_clk) begin
+                estimate[0] <= stored_quad[16*slice +: 16];
+                estimate[1] <= estimate[0];
+                estimate[2] <= estimate[1];
+                estimate[3] <= estimate[2];
+            end
+
+            assign estimate_late[16*slice +: 16] = estimate[3];
         end
-    end
+    endgenerate
 
     reg signed [20:0] product     [0:3];
     reg signed [12:0] correction  [0:3];
     reg signed [13:0] sum         [0:3];
     reg        [47:0] corrected;
 
+    integer lane;
+
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             product[lane] = product_low[lane] + (product_high[lane] <<< 4) + 21'sd128;
             correction[lane] = product[lane][20:8];
-            sum[lane] = $signed({2'b00, estimate[3][12*lane +: 12]}) + correction[lane];
+            sum[lane] = $signed({2'b00, estimate_late[12*lane +: 12]}) + correction[lane];
             if (sum[lane] < 0) begin
                 corrected[12*lane +: 12] = 12'd0;
             end else if (sum[lane] > 14'sd4095) begin
@@ -182,10 +240,8 @@ module mw_correction_pass #(
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            quad_out <= corrected;
-        end
+    always @(posedge pipe_clk[QUAD]) begin
+        quad_out <= corrected;
     end
 
 endmodule

@@ -11,6 +11,7 @@
 module mw_input_store (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        advance,
     input  wire [9:0]  column,
     input  wire [2:0]  phase,
@@ -68,8 +69,8 @@ module mw_input_store (
     reg  [9:0]   previous_sample;
     reg  [119:0] capture_upper;
     reg  [119:0] capture_lower;
-    reg  [23:0]  write_upper_slot [0:4];
-    reg  [23:0]  write_lower_slot [0:4];
+    reg  [119:0] write_upper;
+    reg  [119:0] write_lower;
     reg  [19:0]  last_upper;
     reg  [19:0]  last_lower;
     reg          read_rows_q;
@@ -95,42 +96,58 @@ module mw_input_store (
     wire write_rows = advance & (phase == 3'd1);
     wire [7:0] write_word = (group == 8'd0) ? 8'd194 : group - 8'd1;
 
+    // clock gates of the rows
+    wire       rows_clk;
+    wire       last_clk;
+    wire [4:0] write_clk;
+
+    mw_clock_gate u_rows_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (rows_clk)
+    );
+
+    mw_clock_gate u_last_gate (
+        .clk       (clk),
+        .enable    (advance & wrap),
+        .scan_en   (scan_en),
+        .gated_clk (last_clk)
+    );
+
     // aligned column of rows t to t-4
-    always @(posedge clk) begin
-        if (advance) begin
-            previous_sample <= sample;
-            row0 <= previous_sample;
-            row1 <= next_row1;
-            row2 <= next_row2;
-            row3 <= next_row3;
-            row4 <= next_row4;
-        end
+    always @(posedge rows_clk) begin
+        previous_sample <= sample;
+        row0 <= previous_sample;
+        row1 <= next_row1;
+        row2 <= next_row2;
+        row3 <= next_row3;
+        row4 <= next_row4;
     end
 
     // column 975 bypasses the SRAMs
-    always @(posedge clk) begin
-        if (advance & wrap) begin
-            last_upper <= {last_upper[9:0], previous_sample};
-            last_lower <= {last_lower[9:0], last_upper[19:10]};
-        end
+    always @(posedge last_clk) begin
+        last_upper <= {last_upper[9:0], previous_sample};
+        last_lower <= {last_lower[9:0], last_upper[19:10]};
     end
 
-    // words to write, one row further down
-    integer fill;
+    // words to write, one row further down, a gate for each slot
+    genvar fill;
+    generate
+        for (fill = 0; fill < 5; fill = fill + 1) begin : g_write_slot
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (advance & ~wrap & (slot == fill)),
+                .scan_en   (scan_en),
+                .gated_clk (write_clk[fill])
+            );
 
-    always @(posedge clk) begin
-        for (fill = 0; fill < 5; fill = fill + 1) begin
-            if (advance & ~wrap & (slot == fill)) begin
-                write_upper_slot[fill] <= {next_row1, 2'b00, previous_sample, 2'b00};
-                write_lower_slot[fill] <= {next_row3, 2'b00, next_row2, 2'b00};
+            always @(posedge write_clk[fill]) begin
+                write_upper[24*fill +: 24] <= {next_row1, 2'b00, previous_sample, 2'b00};
+                write_lower[24*fill +: 24] <= {next_row3, 2'b00, next_row2, 2'b00};
             end
         end
-    end
-
-    wire [119:0] write_upper = {write_upper_slot[4], write_upper_slot[3], write_upper_slot[2],
-                                write_upper_slot[1], write_upper_slot[0]};
-    wire [119:0] write_lower = {write_lower_slot[4], write_lower_slot[3], write_lower_slot[2],
-                                write_lower_slot[1], write_lower_slot[0]};
+    endgenerate
 
     // ------------------------------------------------------------------
     // noise index rows
@@ -151,6 +168,7 @@ module mw_input_store (
     ) u_index_position (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .advance    (advance),
         .row_in     (7'd0),
         .column     (index_column),
@@ -165,7 +183,7 @@ module mw_input_store (
 
     reg  [99:0] capture_even;
     reg  [99:0] capture_odd;
-    reg  [9:0]  write_index_slot [0:9];
+    reg  [99:0] write_index;
     reg  [9:0]  last_index;
     reg  [3:0]  held_slot;
     reg  [6:0]  held_word;
@@ -182,51 +200,88 @@ module mw_input_store (
     wire [6:0] read_word  = group[0] ? (group[7:1] + 7'd1) : 7'd0;
     wire       read_index = advance & (phase == 3'd2) & (group[0] | (group == 8'd0));
 
-    always @(posedge clk) begin
-        if (advance) begin
-            index_row0 <= index_live;
-            index_row1 <= take_last ? last_index[4:0] : taken[4:0];
-            index_row2 <= take_last ? last_index[9:5] : taken[9:5];
-        end
+    // clock gates of the index rows
+    wire       index_clk;
+    wire       last_index_clk;
+    wire       held_clk;
+    wire [9:0] write_index_clk;
+
+    mw_clock_gate u_index_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (index_clk)
+    );
+
+    mw_clock_gate u_last_index_gate (
+        .clk       (clk),
+        .enable    (advance & take_last),
+        .scan_en   (scan_en),
+        .gated_clk (last_index_clk)
+    );
+
+    mw_clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (advance | reset),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always @(posedge index_clk) begin
+        index_row0 <= index_live;
+        index_row1 <= take_last ? last_index[4:0] : taken[4:0];
+        index_row2 <= take_last ? last_index[9:5] : taken[9:5];
     end
 
-    always @(posedge clk) begin
-        if (advance & take_last) begin
-            last_index <= {last_index[4:0], index_live};
-        end
+    always @(posedge last_index_clk) begin
+        last_index <= {last_index[4:0], index_live};
     end
 
     // collect the written word from the index stage, one advance later
-    always @(posedge clk) begin
+    always @(posedge held_clk) begin
+        held_slot <= take_slot;
+        held_word <= index_group[7:1];
+        pending_word <= held_word;
         if (reset) begin
             held_valid <= 1'b0;
             index_pending <= 1'b0;
-        end else if (advance) begin
+        end else begin
             held_valid <= ~take_last;
-            held_slot <= take_slot;
-            held_word <= index_group[7:1];
             index_pending <= held_valid & ((held_slot == 4'd9) | ((held_word == 7'd97) & (held_slot == 4'd4)));
-            pending_word <= held_word;
         end
     end
 
-    integer index_fill;
+    genvar index_fill;
+    generate
+        for (index_fill = 0; index_fill < 10; index_fill = index_fill + 1) begin : g_index_slot
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (advance & held_valid & (held_slot == index_fill)),
+                .scan_en   (scan_en),
+                .gated_clk (write_index_clk[index_fill])
+            );
 
-    always @(posedge clk) begin
-        for (index_fill = 0; index_fill < 10; index_fill = index_fill + 1) begin
-            if (advance & held_valid & (held_slot == index_fill)) begin
-                write_index_slot[index_fill] <= {index_row1, index_row0};
+            always @(posedge write_index_clk[index_fill]) begin
+                write_index[10*index_fill +: 10] <= {index_row1, index_row0};
             end
         end
-    end
-
-    wire [99:0] write_index = {write_index_slot[9], write_index_slot[8], write_index_slot[7], write_index_slot[6],
-                               write_index_slot[5], write_index_slot[4], write_index_slot[3], write_index_slot[2],
-                               write_index_slot[1], write_index_slot[0]};
+    endgenerate
 
     // ------------------------------------------------------------------
     // SRAM ports
     // ------------------------------------------------------------------
+
+    // The write data select fans out to 240 pins, so it comes from a
+    // register that holds phase == 1, decoded one advance ahead.
+    reg rows_phase;
+
+    always @(posedge held_clk) begin
+        if (reset) begin
+            rows_phase <= 1'b0;
+        end else begin
+            rows_phase <= (phase == 3'd0) & (column != 10'd975);
+        end
+    end
 
     wire write_even = advance & index_pending & ~pending_word[0];
     wire write_odd  = advance & index_pending & pending_word[0];
@@ -240,13 +295,13 @@ module mw_input_store (
     wire        write_upper_q = write_rows | write_even;
     wire [7:0]  address_upper = (read_rows | write_rows) ? (read_rows ? group : write_word)
                               : (read_even ? index_read_address : index_write_address);
-    wire [127:0] data_upper   = write_rows ? {8'd0, write_upper} : {28'd0, write_index};
+    wire [127:0] data_upper   = rows_phase ? {8'd0, write_upper} : {28'd0, write_index};
 
     wire        enable_lower  = read_rows | write_rows | read_odd | write_odd;
     wire        write_lower_q = write_rows | write_odd;
     wire [7:0]  address_lower = (read_rows | write_rows) ? (read_rows ? group : write_word)
                               : (read_odd ? index_read_address : index_write_address);
-    wire [127:0] data_lower   = write_rows ? {8'd0, write_lower} : {28'd0, write_index};
+    wire [127:0] data_lower   = rows_phase ? {8'd0, write_lower} : {28'd0, write_index};
 
     mw_sram u_sram_upper (
         .clk        (clk),
@@ -278,17 +333,39 @@ module mw_input_store (
         end
     end
 
-    always @(posedge clk) begin
-        if (read_rows_q) begin
-            capture_upper <= read_data_upper[119:0];
-            capture_lower <= read_data_lower[119:0];
-        end
-        if (read_index_q[0]) begin
-            capture_even <= read_data_upper[99:0];
-        end
-        if (read_index_q[1]) begin
-            capture_odd <= read_data_lower[99:0];
-        end
-    end
+    // capture gates, two for each word
+    wire [3:0] capture_rows_clk;
+    wire [1:0] capture_even_clk;
+    wire [1:0] capture_odd_clk;
+
+    mw_clock_gate u_capture_rows_gate [3:0] (
+        .clk       (clk),
+        .enable    (read_rows_q),
+        .scan_en   (scan_en),
+        .gated_clk (capture_rows_clk)
+    );
+
+    mw_clock_gate u_capture_even_gate [1:0] (
+        .clk       (clk),
+        .enable    (read_index_q[0]),
+        .scan_en   (scan_en),
+        .gated_clk (capture_even_clk)
+    );
+
+    mw_clock_gate u_capture_odd_gate [1:0] (
+        .clk       (clk),
+        .enable    (read_index_q[1]),
+        .scan_en   (scan_en),
+        .gated_clk (capture_odd_clk)
+    );
+
+    always @(posedge capture_rows_clk[0]) capture_upper[59:0]   <= read_data_upper[59:0];
+    always @(posedge capture_rows_clk[1]) capture_upper[119:60] <= read_data_upper[119:60];
+    always @(posedge capture_rows_clk[2]) capture_lower[59:0]   <= read_data_lower[59:0];
+    always @(posedge capture_rows_clk[3]) capture_lower[119:60] <= read_data_lower[119:60];
+    always @(posedge capture_even_clk[0]) capture_even[49:0]    <= read_data_upper[49:0];
+    always @(posedge capture_even_clk[1]) capture_even[99:50]   <= read_data_upper[99:50];
+    always @(posedge capture_odd_clk[0])  capture_odd[49:0]     <= read_data_lower[49:0];
+    always @(posedge capture_odd_clk[1])  capture_odd[99:50]    <= read_data_lower[99:50];
 
 endmodule

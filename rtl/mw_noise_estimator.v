@@ -4,6 +4,7 @@
 
 module mw_noise_estimator (
     input  wire       clk,
+    input  wire       scan_en,
     input  wire       advance,
     input  wire [9:0] above,
     input  wire [9:0] centre,
@@ -39,19 +40,34 @@ module mw_noise_estimator (
     reg [9:0] left_centre;
     reg [9:0] left_below;
 
+    wire window_clk;
+    wire index_clk;
+
+    mw_clock_gate u_window_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (window_clk)
+    );
+
+    mw_clock_gate u_index_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (index_clk)
+    );
+
     // The left column is replicated as it is loaded, so the left edge
     // costs nothing in the difference stage.
-    always @(posedge clk) begin
-        if (advance) begin
-            middle_above <= above;
-            middle_centre <= centre;
-            middle_below <= below;
-            middle_right_edge <= right_edge;
-            middle_shift <= noise_shift;
-            left_above <= left_edge ? above : middle_above;
-            left_centre <= left_edge ? centre : middle_centre;
-            left_below <= left_edge ? below : middle_below;
-        end
+    always @(posedge window_clk) begin
+        middle_above <= above;
+        middle_centre <= centre;
+        middle_below <= below;
+        middle_right_edge <= right_edge;
+        middle_shift <= noise_shift;
+        left_above <= left_edge ? above : middle_above;
+        left_centre <= left_edge ? centre : middle_centre;
+        left_below <= left_edge ? below : middle_below;
     end
 
     // ------------------------------------------------------------------
@@ -97,6 +113,7 @@ module mw_noise_estimator (
         .WIDTH(5)
     ) u_sort (
         .clk     (clk),
+        .scan_en (scan_en),
         .advance (advance),
         .values  (indices),
         .median  (median)
@@ -104,10 +121,8 @@ module mw_noise_estimator (
 
     reg [4:0] index_register;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            index_register <= median;
-        end
+    always @(posedge index_clk) begin
+        index_register <= median;
     end
 
     assign index = index_register;

@@ -7,6 +7,7 @@ module mw_output_stream #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        advance,
     input  wire [6:0]  row_in,
     input  wire [47:0] quad_in,
@@ -37,6 +38,7 @@ module mw_output_stream #(
     ) u_position (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .advance    (advance),
         .row_in     (row_in),
         .column     (column),

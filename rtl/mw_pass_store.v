@@ -15,6 +15,7 @@ module mw_pass_store #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_en,
     input  wire        advance,
     input  wire [47:0] quad_in,
     input  wire [11:0] residual_in,
@@ -86,6 +87,7 @@ module mw_pass_store #(
     ) u_take_position (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .advance    (advance),
         .row_in     (7'd0),
         .column     (take_column),
@@ -103,6 +105,7 @@ module mw_pass_store #(
     ) u_held_position (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .advance    (advance),
         .row_in     (7'd0),
         .column     (held_column),
@@ -120,6 +123,7 @@ module mw_pass_store #(
     ) u_residual_position (
         .clk        (clk),
         .reset      (reset),
+        .scan_en    (scan_en),
         .advance    (advance),
         .row_in     (7'd0),
         .column     (residual_column),
@@ -141,8 +145,8 @@ module mw_pass_store #(
     reg          read_quad_q;
     wire [127:0] read_data_even;
     wire [127:0] read_data_odd;
-    reg  [23:0]  write_even_slot [0:4];
-    reg  [23:0]  write_odd_slot  [0:4];
+    reg  [119:0] write_even;
+    reg  [119:0] write_odd;
     reg  [47:0]  last_quad;
 
     wire take_last   = (take_column == 10'd975);
@@ -161,38 +165,54 @@ module mw_pass_store #(
     wire [23:0]  even_pair = pick_pair(current_even, slot);
     wire [23:0]  odd_pair  = pick_pair(current_odd, slot);
 
+    // clock gates of the estimate row
+    wire       stored_clk;
+    wire       last_quad_clk;
+    wire [4:0] write_quad_clk;
+
+    mw_clock_gate u_stored_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (stored_clk)
+    );
+
+    mw_clock_gate u_last_quad_gate (
+        .clk       (clk),
+        .enable    (advance & take_first),
+        .scan_en   (scan_en),
+        .gated_clk (last_quad_clk)
+    );
+
     // quad order: (2r,2c), (2r,2c+1), (2r+1,2c), (2r+1,2c+1)
-    always @(posedge clk) begin
-        if (advance) begin
-            if (take_last) begin
-                stored_quad <= last_quad;
-            end else begin
-                stored_quad <= {odd_pair[23:12], even_pair[23:12], odd_pair[11:0], even_pair[11:0]};
+    always @(posedge stored_clk) begin
+        if (take_last) begin
+            stored_quad <= last_quad;
+        end else begin
+            stored_quad <= {odd_pair[23:12], even_pair[23:12], odd_pair[11:0], even_pair[11:0]};
+        end
+    end
+
+    always @(posedge last_quad_clk) begin
+        last_quad <= quad_in;
+    end
+
+    genvar quad_fill;
+    generate
+        for (quad_fill = 0; quad_fill < 5; quad_fill = quad_fill + 1) begin : g_quad_slot
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (advance & ~take_first & (fill == quad_fill)),
+                .scan_en   (scan_en),
+                .gated_clk (write_quad_clk[quad_fill])
+            );
+
+            always @(posedge write_quad_clk[quad_fill]) begin
+                write_even[24*quad_fill +: 24] <= {quad_in[35:24], quad_in[11:0]};
+                write_odd[24*quad_fill +: 24]  <= {quad_in[47:36], quad_in[23:12]};
             end
         end
-    end
-
-    always @(posedge clk) begin
-        if (advance & take_first) begin
-            last_quad <= quad_in;
-        end
-    end
-
-    integer quad_fill;
-
-    always @(posedge clk) begin
-        for (quad_fill = 0; quad_fill < 5; quad_fill = quad_fill + 1) begin
-            if (advance & ~take_first & (fill == quad_fill)) begin
-                write_even_slot[quad_fill] <= {quad_in[35:24], quad_in[11:0]};
-                write_odd_slot[quad_fill]  <= {quad_in[47:36], quad_in[23:12]};
-            end
-        end
-    end
-
-    wire [119:0] write_even = {write_even_slot[4], write_even_slot[3], write_even_slot[2],
-                               write_even_slot[1], write_even_slot[0]};
-    wire [119:0] write_odd  = {write_odd_slot[4], write_odd_slot[3], write_odd_slot[2],
-                               write_odd_slot[1], write_odd_slot[0]};
+    endgenerate
 
     // ------------------------------------------------------------------
     // residual row
@@ -200,7 +220,7 @@ module mw_pass_store #(
 
     reg  [119:0] capture_low;
     reg  [119:0] capture_high;
-    reg  [11:0]  write_residual_slot [0:9];
+    reg  [119:0] write_residual;
     reg  [11:0]  last_residual;
     reg          residual_pending;
     reg  [6:0]   pending_word;
@@ -219,53 +239,81 @@ module mw_pass_store #(
     wire [6:0] read_residual_word = (take_column == 10'd973) ? 7'd0 : (take_group[7:1] + 7'd1);
     wire write_residual_now = advance & residual_pending & (take_phase == 3'd2) & ~take_group[0];
 
-    always @(posedge clk) begin
-        if (advance) begin
-            if (held_last) begin
-                stored_residual <= last_residual;
-            end else begin
-                stored_residual <= pick_residual(residual_capture, held_slot);
+    // clock gates of the residual row
+    wire       last_residual_clk;
+    wire       pending_clk;
+    wire [9:0] write_residual_clk;
+
+    mw_clock_gate u_last_residual_gate (
+        .clk       (clk),
+        .enable    (advance & residual_last),
+        .scan_en   (scan_en),
+        .gated_clk (last_residual_clk)
+    );
+
+    mw_clock_gate u_pending_gate (
+        .clk       (clk),
+        .enable    (advance | reset),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clk)
+    );
+
+    always @(posedge stored_clk) begin
+        if (held_last) begin
+            stored_residual <= last_residual;
+        end else begin
+            stored_residual <= pick_residual(residual_capture, held_slot);
+        end
+    end
+
+    always @(posedge last_residual_clk) begin
+        last_residual <= residual_in;
+    end
+
+    genvar residual_fill;
+    generate
+        for (residual_fill = 0; residual_fill < 10; residual_fill = residual_fill + 1) begin : g_residual_slot
+            mw_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (advance & ~residual_last & (residual_slot == residual_fill)),
+                .scan_en   (scan_en),
+                .gated_clk (write_residual_clk[residual_fill])
+            );
+
+            always @(posedge write_residual_clk[residual_fill]) begin
+                write_residual[12*residual_fill +: 12] <= residual_in;
             end
         end
-    end
+    endgenerate
 
-    always @(posedge clk) begin
-        if (advance & residual_last) begin
-            last_residual <= residual_in;
-        end
-    end
-
-    integer residual_fill;
-
-    always @(posedge clk) begin
-        for (residual_fill = 0; residual_fill < 10; residual_fill = residual_fill + 1) begin
-            if (advance & ~residual_last & (residual_slot == residual_fill)) begin
-                write_residual_slot[residual_fill] <= residual_in;
-            end
-        end
-    end
-
-    wire [119:0] write_residual = {write_residual_slot[9], write_residual_slot[8], write_residual_slot[7],
-                                   write_residual_slot[6], write_residual_slot[5], write_residual_slot[4],
-                                   write_residual_slot[3], write_residual_slot[2], write_residual_slot[1],
-                                   write_residual_slot[0]};
-
-    always @(posedge clk) begin
+    always @(posedge pending_clk) begin
         if (reset) begin
             residual_pending <= 1'b0;
-        end else if (advance) begin
-            if (~residual_last & word_complete) begin
-                residual_pending <= 1'b1;
-                pending_word <= residual_word;
-            end else if (write_residual_now) begin
-                residual_pending <= 1'b0;
-            end
+        end else if (~residual_last & word_complete) begin
+            residual_pending <= 1'b1;
+            pending_word <= residual_word;
+        end else if (write_residual_now) begin
+            residual_pending <= 1'b0;
         end
     end
 
     // ------------------------------------------------------------------
     // SRAM ports
     // ------------------------------------------------------------------
+
+    // The write data select fans out to 240 pins, so it comes from a
+    // register that holds take_phase == 1, decoded one advance ahead.
+    localparam [9:0] TAKE_START = 975 - (LAG - 1);
+
+    reg quad_phase;
+
+    always @(posedge pending_clk) begin
+        if (reset) begin
+            quad_phase <= (TAKE_START % 5 == 1);
+        end else begin
+            quad_phase <= (take_phase == 3'd0) & ~take_last;
+        end
+    end
 
  
     wire read_low   = read_residual & ~read_residual_word[0];
@@ -281,14 +329,14 @@ module mw_pass_store #(
     wire [7:0]  address_even = read_quad ? read_quad_word
                              : (write_quad ? write_quad_word
                              : (read_low ? read_residual_address : write_residual_address));
-    wire [127:0] data_even   = write_quad ? {8'd0, write_even} : {8'd0, write_residual};
+    wire [127:0] data_even   = quad_phase ? {8'd0, write_even} : {8'd0, write_residual};
 
     wire        enable_odd   = read_quad | write_quad | read_high | write_high;
     wire        write_odd_q  = write_quad | write_high;
     wire [7:0]  address_odd  = read_quad ? read_quad_word
                              : (write_quad ? write_quad_word
                              : (read_high ? read_residual_address : write_residual_address));
-    wire [127:0] data_odd    = write_quad ? {8'd0, write_odd} : {8'd0, write_residual};
+    wire [127:0] data_odd    = quad_phase ? {8'd0, write_odd} : {8'd0, write_residual};
 
     mw_sram u_sram_even (
         .clk        (clk),
@@ -325,17 +373,39 @@ module mw_pass_store #(
         end
     end
 
-    always @(posedge clk) begin
-        if (read_quad_q) begin
-            capture_even <= read_data_even[119:0];
-            capture_odd <= read_data_odd[119:0];
-        end
-        if (read_low_q) begin
-            capture_low <= read_data_even[119:0];
-        end
-        if (read_high_q) begin
-            capture_high <= read_data_odd[119:0];
-        end
-    end
+    // capture gates, two for each word
+    wire [3:0] capture_quad_clk;
+    wire [1:0] capture_low_clk;
+    wire [1:0] capture_high_clk;
+
+    mw_clock_gate u_capture_quad_gate [3:0] (
+        .clk       (clk),
+        .enable    (read_quad_q),
+        .scan_en   (scan_en),
+        .gated_clk (capture_quad_clk)
+    );
+
+    mw_clock_gate u_capture_low_gate [1:0] (
+        .clk       (clk),
+        .enable    (read_low_q),
+        .scan_en   (scan_en),
+        .gated_clk (capture_low_clk)
+    );
+
+    mw_clock_gate u_capture_high_gate [1:0] (
+        .clk       (clk),
+        .enable    (read_high_q),
+        .scan_en   (scan_en),
+        .gated_clk (capture_high_clk)
+    );
+
+    always @(posedge capture_quad_clk[0]) capture_even[59:0]   <= read_data_even[59:0];
+    always @(posedge capture_quad_clk[1]) capture_even[119:60] <= read_data_even[119:60];
+    always @(posedge capture_quad_clk[2]) capture_odd[59:0]    <= read_data_odd[59:0];
+    always @(posedge capture_quad_clk[3]) capture_odd[119:60]  <= read_data_odd[119:60];
+    always @(posedge capture_low_clk[0])  capture_low[59:0]    <= read_data_even[59:0];
+    always @(posedge capture_low_clk[1])  capture_low[119:60]  <= read_data_even[119:60];
+    always @(posedge capture_high_clk[0]) capture_high[59:0]   <= read_data_odd[59:0];
+    always @(posedge capture_high_clk[1]) capture_high[119:60] <= read_data_odd[119:60];
 
 endmodule

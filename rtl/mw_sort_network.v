@@ -6,6 +6,7 @@ module mw_sort_network #(
     parameter WIDTH = 10
 ) (
     input  wire               clk,
+    input  wire               scan_en,
     input  wire               advance,
     input  wire [8*WIDTH-1:0] values,
     output wire [WIDTH-1:0]   median
@@ -68,17 +69,24 @@ module mw_sort_network #(
     reg [WIDTH-1:0] four6;
     reg [WIDTH-1:0] four7;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            four0 <= outer0;
-            four1 <= smaller(outer1, outer2);
-            four2 <= larger(outer1, outer2);
-            four3 <= outer3;
-            four4 <= outer4;
-            four5 <= smaller(outer5, outer6);
-            four6 <= larger(outer5, outer6);
-            four7 <= outer7;
-        end
+    wire fours_clk;
+
+    mw_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (advance),
+        .scan_en   (scan_en),
+        .gated_clk (fours_clk)
+    );
+
+    always @(posedge fours_clk) begin
+        four0 <= outer0;
+        four1 <= smaller(outer1, outer2);
+        four2 <= larger(outer1, outer2);
+        four3 <= outer3;
+        four4 <= outer4;
+        four5 <= smaller(outer5, outer6);
+        four6 <= larger(outer5, outer6);
+        four7 <= outer7;
     end
 
     // ------------------------------------------------------------------

@@ -9,6 +9,7 @@ module mw_stage_position #(
 ) (
     input  wire       clk,
     input  wire       reset,
+    input  wire       scan_en,
     input  wire       advance,
     input  wire [6:0] row_in,
     output reg  [9:0] column,
@@ -39,13 +40,22 @@ module mw_stage_position #(
     // the row descriptor is taken as the stage enters column 0
     assign row_load = advance & last_column;
 
-    always @(posedge clk) begin
+    wire position_clk;
+
+    mw_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (advance | reset),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+    );
+
+    always @(posedge position_clk) begin
         if (reset) begin
             column <= START_COLUMN;
             phase <= START_PHASE;
             group <= START_GROUP;
             row <= 7'b0000110;
-        end else if (advance) begin
+        end else begin
             if (last_column) begin
                 column <= 10'd0;
                 phase <= 3'd0;
@@ -68,12 +78,12 @@ module mw_stage_position #(
     wire [9:0] next_column = last_column ? 10'd0 : column + 10'd1;
     wire [6:0] next_row    = last_column ? row_in : row;
 
-    always @(posedge clk) begin
+    always @(posedge position_clk) begin
         if (reset) begin
             left_edge <= (START_COLUMN == 10'd0);
             right_edge <= (START_COLUMN == 10'd975);
             right_next <= (START_COLUMN == 10'd974);
-        end else if (advance) begin
+        end else begin
             left_edge <= (next_column == 10'd0)
                        | (next_row[FIRST_STRIPE] & (next_column == 10'd8))
                        | (next_row[LAST_STRIPE] & (next_column == 10'd968));

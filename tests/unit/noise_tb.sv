@@ -22,6 +22,7 @@ module noise_tb;
 
     mw_noise_estimator dut (
         .clk         (clk),
+        .scan_en     (1'b0),
         .advance     (advance),
         .above       (above),
         .centre      (centre),
