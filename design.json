@@ -50,7 +50,8 @@
       "+test=reset +verilator+rand+reset+2",
       "+test=malformed",
       "+test=short",
-      "+test=row_end"
+      "+test=row_end",
+      "+test=read_stall"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,7 +21,8 @@ BENCH_RUNS = test=workload \
              test=reset,verilator+rand+reset+2 \
              test=malformed \
              test=short \
-             test=row_end
+             test=row_end \
+             test=read_stall
 
 .PHONY: cases bench
 
