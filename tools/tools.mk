@@ -171,6 +171,24 @@ four-state:
 	    status=$$?; grep -E 'unknown|FOUR-STATE' $(FOUR_STATE_DIR)/run.log; exit $$status
 
 # ======================================================================
+# Test enable of the clock gates
+# ======================================================================
+
+# One edge with scan_en high while the beat register holds a read with a
+# known value field. Every configuration word, the pointer and the frame
+# count must read back as loaded through its opened gate.
+TEST_ENABLE_DIR   := $(BUILD_DIR)/test_enable
+TEST_ENABLE_FILES  = $(RTL_FILES) $(wildcard tb/models/*.v) tests/test_enable/test_enable_tb.sv
+
+.PHONY: test-enable
+test-enable:
+	@mkdir -p $(TEST_ENABLE_DIR)
+	printf '%s\n' $(TEST_ENABLE_FILES) > $(TEST_ENABLE_DIR)/files.f
+	$(SIM_TOOL) sim -f $(TEST_ENABLE_DIR)/files.f --top test_enable_tb --seed 1 > $(TEST_ENABLE_DIR)/run.log 2>&1; \
+	    status=$$?; grep -E 'predicted|status beats|stray|tready|test enable|TEST-ENABLE' $(TEST_ENABLE_DIR)/run.log; \
+	    [ $$status -eq 0 ] && grep -q '^TEST-ENABLE PASS' $(TEST_ENABLE_DIR)/run.log
+
+# ======================================================================
 # SRAM access order
 # ======================================================================
 
