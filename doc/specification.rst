@@ -632,6 +632,10 @@ Scan shift simulation       every bit of a random pattern leaves each of the    
                             eight chains in order
 Four-state reset            no control output unknown after a reset of the        RTL
                             minimum length
+Test enable                 every configuration word, the pointer and the         RTL
+                            frame count load through their opened gates at one
+                            edge with ``scan_en`` high, and read back as
+                            predicted
 Floorplan and scan targets  utilization, outline, keep-out (no cells, no signal   placed and final DEF
                             routing below M5, halo), pin edges, clock pin, SRAM
                             row and orientation, chains, scan enable, routing

@@ -110,3 +110,10 @@ patch   = "tests/sram_order/double_read.patch"
 command = "make sram-order"
 says    = "read twice without a write"
 
+# The test enable check must catch a clock gate that scan_en leaves
+# closed, which neither the bench nor the routed scan shift can see.
+[[fault]]
+name    = "gain_95_enable"
+patch   = "tests/test_enable/gain_95_enable.patch"
+command = "make test-enable"
+says    = "gain 95 (0x15f): read value 0x080"
