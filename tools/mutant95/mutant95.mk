@@ -39,7 +39,7 @@ MUTANT95_RESET_CYCLES := 3
 MUTANT95_CONSTANTS    := {scan_en: 0}
 else
 MUTANT95_TOP          := mutant95_unit
-MUTANT95_FILES        := rtl/mw_sram.v rtl/mw_stage_position.v rtl/mw_pass_store.v
+MUTANT95_FILES        := rtl/mw_sram.v rtl/mw_clock_gate.v rtl/mw_stage_position.v rtl/mw_pass_store.v
 MUTANT95_EXTRA        := $(MUTANT95_TOOLS)/pass_store_unit.v
 MUTANT95_RESET        := {reset: 1}
 MUTANT95_RESET_CYCLES := 1

@@ -18,6 +18,7 @@ module mutant95_unit (
     ) u_pass_store (
         .clk             (clk),
         .reset           (reset),
+        .scan_en         (1'b0),
         .advance         (advance),
         .quad_in         (quad_in),
         .residual_in     (residual_in),
