@@ -182,3 +182,73 @@ and its Liberty does not state. The lemma names registers and the
 control shows that a change that the bench catches long after reset ends
 the proof without a pass; it gives no trace, because k-induction at depth
 2 does not reach it. The proof runs in both test suites.
+
+Mutants 7: the proof on the gated RTL
+-------------------------------------
+
+Every register group of the pass 3 store is now clocked through
+``mw_clock_gate``, which places the integrated clock gate
+``ICGx1_ASAP7_75t_L``, and the store has a ``scan_en`` input. The proof
+of Mutants 6 stopped at elaboration. Its model is also single-clock: the
+engine loads every flip-flop at every step whatever drives its clock pin,
+so a gated register read as it stands would load as if its gate were
+always open.
+
+The proof now reads ``rtl/mw_clock_gate.v`` with the cell as an empty box
+(``tests/mutant95/gate_box.v``), and ``scan_en`` is tied low in the unit
+top. After the miter is built, ``tests/mutant95/clock_enables.py``
+replaces each gate by ENA | SE, moves every flip-flop behind it to the
+gate's CLK and puts a select in front of its D pin that holds the
+register while that enable is low. A select is used rather than an
+enable flip-flop so that the hold path reads the register's shared value
+in the first cycle. The model is sound for the following reason. The
+gate's latch is open while CLK is low, so during the high phase it holds
+ENA | SE as it stood at the rising edge, and GCLK (CLK and the latch)
+rises exactly at the rising edges of CLK at which that value is high and
+at no other time. A flip-flop behind the gate therefore loads the same
+data at the same edges as a flip-flop on CLK with the enable ENA | SE.
+This assumes that ENA settles ahead of the rising edge, which is the
+gate's setup check in timing analysis and is not covered by the proof.
+
+The script converts 88 flip-flop cells behind 60 gates, 30 in each copy.
+The six delayed read strobes stay on the free clock. It stops when it
+finds no gate, a gate that drives no flip-flop, a gated clock that
+reaches anything but a flip-flop's clock pin (another gate included) or
+a flip-flop behind a gate that is not a plain rising-edge flip-flop.
+It then reads its own result back and stops if a gate is left or if the
+flip-flops do not all run on one clock input. Each of these stops was
+seen once on a hand-edited miter or a broken copy of the script. The
+conversion was also compared once in simulation, outside the rule: the
+golden store with the cell's simulation model and the converted store of
+one copy ran 400,000 cycles of random input, advance and reset and
+agreed at the outputs, at every macro pin and in the macro contents at
+the end. With every enable forced high, the same comparison differed
+from cycle 3 on.
+
+The lemma, the register equalities and the shared start state are those
+of Mutants 6, and the miter is still 2-inductive. All four patches apply
+to the new RTL with line offsets and were kept as they were. The
+results are listed below, with the wall time of the whole make rule.
+
+=====================================  ===========  ====================================================
+Run                                    Wall time    Outcome
+=====================================  ===========  ====================================================
+mutant 95, k-induction (depth 2)       6 s          proved: base case and induction pass
+control mutant 0                       2 s          fails the base case with a trace, at the reset cycle
+late control, row-end word one early   5 s          base case passes, induction fails on the lemma,
+                                                    no proof (engine UNKNOWN, rule fails)
+=====================================  ===========  ====================================================
+
+The engine's summary for mutant 95 reads:
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: engine_0 did not produce any traces
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+The proof covers the store with ``scan_en`` low only, so scan shifting
+is outside it. It still rests on the macro ignoring its address and
+write data while not enabled, as in Mutants 6.

@@ -2,8 +2,8 @@
 # mutant95_pair.ys   Miter of the golden and mutant pass 3 store
 # ----------------------------------------------------------------------
 
-# golden copy, macros cut to ports
-read_slang --top mutant95_unit macro_box.v golden/rtl/mw_sram.v golden/rtl/mw_stage_position.v golden/rtl/mw_pass_store.v pass_store_unit.v
+# golden copy, macros cut to ports, clock gates kept as boxes
+read_slang --top mutant95_unit macro_box.v gate_box.v golden/rtl/mw_clock_gate.v golden/rtl/mw_sram.v golden/rtl/mw_stage_position.v golden/rtl/mw_pass_store.v pass_store_unit.v
 hierarchy -top mutant95_unit
 proc
 flatten
@@ -15,7 +15,7 @@ rename mutant95_unit gold
 design -stash golden
 
 # mutant copy
-read_slang --top mutant95_unit macro_box.v mutant/rtl/mw_sram.v mutant/rtl/mw_stage_position.v mutant/rtl/mw_pass_store.v pass_store_unit.v
+read_slang --top mutant95_unit macro_box.v gate_box.v mutant/rtl/mw_clock_gate.v mutant/rtl/mw_sram.v mutant/rtl/mw_stage_position.v mutant/rtl/mw_pass_store.v pass_store_unit.v
 hierarchy -top mutant95_unit
 proc
 flatten

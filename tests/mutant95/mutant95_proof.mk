@@ -35,12 +35,15 @@ mutant-95-proof:
 	patch -s -d $(MUTANT95_PROOF_DIR)/mutant -p1 < $(MUTANT95_PROOF_CUT)/idle_pins.patch
 	patch -s -d $(MUTANT95_PROOF_DIR)/mutant -p1 < $(MUTANT95_PROOF_PATCH)
 	cp $(MUTANT95_PROOF_CUT)/pass_store_unit.v $(MUTANT95_PROOF_SOURCE)/macro_box.v \
+	    $(MUTANT95_PROOF_SOURCE)/gate_box.v \
 	    $(MUTANT95_PROOF_SOURCE)/mutant95_pair.ys $(MUTANT95_PROOF_SOURCE)/mutant95_proof.sby \
 	    $(MUTANT95_PROOF_SOURCE)/store_lemma.v \
 	    $(MUTANT95_PROOF_DIR)/
 
 	cd $(MUTANT95_PROOF_DIR) && $(YOSYS) -q -l pair.log -s mutant95_pair.ys
-	$(PYTHON) $(MUTANT95_PROOF_SOURCE)/miter_setup.py $(MUTANT95_PROOF_DIR)/pair.il \
+	$(PYTHON) $(MUTANT95_PROOF_SOURCE)/clock_enables.py $(MUTANT95_PROOF_DIR)/pair.il \
+	    $(MUTANT95_PROOF_DIR)/pair_enable.il pair
+	$(PYTHON) $(MUTANT95_PROOF_SOURCE)/miter_setup.py $(MUTANT95_PROOF_DIR)/pair_enable.il \
 	    $(MUTANT95_PROOF_DIR)/pair_init.il pair
 
 	cd $(MUTANT95_PROOF_DIR) && timeout $(MUTANT95_PROOF_WALL_S) $(SBY) -f mutant95_proof.sby -d proof \
