@@ -75,11 +75,26 @@ foreach corner {slow fast} {
 # SRAM clock pins against the register mean
 # ======================================================================
 
+# Every SRAM clock pin must lie in the window at both corners; the run
+# fails after the report is written if one does not.
+set outside {}
 foreach corner {slow fast} {
+    lassign [dict get $sram_clock_window $corner] low high
+    figure_line [format "%-6s %-52s %8.1f  window %+.1f to %+.1f" $corner "SRAM aim against the mean" \
+        [dict get $sram_clock_offset $corner] $low $high]
     foreach inst [get_cells -filter "ref_name == $sram_master" *] {
-        set arrival [clock_pin_arrival [get_full_name $inst]/$sram_clock_pin $corner]
+        set pin [get_full_name $inst]/$sram_clock_pin
+        set arrival [clock_pin_arrival $pin $corner]
+        set gap [expr {$arrival - [dict get $register_mean $corner]}]
         figure_line [format "%-6s %-52s %8.1f  %+6.1f against the mean" $corner \
-            "SRAM [get_full_name $inst]" $arrival [expr {$arrival - [dict get $register_mean $corner]}]]
+            "SRAM [get_full_name $inst]" $arrival $gap]
+        if {$gap < $low || $gap > $high} {
+            lappend outside [format "%s at %s %+.1f ps" $pin $corner $gap]
+        }
     }
 }
 close $report
+
+if {[llength $outside] > 0} {
+    error "[llength $outside] SRAM clock pins outside the window: [join $outside {, }]"
+}

@@ -16,18 +16,18 @@ define_process_corner -ext_model_index 0 X
 extract_corners $stage_output.spef
 timing_summary before
 
-# Ends that miss setup at SS, or hold at FF by the ECO's margin
+# Ends within the ECO's margins of setup at SS and of hold at FF
 proc failing_ends {} {
-    global eco_hold_margin
+    global eco_hold_margin eco_setup_margin
     set setup_paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-                         -endpoint_path_count 1 -slack_max 0]
+                         -endpoint_path_count 1 -slack_max $eco_setup_margin]
     set hold_paths  [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
                          -endpoint_path_count 1 -slack_max $eco_hold_margin]
     return [list [llength $setup_paths] [llength $hold_paths]]
 }
 
 lassign [failing_ends] setup_ends hold_ends
-summary_line "setup ends below 0 before" $setup_ends
+summary_line "setup ends below margin before" $setup_ends
 summary_line "hold ends below margin before" $hold_ends
 
 # ======================================================================
@@ -71,7 +71,7 @@ if {$setup_ends + $hold_ends == 0} {
 
     global_route -start_incremental
     if {$setup_ends > 0} {
-        repair_timing -setup -skip_pin_swap {*}$eco_repair_options
+        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin {*}$eco_repair_options
     }
     repair_timing -hold -skip_pin_swap -max_buffer_percent $hold_buffer_percent \
         -hold_margin $eco_hold_margin {*}$eco_repair_options
@@ -106,7 +106,7 @@ if {$setup_ends + $hold_ends == 0} {
     extract_corners $stage_output.spef
     timing_summary after
     lassign [failing_ends] setup_ends hold_ends
-    summary_line "setup ends below 0 after" $setup_ends
+    summary_line "setup ends below margin after" $setup_ends
     summary_line "hold ends below margin after" $hold_ends
 }
 

@@ -15,7 +15,8 @@ OPENROAD       ?= openroad
 CHECK_DEF      ?= $(FLOW_RESULTS)/3_place.def
 CHECK_SETTINGS ?= flow/settings.tcl
 
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl flow/load.tcl flow/sram_row.tcl flow/flow.mk $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl flow/load.tcl flow/sram_row.tcl flow/scan_chains.tcl \
+               flow/pin_order.txt flow/flow.mk $(LAYOUT_HOOKS)
 
 FLOW_ENV = FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FLOW_SDC) \
     LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -151,9 +152,19 @@ flow-final: flow-eco $(R)/final.gds
 flow-times:
 	@cat $(R)/*.time
 
+# The tree stage renews the chain order, so a DEF from before it is
+# compared with the order of the stitching stage.
+CHECK_CHAINS ?= $(if $(filter 1_% 2_% 3_%,$(notdir $(CHECK_DEF))),$(R)/scan_chains_placed.txt,$(R)/scan_chains.txt)
+
+# The pin places of release 1.0, taken from its tagged pin view
+.PHONY: pin-order
+pin-order:
+	{ echo "# Pin order of release 1.0, written by 'make pin-order' from the pin view at tag v1.0; do not edit"; \
+	  git show v1.0:views/meltwater_pins.txt; } > flow/pin_order.txt
+
 check-floorplan: $(CHECK_DEF)
 	env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
-	    CHECK_CHAINS=$(R)/scan_chains.txt \
+	    CHECK_CHAINS=$(CHECK_CHAINS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 FORCE:
@@ -180,7 +191,8 @@ check-stage-share-final: $(R)/6_finish.odb $(R)/final.spef
 # ======================================================================
 
 # Insertion delay, skew and SRAM clock arrivals of the final layout at SS
-# and FF, for the integration notes
+# and FF, for the integration notes. The run fails where an SRAM clock
+# pin lies outside its window.
 .PHONY: clock-figures
 clock-figures: $(R)/6_finish.odb $(R)/final.spef
 	env $(FLOW_ENV) FLOW_INPUT=$(R)/6_finish.odb FLOW_OUTPUT=$(R)/clock_figures CLOCK_FIGURES_SPEF=$(R)/final.spef \

@@ -98,7 +98,7 @@ proc mean {values} {
 
 # Register insertion delay and each SRAM against its mean, by corner
 proc clock_summary {tag} {
-    global sram_master sram_clock_pin results_dir
+    global sram_master sram_clock_pin sram_clock_window results_dir
     set table [open $results_dir/${tag}_clock.rpt w]
     dict for {corner pins} [register_clock_arrivals] {
         set times [dict values $pins]
@@ -112,15 +112,21 @@ proc clock_summary {tag} {
             $corner [llength $times] $low $mean $high]
         set sram_low 1e9
         set sram_high -1e9
+        set outside 0
+        lassign [dict get $sram_clock_window $corner] window_low window_high
         foreach inst [get_cells -filter "ref_name == $sram_master" *] {
             set arrival [clock_pin_arrival [get_full_name $inst]/$sram_clock_pin $corner]
             set gap [expr {$arrival - $mean}]
             set sram_low  [expr {min($sram_low, $gap)}]
             set sram_high [expr {max($sram_high, $gap)}]
+            if {$gap < $window_low || $gap > $window_high} {
+                incr outside
+            }
             puts $table [format "%-5s sram %-52s %7.1f  against mean %+7.1f ps" \
                 $corner [get_full_name $inst] $arrival $gap]
         }
         summary_line "$tag SRAM against mean, $corner" [format "%+.1f to %+.1f" $sram_low $sram_high] ps
+        summary_line "$tag SRAMs out of window, $corner" $outside
     }
     close $table
 }

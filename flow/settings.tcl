@@ -96,6 +96,7 @@ set pin_layer_vertical    M5
 set input_pins            {s_axis_*}
 set output_pins           {m_axis_*}
 set south_pins            {clk rst_n scan_en scan_in* scan_out*}
+set pin_order_file        flow/pin_order.txt
 set clock_pin             clk
 
 # ======================================================================
@@ -143,3 +144,26 @@ set clock_layers        M4-M7
 set place_density       0.60
 set timing_paths        20
 set fanout_limit        32
+
+# ======================================================================
+# SRAM clocks
+# ======================================================================
+
+# Aim of the SRAM clock pins against the register mean (ps), and the
+# window that every pin must lie in. The specification's timing budget
+# derives both: the late bound keeps the SRAM inputs' hold, the early one
+# the capture registers' hold on read data and the SRAM inputs' setup.
+set sram_clock_offset   {slow -110 fast -57}
+set sram_clock_window   {slow {-135 -80} fast {-70 -40}}
+
+# The SRAM branch starts with a buffer at the clock port. Drivers within
+# the cluster span (um) of each other share a feed, and a feed longer
+# than the branch span gets repeaters, because a longer wire costs more
+# at FF than a buffer.
+set sram_branch_buffer  BUFx12_ASAP7_75t_L
+set sram_branch_span    100.0
+set sram_cluster_span   60.0
+
+# The register tree hangs behind these buffers, which set the SRAM
+# branch's lead.
+set register_tree_delay {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}

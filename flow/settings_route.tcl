@@ -38,13 +38,10 @@ set sram_buffer_gap     0.5
 
 set hold_buffer_percent 50
 
-# Hold buffers are placed with the tree at the ECO's margin, so that the
-# ECO after routing mends only what extraction moves.
-set tree_hold_margin    12
-
-# At the default margin the repair on global-route parasitics padded
-# ends that already met (1,077 buffers for 12 failing ends).
-set routed_hold_margin  -0.5
+# Hold is repaired once, on global-route parasitics, 12 ps above the
+# uncertainty. The tree stage's placement estimate put the SRAM clock pins
+# 20 to 35 ps late at FF and padded their inputs.
+set routed_hold_margin  12
 
 # ======================================================================
 # ECO on the routed database
@@ -53,6 +50,10 @@ set routed_hold_margin  -0.5
 # A top level that times the block flat can read its hold 4 to 6 ps
 # worse than the block alone, so the ECO mends hold below 10 ps at FF.
 set eco_hold_margin     10
+
+# The ECO also mends setup at SS below this margin. At 45 ps it left the
+# interpolator's across adder at 31 ps, under the 40 ps target.
+set eco_setup_margin    60
 
 # ======================================================================
 # Finish

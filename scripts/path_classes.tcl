@@ -409,13 +409,16 @@ set cells_by_master [dict create]
 set longest 0
 foreach head $heads {
     set members [list $head]
-    set queue [output_nets $head]
+    set queue {}
+    foreach net [output_nets $head] {
+        lappend queue [list $net 1]
+    }
     set index 0
     set seen [dict create]
     set classes_served [dict create]
     set through_logic 0
     while {$index < [llength $queue]} {
-        set net [lindex $queue $index]
+        lassign [lindex $queue $index] net direct
         incr index
         if {[dict exists $seen [$net getName]]} {
             continue
@@ -438,14 +441,20 @@ foreach head $heads {
                 dict set ends_by_class $class "[$inst getName]/[[$iterm getMTerm] getName]" 1
                 continue
             }
+            # A hold cell belongs to the chain where only hold cells lie
+            # between it and the head.
+            set next_direct 0
             if {[is_hold $inst]} {
-                if {!$through_logic} {
+                if {$direct} {
                     lappend members $inst
+                    set next_direct 1
                 }
             } else {
                 set through_logic 1
             }
-            lappend queue {*}[output_nets $inst]
+            foreach next [output_nets $inst] {
+                lappend queue [list $next $next_direct]
+            }
         }
     }
     set served [lsort [dict keys $classes_served]]
@@ -520,7 +529,7 @@ proc worst_by_class {delay corner} {
 }
 
 proc hold_ends_by_class {} {
-    global end_classes tree_hold_margin
+    global end_classes routed_hold_margin
     set counts [dict create]
     foreach {class pins} $end_classes {
         if {[llength $pins] == 0} {
@@ -529,7 +538,7 @@ proc hold_ends_by_class {} {
         set below_zero 0
         set below_margin 0
         foreach path [find_timing_paths -path_delay min -corner fast -to $pins -group_path_count 1000000 \
-                          -endpoint_path_count 1 -slack_max $tree_hold_margin] {
+                          -endpoint_path_count 1 -slack_max $routed_hold_margin] {
             incr below_margin
             if {[get_property $path slack] < 0} {
                 incr below_zero
@@ -619,7 +628,7 @@ line "Hold cells removed $removed of [llength $hold_cells], est. on placement es
 line [format "%-20s %7s %7s %7s %7s %7s %7s %7s  %s" Class Hold Hold Hold Ends Ends Setup Setup \
     "Worst hold end without"]
 line [format "%-20s %7s %7s %7s %7s %7s %7s %7s" "" layout "est." "est." "" "" "est." "est."]
-line [format "%-20s %7s %7s %7s %7s %7s %7s %7s" "" "" with without "< 0" "< $tree_hold_margin" with without]
+line [format "%-20s %7s %7s %7s %7s %7s %7s %7s" "" "" with without "< 0" "< $routed_hold_margin" with without]
 foreach {class pins} $end_classes {
     if {[llength $pins] == 0} {
         continue
