@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 timing_summary repaired
 clock_summary repaired
 timing_reports 5_1_global_route
+write_hold_ends $results_dir/5_1_hold_ends.txt $hold_loss_limit
 report_wire_length -summary -global_route > $results_dir/5_1_wire_length.rpt
 
 # ======================================================================

@@ -70,6 +70,16 @@ proc timing_reports {tag} {
         -format end > $results_dir/${tag}_ends_hold.rpt
 }
 
+# Hold slack at FF of every end within the limit (ps), one end a line
+proc write_hold_ends {file limit} {
+    set out [open $file w]
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        puts $out [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    close $out
+}
+
 # Clock arrival at every register clock pin, by corner. The SRAMs and
 # the clock gates are left out.
 proc register_clock_arrivals {} {

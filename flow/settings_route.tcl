@@ -43,6 +43,10 @@ set hold_buffer_percent 50
 # 20 to 35 ps late at FF and padded their inputs.
 set routed_hold_margin  12
 
+# Ends within this hold slack (ps) after the routed repair are listed, so
+# that their loss to the final layout can be measured.
+set hold_loss_limit     20
+
 # ======================================================================
 # ECO on the routed database
 # ======================================================================

@@ -65,3 +65,25 @@ report-classes:
 	    if [ $$status -ne 0 ] || ! grep -q '^classes written' $(CLASSES_DIR)/path_classes.log; then \
 	        tail -5 $(CLASSES_DIR)/path_classes.log; echo "report-classes failed with exit status $$status"; exit 1; \
 	    fi
+
+# ======================================================================
+# Hold slack lost after the routed repair
+# ======================================================================
+
+# Every end within the listed limit after the hold repair on global-route
+# parasitics, timed again on the final layout with its extraction.
+HOLD_LOSS_DB   ?= $(FLOW_RESULTS)/6_finish.odb
+HOLD_LOSS_SPEF ?= $(FLOW_RESULTS)/final.spef
+HOLD_LOSS_ENDS ?= $(FLOW_RESULTS)/5_1_hold_ends.txt
+
+.PHONY: report-hold-loss
+report-hold-loss:
+	@test -n "$(LAYOUT_TOOL)" || { echo "LAYOUT_TOOL is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	env $(FLOW_ENV) SCAN_ENABLE_FREE=0 FLOW_INPUT=$(HOLD_LOSS_DB) FLOW_OUTPUT=$(abspath $(CHECKS_DIR))/hold_loss \
+	    HOLD_LOSS_SPEF=$(HOLD_LOSS_SPEF) HOLD_LOSS_ENDS=$(HOLD_LOSS_ENDS) \
+	    $(LAYOUT_TOOL) -no_init -exit scripts/hold_loss.tcl > $(CHECKS_DIR)/hold_loss.log 2>&1; \
+	    status=$$?; if [ $$status -ne 0 ] || ! grep -q '^hold loss written' $(CHECKS_DIR)/hold_loss.log; then \
+	        tail -5 $(CHECKS_DIR)/hold_loss.log; echo "report-hold-loss failed with exit status $$status"; exit 1; \
+	    fi
+	@cat $(CHECKS_DIR)/hold_loss.rpt

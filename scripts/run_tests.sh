@@ -53,6 +53,7 @@ case $suite in
             "stage-share-final:check-stage-share-final"
             "clock-figures:clock-figures"
             "classes:report-classes"
+            "hold-loss:report-hold-loss"
             "four-state:four-state"
             "test-enable:test-enable"
             "sram-order:sram-order"
