@@ -252,3 +252,38 @@ The engine's summary for mutant 95 reads:
 The proof covers the store with ``scan_en`` low only, so scan shifting
 is outside it. It still rests on the macro ignoring its address and
 write data while not enabled, as in Mutants 6.
+
+Mutants 8: the mutation check on the gated RTL
+----------------------------------------------
+
+The sign-off mutation run on the gated RTL (signoff-10, commit b10a1db,
+version 1.6d) caught enough mutants to pass and listed five survivors. The
+draw changes with every change of the RTL, so the numbers are those of
+this run. Each survivor was read against the RTL, and each is either
+unseen at the ports or caught by a check of the project.
+
+====  ==================================================  ============================================
+No.   Mutant                                              Finding
+====  ==================================================  ============================================
+2     bit 12 of the input beat register stuck at 0        read by nothing: bits 13:12 of a beat carry
+                                                          nothing in any beat kind (the structure
+                                                          check's allowed unread input)
+12    bit 2 of the noise shift's reset value inverted     unseen at the ports by reasoning, not
+                                                          proved: the value is replaced at the first
+                                                          frame row's column 0 at the noise stage,
+                                                          before any index of a frame row is formed
+26    the test enable of gain word 95's clock gate        caught by the test enable check
+      stuck at 0                                          (``make test-enable``); the bench ties
+                                                          ``scan_en`` low and the layout flow ties
+                                                          every gate's test enable to ``scan_en``
+93    pass 3's "last residual word complete" term         the mutant of Mutants 5 to 7 (there 95),
+      inverted                                            proved equal on the gated RTL
+99    bit 1 of the input column counter's increment       the mutant of Mutants 4 (there 102),
+      inverted                                            caught by the SRAM order check
+====  ==================================================  ============================================
+
+The test enable check was added for mutant 26. It fails on the mutant with
+``gain 95 (0x15f): read value 0x080`` and passes on the RTL, and the
+sign-off fault check plants the mutant as ``gain_95_enable``. It covers
+the 109 gates whose registers can be read back (the pointer, the shadow
+words, the gain words and the frame count), not the other 209.
