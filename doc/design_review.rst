@@ -6,7 +6,8 @@ Before design work the plan of Meltwater-IBP was reviewed by reviewers who had
 only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults they could show. A later
 review of the plan added four cases, and the specification changes the plan in
-five places, each with its own failing case. The results are kept below.
+five places, each with its own failing case. Section 4 holds the findings on
+the power and area recovery of release 1.1. The results are kept below.
 
 Severity is high where the block would not work or would miss a requirement,
 and medium where the fault would cost rework. A cover is a testbench run,
@@ -254,3 +255,76 @@ was reviewed like the plan.
      - Reset values for all configuration (L2), and the pointer, the flags
        and the frame count cleared.
      - test=reset, test=malformed
+
+4 Review of the power and area recovery
+=======================================
+
+Release 1.1 gates the clocks of the register groups, clocks the SRAMs ahead
+of the registers and cuts the hold buffers. The findings on that change are
+listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R13
+     - A word is read in cycle n and cycle n+1 carries an idle or
+       configuration beat. With the capture registers behind a gate enabled
+       by advance and the word's phase, no clock edge comes while the
+       macro's data is valid, and at n+2 the register loads a stale word,
+       which the read-modify-write carries into later rows.
+     - high
+     - The capture registers have gates of their own, enabled by the read
+       strobe delayed one cycle, which stays on the free clock. Only the
+       write staging uses advance and the slot.
+     - test=read_stall, with an idle item or a configuration beat after
+       every beat, so after every read of every store; it fails on an RTL
+       whose capture registers wait for advance
+   * - R14
+     - The worst SRAM input hold slack without buffers (-44.7 ps at FF)
+       already holds the macro's derated hold and the 8 ps uncertainty.
+       Adding them again gave a lead of 107.7 ps at FF and about 209 ps at
+       SS, beyond the setup room of the register to SRAM input class.
+     - high
+     - The lead at FF is the negated worst slack plus the hold margin
+       (57 ps), scaled by the measured corner ratio at SS (110 ps), with a
+       window at both corners (specification, section 9.1).
+     - the clock figures check, which fails outside the window; the class
+       report's SRAM input hold and setup with and without hold cells
+   * - R15
+     - Release 1.0 repaired every end to 12 ps above the uncertainty and
+       signed off at +8.6 ps, a loss of 3.4 ps at its worst end. With a
+       1.6 ps margin that end signs off at -1.8 ps, and the gates add
+       unshared clock path under the 5% derate.
+     - high
+     - The margin stays at 12 ps. Scan input buffers are cut by ordering
+       the chains on shared clock nets after the tree, not by the margin.
+       The hold cell target is 2,000 with a budget per class
+       (specification, section 9.2).
+     - the loss from repair target to the final layout over every end near
+       the limit, and the buffer counts per class (recovery record)
+   * - R16
+     - A read request is a configuration beat, which does not advance the
+       pipeline, so its status beat leaves in a cycle without an advance.
+       With the output data behind an advance gate and the sideband on the
+       free clock, the beat is announced but carries the last quad.
+     - medium
+     - The output stream's data and sideband registers stay on the free
+       clock.
+     - test=config and test=malformed, which compare every status beat,
+       and test=read_stall, with 2,929 status beats
+   * - R17
+     - The row-store write delays ran Q to AO32 to D on one tree. With a
+       gate for each stage, every link becomes a bare Q to D wire between
+       two gated branches, the structure that left scan links at -12.5 ps
+       and took 1,638 buffers.
+     - medium
+     - Delay lines are grouped by slice of bits, so that consecutive stages
+       of a bit share a gate, and the D pin class has its own line in the
+       hold cell budget.
+     - the class report's D pin hold without hold cells and its cell count

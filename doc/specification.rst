@@ -365,18 +365,49 @@ starts with a reset.
 ---------
 
 There is one clock, ``clk``, and no generated clock. It enters at the middle
-of the south edge and is built as one tree, with the SRAM clock pins hung on
-the register tree (section 9). Clock gates stand behind ``mw_clock_gate``.
-The frame snapshot, 843 flip-flops loaded once a frame, is clocked through
-thirteen gates of at most 64 flip-flops each. A gate's enable is the snapshot
-copy or the local reset, so that the registers behind it are reset while no
-beat is accepted, and its test enable is ``scan_en``. The other registers
-use enables.
+of the south edge. The registers are clocked through one tree, and the eight
+SRAM clock pins through a branch of their own from the port, which runs
+ahead of the register tree (section 9.1).
 
-The advance enable and the edge selects reach thousands of flip-flops, clock
-gates and window multiplexers. They are computed one cycle early and driven
-from replicated registers, and no register output drives more than 32 loads
-after placement.
+Every register group that loads on a common enable is clocked through
+``mw_clock_gate``, so no flip-flop has an enable multiplexer in front of its
+D pin. A gate drives at most 64 flip-flops of one unit. Its enable is the
+group's load enable, or that enable or the local reset where the group holds
+reset state, so that a reset loads through the gate. Its test enable is
+``scan_en``. Every enable comes from a register through at most a few gates,
+because a gate's clock pin is earlier than its leaf registers. The groups
+are listed below.
+
+==========================================  ====================================  =====
+Group                                       Enable                                Gates
+==========================================  ====================================  =====
+Pipeline and delay-line registers,          advance, or reset for counters        87
+position counters, row descriptors
+Word staging of the input store and the     advance and the word's slot           60
+pass stores (one gate per slot)
+Capture registers of the SRAM reads         read strobe delayed one cycle         32
+Shadow configuration words, pointer         decoded write, or reset               108
+Frame snapshot, active configuration        snapshot copy or row load, or reset   30
+copies, noise shift
+Frame count                                 start of frame, or reset              1
+Total                                                                             318
+==========================================  ====================================  =====
+
+A delay line is grouped by slice of bits, so that consecutive stages of one
+bit share a gate and each stage-to-stage link stays on one gated branch. The
+capture registers never wait for advance, because the macro's read data is
+valid only in the cycle after the read, which can carry an idle or
+configuration beat. The reset tree, the advance copies, the delayed read
+strobes, the input stream's handshake and beat registers, the sticky flags
+and the output stream's data and sideband registers stay on the free clock.
+The output registers carry status beats, which leave in cycles without an
+advance.
+
+The advance enable reaches the gate enables and the remaining data selects.
+It is driven from eight replicated registers, and no register output drives
+more than 32 loads after placement. The write-data select of each store's
+SRAM pair (240 pins) comes from a register of its own, decoded one advance
+ahead.
 
 7.2 Reset
 ---------
@@ -417,8 +448,10 @@ section 5.
 
 Full scan uses ``SDFH*`` flip-flops, with the synchronous reset logic in the D
 path. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with about
-1,250 flip-flops each. They are stitched by location after the first global
-placement, and ``scan_out`` is 0 in the RTL. The chains shift at 200 MHz
+1,160 flip-flops each. They are stitched by location after the first global
+placement and cut again after the clock tree, so that consecutive flip-flops
+share the net on their clock pins where they can. ``scan_out`` is 0 in the
+RTL. The chains shift at 200 MHz
 (5 ns) with ``scan_en`` high, which also enables every clock gate. ``scan_en``
 is driven through a buffer tree.
 
@@ -538,13 +571,74 @@ only, so its timing is derated by 10%, and every figure that rests on it is an
 estimate. Its 50 ps hold (55 ps derated) exceeds a scan flip-flop's clock to
 output at FF by about 33 ps on each of the 1,104 macro inputs. The SRAM clock
 pins are therefore clocked earlier than the registers that launch their inputs,
-which spends the setup slack of the macro inputs instead of hold buffers.
+which spends the setup slack of the macro inputs instead of hold buffers
+(section 9.1).
 
 The latency is fixed, so no stage can be added to a multiplier, an adder tree
 or a word-staging path. Work is rebalanced between the existing stages, and
 the worst path of every arithmetic stage must use at least 60% of the period
 (565 ps) at SS. SLVT cells may make up at most 32% of the cells, and LVT
 cells are not limited.
+
+9.1 SRAM clock lead
+-------------------
+
+Each SRAM clock pin is clocked ahead of the register mean. At FF the aim is
+the negated worst hold slack of the SRAM inputs without hold cells, which
+already holds the macro's derated hold and the 8 ps uncertainty, plus the
+12 ps hold margin of section 9.2. Release 1.0's worst input, -44.7 ps, gives
+57 ps. At SS the same branch is longer by the measured ratio of the SRAM
+lead between the corners, 1.95 in layout flow-6, and by the spread of the
+pins, which gives about 110 ps. The aim and the window that every pin must
+lie in are listed below, in ps against the register mean.
+
+======  =====  ==========  ===========
+Corner  Aim    Late bound  Early bound
+======  =====  ==========  ===========
+FF      -57    -40         -70
+SS      -110   -80         -135
+======  =====  ==========  ===========
+
+The late bound at FF is where the SRAM inputs need hold cells again. With
+the pins at -31 to -43 ps they took 1,201 hold cells (flow-2), and at -44 to
+-57 ps they took 20 (flow-6). The early bound at FF is where the read data
+misses hold at the capture registers, whose gates hang on the register tree.
+At -73 to -86 ps those took 2,074 hold cells (flow-3). The SS bounds are the
+FF bounds times 1.95, rounded to 5 ps. At the early SS bound the register to
+SRAM input class keeps about 100 ps of its 138.8 ps setup slack without hold
+cells in flow-6, more than the 40 ps it must keep.
+
+The lead is built by the SRAM branch from the port and by a ``BUFx4`` and a
+``BUFx2`` ahead of the register tree's root. The clock figures check fails when an SRAM pin
+lies outside the window at either corner.
+
+9.2 Hold repair and hold cells
+------------------------------
+
+Hold is repaired once, on the parasitics of the global route, to 12 ps above
+the 8 ps uncertainty, and the ECO on the routed database mends every end
+below 10 ps at FF. The placement estimate of the tree stage put the SRAM
+clock pins 20 to 35 ps late at FF, and a repair on it padded SRAM inputs
+that met. The margin stays at 12 ps because release 1.0 lost 3.4 ps from the
+repair target to sign-off at its worst end and the clock gates add unshared
+clock path under the 5% derate. The budget of hold cells in the final layout
+is listed below by the class of the endpoints that a chain of hold cells
+serves.
+
+======================  ======  ==============================================
+Class                   Budget  Reason
+======================  ======  ==============================================
+SRAM input              300     the window leaves a few ps on the worst inputs
+scan input (SI)         600     about 400 chain hops cross two gated branches
+D pin                   1,000   read data into the capture registers, which
+                                run behind the SRAM pins
+mixed                   100     chains that serve more than one class
+Total                   2,000
+======================  ======  ==============================================
+
+The ECO also mends setup below 60 ps at SS. With 45 ps it left the
+interpolator's across adder at +31.3 ps, under the release's 40 ps target
+(flow-10).
 
 10 Cell budget
 ==============
@@ -583,6 +677,27 @@ tree and hold buffers, so ``PASSES`` is 3. After the stage balance of the
 arithmetic, the synthesis of the layout's run place-1 has 39,113 cells and
 9,275 flip-flops, 13 of the cells clock gates.
 
+10.2 Release 1.1
+----------------
+
+Release 1.1 removes the enable multiplexers from the D pins and most of the
+hold cells. The counts of its synthesis and final layout are listed below
+beside those of release 1.0, without taps, fill and the eight SRAMs.
+
+===========================  ===========  ===========
+Kind                         Release 1.0  Release 1.1
+===========================  ===========  ===========
+Synthesized cells            39,587       28,015
+Flip-flops                   9,275        9,279
+Clock gates                  13           318
+AO32 gates in the layout     8,176        1,226
+Hold cells in the layout     5,617        1,640
+Clock buffers                370          647
+Cells in the final layout    47,829       32,789
+===========================  ===========  ===========
+
+The four added flip-flops are the write-data selects of the four stores.
+
 11 Verification
 ===============
 
@@ -614,6 +729,8 @@ test=malformed    misplaced TLAST, start-of-frame and flush beats, a missing sta
 test=short        frames cut short, a short flush
 test=row_end      idle cycles at each of the last six beats of a row and at the ends
                   of column groups
+test=read_stall   an idle cycle or a configuration beat after every beat of a
+                  frame and its flush, so after every read of every store
 ================  ==================================================================
 
 The workload run prints ``FIGURE quad_rate_pct``, the output quads per cycle
@@ -644,6 +761,8 @@ SLVT share                  at most 32% of the standard cells                   
 Register fanout             no register output drives more than 32 loads          placed and final DEF
 Stage share                 every arithmetic stage's worst path uses at least     placed design and final
                             60% of the period                                     layout with extraction, SS
+SRAM clock window           every SRAM clock pin inside the window of section     final layout with
+                            9.1 at SS and at FF                                   extraction
 Latency                     the workload run's latency equals L (section 2.3)     RTL
 SRAM access order           no unused word accessed, no word read or written      RTL, every bench run
                             twice in a row (section 3.2)
@@ -659,6 +778,20 @@ run.
 11.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit d6d4c18, its last change, together with the
-outline of section 8.1. A later change to the RTL needs a reason from a
-report, a review finding or a failing test, and is recorded with it.
+The RTL was frozen at commit d6d4c18 together with the outline of section
+8.1. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and is recorded with it. The changes are listed
+below.
+
+=======  ===========================================  ==========================================
+Release  Change                                       Reason
+=======  ===========================================  ==========================================
+1.1      clock gates on every register group, in      the hold cells by class of release 1.0
+         place of the enable gates (section 7.1);     (5,617, of which 3,826 on SRAM inputs and
+         write-data selects of the SRAM pairs from    1,638 on scan inputs) and its sign-off
+         registers                                    power report (13.2 mW in the flip-flops,
+                                                      8,176 AO32 enable and reset gates)
+=======  ===========================================  ==========================================
+
+The function, the ports, the pin order, the latency and the outline are
+those of release 1.0.

@@ -6,47 +6,61 @@ setup slack at SS in the functional mode, with the constraints' 5% derates
 and 30 ps uncertainty; before the clock tree the clocks are ideal. Hold,
 overflow and DRC are not measured before routing.
 
-=========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
-Run        Commit   Stage reached       WNS (ps)   TNS (ps)    Hold   Overflow  DRC    Cells           Record
-=========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
-syn-1      5948b53  synthesis           -22        -156        n/a    n/a       n/a    39,888          syn1_first_count
-syn-2..4   local    synthesis           -118..-25  n/a         n/a    n/a       n/a    40,359..39,113  syn2_balance
-syn-5      686991f  synthesis           -25 (+26)  -201        n/a    n/a       n/a    39,121          syn2_balance
-place-1    82f1da8  detailed placement  +38.2      0           n/a    n/a       n/a    41,660 placed   place1
-mutants-1  92b9617  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
-mutants-2  d6d4c18  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
-mutants-3  84e0907  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
-place-2    64ded4d  detailed placement  +47.6      0           n/a    n/a       n/a    42,126 placed   place2
-route-1    ea68230  GDS, sign-off part  +72.1      0           +5.4   0         0      47,262 routed   route1
-signoff-1  ea68230  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
-signoff-2  379029d  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
-cts-1A     49e7ef0  global route        +25.9      0           +1.8   0         n/a    place-1 + tree  cts_trial1
-cts-1B     49e7ef0  global route        +16.2      0           -6.3   0         n/a    place-1 + tree  cts_trial1
-signoff-3  a2819b9  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff2
-own-1      a2819b9  own cell checks     n/a        n/a         n/a    n/a       n/a    47,262 routed   own_checks
-route-2    ac84533  GDS, ECO            +37.8      0           +10.2  0         0      46,922 routed   route2
-signoff-4  8a35d1e  whole sign-off      +45.5      0           +10.4  0         0      46,922 routed   signoff2
-route-3    a47e2d9  GDS, ECO            +42.1      0           +10.2  0         0      47,829 routed   route2
-signoff-5  0352c05  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
-ci-3       0352c05  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
-signoff-6  0b94f26  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
-ci-4       057a094  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
-ci-5       3a55c0c  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
-share-1    3a71178  stage share, final  +42.1      0           +10.2  0         0      47,829 routed   stage_share
-classes-1  f3b8d0f  path classes        +42.1      0           +10.2  0         0      47,829 routed   paths_by_class
-signoff-7  f9dc173  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff3
-ci-6       4876b41  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff3
-seq95-1    9342f70  sequential check    n/a        n/a         n/a    n/a       n/a    pass 3 store    mutants
-signoff-8  8bdc74d  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff3
-rel-0      8bdc74d  release bars        +48.4      0           +8.6   0         0      47,829 routed   signoff3
-ci-7       8bdc74d  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff3
-proof95-1  e481beb  k-induction         n/a        n/a         n/a    n/a       n/a    pass 3 store    mutants
-ci-8       df435a6  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
-signoff-9  df435a6  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   release_1_0
-rel-1      df435a6  release bars        +48.4      0           +8.6   0         0      47,829 routed   release_1_0
-ci-9       1c0db73  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
-ci-10      21b0ad1  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
-=========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
+==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
+Run         Commit   Stage reached       WNS (ps)   TNS (ps)    Hold   Overflow  DRC    Cells           Record
+==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
+syn-1       5948b53  synthesis           -22        -156        n/a    n/a       n/a    39,888          syn1_first_count
+syn-2..4    local    synthesis           -118..-25  n/a         n/a    n/a       n/a    40,359..39,113  syn2_balance
+syn-5       686991f  synthesis           -25 (+26)  -201        n/a    n/a       n/a    39,121          syn2_balance
+place-1     82f1da8  detailed placement  +38.2      0           n/a    n/a       n/a    41,660 placed   place1
+mutants-1   92b9617  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
+mutants-2   d6d4c18  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
+mutants-3   84e0907  mutation check      n/a        n/a         n/a    n/a       n/a    n/a             mutants
+place-2     64ded4d  detailed placement  +47.6      0           n/a    n/a       n/a    42,126 placed   place2
+route-1     ea68230  GDS, sign-off part  +72.1      0           +5.4   0         0      47,262 routed   route1
+signoff-1   ea68230  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
+signoff-2   379029d  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff1
+cts-1A      49e7ef0  global route        +25.9      0           +1.8   0         n/a    place-1 + tree  cts_trial1
+cts-1B      49e7ef0  global route        +16.2      0           -6.3   0         n/a    place-1 + tree  cts_trial1
+signoff-3   a2819b9  whole sign-off      +72.1      0           +5.4   0         0      47,262 routed   signoff2
+own-1       a2819b9  own cell checks     n/a        n/a         n/a    n/a       n/a    47,262 routed   own_checks
+route-2     ac84533  GDS, ECO            +37.8      0           +10.2  0         0      46,922 routed   route2
+signoff-4   8a35d1e  whole sign-off      +45.5      0           +10.4  0         0      46,922 routed   signoff2
+route-3     a47e2d9  GDS, ECO            +42.1      0           +10.2  0         0      47,829 routed   route2
+signoff-5   0352c05  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
+ci-3        0352c05  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
+signoff-6   0b94f26  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff2
+ci-4        057a094  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
+ci-5        3a55c0c  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff2
+share-1     3a71178  stage share, final  +42.1      0           +10.2  0         0      47,829 routed   stage_share
+classes-1   f3b8d0f  path classes        +42.1      0           +10.2  0         0      47,829 routed   paths_by_class
+signoff-7   f9dc173  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff3
+ci-6        4876b41  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff3
+seq95-1     9342f70  sequential check    n/a        n/a         n/a    n/a       n/a    pass 3 store    mutants
+signoff-8   8bdc74d  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   signoff3
+rel-0       8bdc74d  release bars        +48.4      0           +8.6   0         0      47,829 routed   signoff3
+ci-7        8bdc74d  test command        +42.1      0           +10.2  0         0      47,829 routed   signoff3
+proof95-1   e481beb  k-induction         n/a        n/a         n/a    n/a       n/a    pass 3 store    mutants
+ci-8        df435a6  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
+signoff-9   df435a6  whole sign-off      +48.4      0           +8.6   0         0      47,829 routed   release_1_0
+rel-1       df435a6  release bars        +48.4      0           +8.6   0         0      47,829 routed   release_1_0
+ci-9        1c0db73  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
+ci-10       21b0ad1  test command        +42.1      0           +10.2  0         0      47,829 routed   release_1_0
+gate-1      local    GDS, ECO            +29.5      0           +10.2  n/a       0      see record      recovery_1_1
+gate-2      local    GDS, ECO            +33.2      0           +10.2  n/a       0      see record      recovery_1_1
+flow-1      local    GDS, ECO            +41.7      0           +10.3  1         0      see record      recovery_1_1
+flow-2      local    GDS, ECO            +42.2      0           +10.5  0         0      see record      recovery_1_1
+flow-3      local    GDS, ECO            +25.6      0           +10.2  0         0      see record      recovery_1_1
+flow-4      local    GDS, ECO            +26.2      0           +10.7  0         0      see record      recovery_1_1
+flow-5      local    GDS, ECO            +29.9      0           +10.5  0         0      see record      recovery_1_1
+flow-6      local    GDS, ECO            +32.9      0           +11.0  0         0      see record      recovery_1_1
+flow-7      local    GDS, ECO            +25.4      0           +10.2  0         0      see record      recovery_1_1
+flow-8      local    GDS, ECO            +29.2      0           +11.0  0         0      see record      recovery_1_1
+flow-9      local    GDS, ECO            +44.9      0           +11.0  0         0      see record      recovery_1_1
+flow-10     local    GDS, ECO            +31.3      0           +10.6  n/a       0      see record      recovery_1_1
+flow-11     b10a1db  GDS, ECO            +42.9      0           +10.6  1         0      32,789 routed   recovery_1_1
+signoff-10  b10a1db  whole sign-off      +48.7      0           +10.5  1         0      32,789 routed   recovery_1_1
+==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
 brackets the synthesis estimate of the layout. The clock tree trials (cts-1A
@@ -56,3 +70,12 @@ the 2,259 taps and end caps and the eight SRAMs. Route figures are the
 flow's own, on its single extraction; sign-off rows give the command's
 figures, from its own extraction at each corner. Runs ci-3 to ci-10 are
 the test command on a fresh clone with an empty home folder, as CI runs it.
+
+The gate and flow runs judged the release 1.1 recovery on the gated RTL.
+Their commit is given where the layout was committed; the others were
+builds of the working tree between commits 92f0fe2 and b10a1db. Their
+overflow counts the gcell edges still short of tracks after the global
+route, which for route 3 was also one edge; n/a marks builds whose log was
+not kept. Run signoff-10 ran on the build of flow-11 with the views
+renewed but not yet committed, and failed only its record, whose figures
+the release moved.
