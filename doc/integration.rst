@@ -15,32 +15,37 @@ Meltwater-IBP interface.
 The block has one clock, ``clk``, shared with its neighbours, and no generated
 clock. It runs at 941 ps in the functional mode and at 5 ns in the scan shift
 mode. The pin is at the middle of the south edge, and the block builds its own
-tree from it, with 370 clock buffers (route 3, commit a47e2d9).
+tree from it, with 647 clock buffers and 318 clock gates. The registers hang
+behind a ``BUFx4`` and a ``BUFx2`` at the root of their tree, and the eight
+SRAM clock pins are fed from the pin by a branch of their own, so that they
+are clocked ahead of the registers (Meltwater-IBP specification, section
+9.1).
 
 The chip balances its own tree to the block's insertion delay, measured from
 the ``clk`` pin to the register clock pins on the final layout with its own
-extraction (``make clock-figures``, a step of run signoff-9). The figures
-are listed below in ps.
+extraction (``make clock-figures``, a step of run signoff-12). The figures
+are listed below in ps, with those of release 1.0 (run signoff-9).
 
-=============================================  ========  ========
-Figure                                         SS        FF
-=============================================  ========  ========
-Insertion delay, minimum                       177.0     101.3
-Insertion delay, mean                          184.7     107.5
-Insertion delay, maximum                       201.9     123.2
-Register spread (maximum less minimum)         24.9      22.0
-Worst setup skew of a timed pair               71.7      43.7
-Worst hold skew of a timed pair                -46.4     -34.1
-SRAM clock pins against the register mean      -16.6 to  -1.1 to
-                                               +25.5     +20.6
-=============================================  ========  ========
+=============================================  ==========  ==========  ==========  ==========
+Figure                                         SS, 1.1     FF, 1.1     SS, 1.0     FF, 1.0
+=============================================  ==========  ==========  ==========  ==========
+Insertion delay, minimum                       252.5       143.1       177.0       101.3
+Insertion delay, mean                          266.9       154.0       184.7       107.5
+Insertion delay, maximum                       273.9       160.6       201.9       123.2
+Register spread (maximum less minimum)         21.3        17.5        24.9        22.0
+Worst setup skew of a timed pair               148.4       80.5        71.7        43.7
+Worst hold skew of a timed pair                -147.9      -79.4       -46.4       -34.1
+SRAM clock pins against the register mean      -111.8 to   -57.7 to    -16.6 to    -1.1 to
+                                               -100.8      -46.4       +25.5       +20.6
+=============================================  ==========  ==========  ==========  ==========
 
 The skews are the timer's, over every pair of registers, clock gates and
 SRAMs that a path joins, with the pessimism removal taken and the
-uncertainty left out. The worst setup skew lies between a register of the
-control unit and a clock gate of the configuration, which has +343 ps of
-setup slack (run classes-1). The port budgets of section 2 count from the register
-nearest the mean at SS.
+uncertainty left out. The worst pairs of release 1.1 are an SRAM and a
+register next to it, whose lead is intended: a write-data register to the
+SRAM for setup and the SRAM to its capture register for hold. The insertion
+delay rose by 82 ps at SS with the clock gates and the root buffers, and the
+port budgets of section 2 count from the register nearest the mean at SS.
 
 ``rst_n`` is active low and synchronous to ``clk``. The top must drive it from
 a register on ``clk``. Edge a is the first rising edge at which ``rst_n`` is
@@ -59,7 +64,8 @@ The block is timed with the external delays listed below, a setup uncertainty
 of 30 ps and a hold uncertainty of 8 ps. Each port is driven by a
 ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The delays count from the clock
 arrival at the register nearest the mean insertion delay, so the chip clocks
-the neighbouring registers at that mean (184.7 ps at SS).
+the neighbouring registers at that mean (266.9 ps at SS in release 1.1,
+184.7 ps in release 1.0).
 
 ==========================  ===============  ==================  ===========
 Ports                       Mode             External delay      Inside
@@ -85,7 +91,7 @@ The top level places its process and voltage monitor in a 16 x 16 um keep-out
 at 40% of the block width from the west edge and at mid-height. In block
 coordinates (um, origin at the lower left corner of the outline) the
 keep-out and its 2 um halo are the boxes listed below, read from the final
-DEF of run signoff-9.
+DEF of run signoff-12.
 
 =======================  ======================================  ===========================
 Box                      Lower left to upper right (um)          Holds
@@ -103,19 +109,19 @@ RTL freeze, so the boxes do not move.
 
 The supply pins ``VDD`` and ``VSS`` are vertical M9 straps over the full
 height of the block, from y = 2.151 to 148.509 um, as the abstract of run
-signoff-9 gives them. Each strap is 1.6 um wide, and the straps of one net
+signoff-12 gives them. Each strap is 1.6 um wide, and the straps of one net
 repeat every 10.8 um. The 21 ``VSS`` straps begin
 at x = 2.36 um and the 20 ``VDD`` straps at x = 7.76 um (left edges), so
 each ``VDD`` strap lies 3.8 um to the right of a ``VSS`` strap. The chip's
 upper grid lands on them at that pitch.
 
 The block's static IR drop, measured by the sign-off run on the final
-layout with ideal supplies at these pins (run signoff-9), is 1.43% (10.0 mV)
-on ``VDD`` and 1.25% (8.8 mV) on ``VSS``, at 63.4 mW and with each SRAM
-counted at 1.5 mW. The drop of the chip's grid down to the pins adds to the
-block's, so the chip's grid may drop at most the rest of the
-specification's 3%, which is 1.57% (11.0 mV) on ``VDD`` and 1.75% (12.2 mV)
-on ``VSS`` at the block's pins. The SRAM has no power model beyond its
+layout with ideal supplies at these pins (run signoff-12), is 0.82% (5.7 mV)
+on ``VDD`` and 0.67% (4.7 mV) on ``VSS``, at 55.3 mW and with each SRAM
+counted at 1.5 mW (release 1.0: 1.43% and 1.25% at 63.4 mW). The drop of
+the chip's grid down to the pins adds to the block's, so the chip's grid may
+drop at most the rest of the specification's 3%, which is 2.18% (15.3 mV)
+on ``VDD`` and 2.33% (16.3 mV) on ``VSS`` at the block's pins. The SRAM has no power model beyond its
 typical Liberty, so both the power and the drop are estimates.
 
 5 Hand-off views
@@ -144,7 +150,7 @@ Latency            4,903 beats, 4,905 cycles with a position beat every cycle
 =================  ==========================================================
 
 The timing models hold no derate, so the chip derates the block as one
-cell. Sign-off reads hold at FF with 8.6 ps to spare (run signoff-9), which
+cell. Sign-off reads hold at FF with 10.5 ps to spare (run signoff-12), which
 covers the 4 to 6 ps by which flat timing at a top can read a block's hold
 worse than the block alone.
 No view is written for the scan shift mode, whose port
@@ -228,7 +234,7 @@ a beat stays shifted until this is done.
 The quad of position p leaves two cycles after the beat of position p + L is
 accepted, with L = (``PASSES`` + 2) x 976 + D = 4,903 beats, as given in the
 Meltwater-IBP specification, section 2.3, and measured by the workload run
-(latency check, run signoff-9). The latency is constant in beats, not in
+(latency check, run signoff-12). The latency is constant in beats, not in
 cycles. While the reader sends a position beat every cycle, the quad leaves
 4,905 cycles after the beat of position p, and every idle or configuration
 cycle in between adds one cycle.
@@ -245,14 +251,14 @@ with a flush (section 7).
 11 Scan
 =======
 
-The block has eight scan chains of 1,159 or 1,160 flip-flops, 9,275 in
-all, stitched by location. Chain i runs from ``scan_in[i]`` to
+The block has eight scan chains of 1,159 or 1,160 flip-flops, 9,279 in
+all, stitched by location and cut again after the clock tree so that
+neighbours share a clock net. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chip connects the chains to its test controller and
 ties ``scan_en`` low in the functional mode. With ``scan_en`` high every
 clock gate is enabled and the chains shift on ``clk`` at 200 MHz (5 ns),
-timed with the scan shift budgets of section 2. ``scan_out`` of chains 0,
-1, 3, 4 and 6 gives the complement of the bit shifted in, and chains 2, 5
-and 7 give the bit itself, as the chain list written by the flow
-(``scan_chains.txt``) states. The scan shift simulation of the final
-netlist shifted 2,053 bits through all eight chains with none wrong (run
-signoff-9). No test patterns are generated for the block.
+timed with the scan shift budgets of section 2. ``scan_out`` of chain 0
+gives the complement of the bit shifted in, and the other seven chains give
+the bit itself, as the chain list written by the flow (``scan_chains.txt``)
+states. The scan shift simulation of the final netlist shifted 2,049 bits
+through all eight chains with none wrong (run signoff-12). No test patterns are generated for the block.
