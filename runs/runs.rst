@@ -60,6 +60,10 @@ flow-9      local    GDS, ECO            +44.9      0           +11.0  0        
 flow-10     local    GDS, ECO            +31.3      0           +10.6  n/a       0      see record      recovery_1_1
 flow-11     b10a1db  GDS, ECO            +42.9      0           +10.6  1         0      32,789 routed   recovery_1_1
 signoff-10  b10a1db  whole sign-off      +48.7      0           +10.5  1         0      32,789 routed   recovery_1_1
+signoff-11  ed3abb0  whole sign-off      +48.7      0           +10.5  1         0      32,789 routed   release_1_1
+signoff-12  3498300  whole sign-off      +48.7      0           +10.5  1         0      32,789 routed   release_1_1
+rel-2       3498300  release bars        +48.7      0           +10.5  1         0      32,789 routed   release_1_1
+ci-11       3498300  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -79,3 +83,6 @@ route, which for route 3 was also one edge; n/a marks builds whose log was
 not kept. Run signoff-10 ran on the build of flow-11 with the views
 renewed but not yet committed, and failed only its record, whose figures
 the release moved.
+Run signoff-11 ran with ``--record`` on the build of flow-11 and wrote
+the record that signoff-12, on a fresh clone of the release commit, left
+unchanged.
