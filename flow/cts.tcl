@@ -315,15 +315,9 @@ foreach order $chains {
     }
 }
 foreach order $chains feed $feeds tail $tails {
-    set previous $feed
+    set previous [link_chain $block $feed $order]
     set previous_clock ""
     foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-        }
-        set previous [$output getNet]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] eq "CLOCK"} {
                 if {[$iterm getNet] eq $previous_clock} {

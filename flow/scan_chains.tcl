@@ -66,6 +66,21 @@ proc snake {members upward band} {
     return $ordered
 }
 
+# Joins each flip-flop's scan input to the net before it, from the feed
+# on, and returns the last scan output's net
+proc link_chain {block feed order} {
+    set previous $feed
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        }
+        set previous [$output getNet]
+    }
+    return $previous
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

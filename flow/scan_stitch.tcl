@@ -63,15 +63,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set output_pin [$block findBTerm "$scan_out_port\[$chain\]"]
     set output_net [$output_pin getNet]
 
-    set previous $input_net
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        if {[$output getNet] eq "NULL"} {
-            $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-        }
-        set previous [$output getNet]
-    }
+    set previous [link_chain $block $input_net $order]
 
     foreach iterm [$output_net getITerms] {
         if {[$iterm isOutputSignal]} {
