@@ -47,12 +47,15 @@ stage_time clock_tree_synthesis $start
 set branch_master [[ord::get_db] findMaster $sram_branch_buffer]
 set span [expr {round($sram_branch_span * $dbu)}]
 
-proc branch_buffer {name feed x y} {
+proc branch_buffer {name feed x y {master ""}} {
     global block branch_master
-    set buffer [odb::dbInst_create $block $branch_master $name]
+    if {$master eq ""} {
+        set master $branch_master
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
     $net setSigType CLOCK
-    $buffer setLocation [expr {round($x - [$branch_master getWidth] / 2)}] [expr {round($y)}]
+    $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer getFirstOutput] connect $net
     if {$feed ne ""} {
@@ -94,15 +97,9 @@ lassign [centre [[lindex $tree_loads 0] getInst]] root_x root_y
 set feed $clock_net
 set step 0
 foreach master_name $register_tree_delay {
-    set delay_master [[ord::get_db] findMaster $master_name]
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_root_delay_$step]
-    set net [odb::dbNet_create $block clknet_root_delay_$step]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {round($root_x - [$delay_master getWidth] / 2)}] [expr {round($root_y)}]
-    $buffer setPlacementStatus PLACED
-    [input_pin $buffer] connect $feed
-    [$buffer getFirstOutput] connect $net
-    set feed $net
+    set buffer [branch_buffer clkbuf_root_delay_$step $feed $root_x $root_y \
+                    [[ord::get_db] findMaster $master_name]]
+    set feed [[$buffer getFirstOutput] getNet]
     incr step
 }
 foreach iterm $tree_loads {
