@@ -66,6 +66,7 @@ rel-2       3498300  release bars        +48.7      0           +10.5  1        
 ci-11       3498300  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
 ci-12       dafa4f5  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
 ci-13       e494e40  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
+ci-14       1b92c07  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -87,5 +88,5 @@ renewed but not yet committed, and failed only its record, whose figures
 the release moved.
 Run signoff-11 ran with ``--record`` on the build of flow-11 and wrote
 the record that signoff-12, on a fresh clone of the release commit, left
-unchanged. Runs ci-12 (306 s) and ci-13 (292 s) are the test command on
-the commits after the tag, each with 23 of 23 steps passing.
+unchanged. Runs ci-12 (306 s), ci-13 (292 s) and ci-14 (286 s) are the test
+command on the commits after the tag, each with 23 of 23 steps passing.
