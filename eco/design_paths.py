@@ -1,0 +1,27 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# design_paths.py   Design file of a copy, with paths from the root
+# ----------------------------------------------------------------------
+
+import json
+import sys
+
+path, prefix = sys.argv[1], sys.argv[2].rstrip("/")
+design = json.load(open(path))
+
+# The specification is the repository's own, which describes both releases.
+
+
+def moved(name):
+    return f"{prefix}/{name}"
+
+
+design["files"] = [moved(name) for name in design["files"]]
+design["inc"] = [moved(name) for name in design["inc"]]
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [moved(name) for name in design["bench"][key]]
+design["model"] = moved(design["model"])
+design["flow"]["sdc"] = [moved(name) for name in design["flow"]["sdc"]]
+
+json.dump(design, sys.stdout, indent=2)
+print()

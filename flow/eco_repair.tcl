@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# eco_repair.tcl   Hold and setup repair after the functional ECO
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] settings_eco.tcl]
+set block  [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
+set eco_repair_options {}
+run_hook eco
+run_hook eco_repair
+
+# ======================================================================
+# Extracted timing
+# ======================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_corners $stage_output.spef
+timing_summary before
+
+proc failing_ends {} {
+    global eco_hold_margin eco_range_setup_margin
+    set setup_paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $eco_range_setup_margin]
+    set hold_paths  [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    return [list [llength $setup_paths] [llength $hold_paths]]
+}
+
+lassign [failing_ends] setup_ends hold_ends
+summary_line "setup ends below margin before" $setup_ends
+summary_line "hold ends below margin before" $hold_ends
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+proc net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set names_before {}
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
+
+if {$setup_ends + $hold_ends == 0} {
+    summary_line "repair cells added" 0
+    summary_line "nets routed again" 0
+} else {
+    set pins_before [net_pins]
+
+    # Start cells keep their masters and places; the new cells may be sized
+    # and moved, and any net may take buffers.
+    set start_insts {}
+    foreach inst [$block getInsts] {
+        if {![string match $prefix* [$inst getName]]} {
+            lappend start_insts $inst
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+    }
+    set_dont_touch [get_cells -quiet [lmap inst $start_insts {$inst getName}]]
+
+    global_route -start_incremental
+    if {$setup_ends > 0} {
+        repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $eco_range_setup_margin
+    }
+    repair_timing -hold -skip_pin_swap -max_buffer_percent $hold_buffer_percent \
+        -hold_margin $eco_hold_margin {*}$eco_repair_options
+    detailed_placement
+    unset_dont_touch [get_cells -quiet [lmap inst $start_insts {$inst getName}]]
+    foreach inst $start_insts {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Repair cells carry the ECO's prefix like every other added cell.
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]]} {
+            $inst rename "$prefix[$inst getName]"
+            incr added
+        }
+    }
+
+    set rerouted 0
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file $results_dir/5_5_congestion.rpt
+    summary_line "repair cells added" $added
+    summary_line "nets routed again" $rerouted
+
+    set start [clock milliseconds]
+    detailed_route -output_drc $results_dir/5_5_route_drc.rpt -verbose 1
+    stage_time detailed_route $start
+    check_placement -verbose
+
+    extract_corners $stage_output.spef
+    timing_summary after
+    lassign [failing_ends] setup_ends hold_ends
+    summary_line "setup ends below margin after" $setup_ends
+    summary_line "hold ends below margin after" $hold_ends
+}
+
+timing_reports 5_5_eco_repair
+write_stage

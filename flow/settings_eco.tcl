@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------
+# settings_eco.tcl   Settings of the release 1.2 ECO stages
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Clock taps
+# ======================================================================
+
+# Tree nets tried for each new clock gate, nearest first
+set eco_tap_candidates  12
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+# Setup is mended below the release target only, so that no path of
+# release 1.1 (42.9 ps at SS on its final layout) is touched. Hold keeps
+# the routed ECO's margin.
+set eco_range_setup_margin 40
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+# Rounds in which every new cell moves to the mean of its neighbours
+set eco_settle_rounds   40
