@@ -23,5 +23,20 @@ for key in ("files", "inc", "data"):
 design["model"] = moved(design["model"])
 design["flow"]["sdc"] = [moved(name) for name in design["flow"]["sdc"]]
 
+# The testbench opens tests/cases/NAME from the root, so every case but the
+# workload, whose name it knows and whose files the copy keeps unchanged,
+# is reached through a path back into the copy.
+cases = f"../../{prefix}/tests/cases/"
+
+
+def case_path(argument):
+    if argument.startswith("+test=") and argument != "+test=workload":
+        return "+test=" + cases + argument[len("+test="):]
+    return argument
+
+
+design["bench"]["plusargs"] = [" ".join(case_path(word) for word in run.split())
+                               for run in design["bench"]["plusargs"]]
+
 json.dump(design, sys.stdout, indent=2)
 print()

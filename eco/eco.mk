@@ -126,10 +126,16 @@ ECO_BENCH = BENCH_DIR=$(ECO_DIR)/tb BENCH_FILES="$(wildcard $(ECO_SRC)/rtl/*.v) 
 eco-views: eco-final
 	@$(ECO_MAKE) $(ECO_BENCH) views
 
-# The routed netlist against the patched RTL's reference
+# The routed netlist against the patched RTL's reference. Registers and
+# clock gates are paired by name, so the copy that is compared has the
+# ECO's prefix taken off theirs.
+ECO_EQUIV_NETLIST := $(ECO_DIR)/equiv/final.v
+
 eco-equivalence: eco-layout $(ECO_SYNTH)
+	@mkdir -p $(dir $(ECO_EQUIV_NETLIST))
+	perl -pe 's/^(\s*(?:SDF|DFF|ICG)\S*\s+\\)$(ECO_PREFIX)/$$1/' $(ECO_FLOW)/final.v > $(ECO_EQUIV_NETLIST)
 	@$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-	    EQUIV_NETLIST=$(ECO_FLOW)/final.v
+	    EQUIV_NETLIST=$(ECO_EQUIV_NETLIST)
 
 # ======================================================================
 # Own checks on the ECO layout
@@ -165,8 +171,12 @@ eco-clock-figures: eco-layout
 eco-classes: eco-layout
 	@$(ECO_MAKE) report-classes
 
-eco-scan-shift: eco-layout
-	@$(ECO_MAKE) scan-shift SCAN_SIM_NETLIST=$(ECO_FLOW)/final.v
+# The shift testbench reads its chain file from the build folder of the
+# tree it runs in, so it runs in the copy with the ECO's chain record.
+eco-scan-shift: eco-layout eco-source
+	@mkdir -p $(ECO_SRC)/build/flow
+	cp $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/build/flow/scan_chains.txt
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) scan-shift SCAN_SIM_NETLIST=$(abspath $(ECO_FLOW)/final.v)
 
 # Checks of the RTL and model run inside the patched copy.
 eco-four-state eco-test-enable eco-sram-order eco-latency eco-model: eco-source

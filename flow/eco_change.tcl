@@ -115,7 +115,8 @@ while {[gets $plan line] >= 0} {
             if {$twin ne "NULL"} {
                 set master $twin
             }
-            set inst [odb::dbInst_create $block $master $name]
+            # Names keep the escaped brackets of the synthesized netlist.
+            set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
             lappend added $inst
             if {$twin ne "NULL"} {
                 lappend scan_added $inst
@@ -240,6 +241,21 @@ foreach entry $clock_pins {
     }
     $iterm connect [$output getNet]
     [$output getNet] setSigType CLOCK
+}
+
+# Each new gate is sized for the flip-flops behind it, as the tree stage
+# of release 1.1 left its own gates.
+foreach inst $added {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    foreach {most master_name} $eco_gate_masters {
+        if {$sinks <= $most} {
+            break
+        }
+    }
+    $inst swapMaster [$db findMaster $master_name]
 }
 
 # ======================================================================
@@ -404,19 +420,27 @@ proc gate_arrival {gate corner} {
     mean $times
 }
 
-# Clock tree nets between buffers, and the distance of their nearest
-# sink from a point
+# Nets of the free register tree, reached from the clock port through
+# buffers alone. Nets behind a clock gate carry its enable, and the SRAM
+# branch holds the SRAM lead, so neither is tapped.
 set tree_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+set pending [list [[$block findBTerm $clock_pin] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && ![string match clkbuf_sram_* [$inst getName]]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+                lappend tree_nets [$output getNet]
+            }
+        }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
-        continue
-    }
-    lappend tree_nets $net
 }
+summary_line "free register tree nets" [llength $tree_nets]
 
 proc sink_distance {net x y} {
     set best 1e18
@@ -652,8 +676,11 @@ detailed_route -output_drc $results_dir/5_2_route_drc.rpt -verbose 1
 stage_time detailed_route $start
 check_placement -verbose
 
+# The database is written ahead of extraction, which drops the router's
+# patches, among them the ones that join new pins.
+write_stage
+
 define_process_corner -ext_model_index 0 X
 extract_corners $stage_output.spef
 timing_summary after
 timing_reports 5_4_eco_change
-write_stage

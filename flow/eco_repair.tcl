@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 if {$setup_ends + $hold_ends == 0} {
     summary_line "repair cells added" 0
     summary_line "nets routed again" 0
+    write_stage
 } else {
     set pins_before [net_pins]
 
@@ -120,6 +121,10 @@ if {$setup_ends + $hold_ends == 0} {
     stage_time detailed_route $start
     check_placement -verbose
 
+    # The database is written ahead of extraction, which drops the
+    # router's patches.
+    write_stage
+
     extract_corners $stage_output.spef
     timing_summary after
     lassign [failing_ends] setup_ends hold_ends
@@ -128,4 +133,3 @@ if {$setup_ends + $hold_ends == 0} {
 }
 
 timing_reports 5_5_eco_repair
-write_stage

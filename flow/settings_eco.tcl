@@ -24,3 +24,11 @@ set eco_range_setup_margin 40
 
 # Rounds in which every new cell moves to the mean of its neighbours
 set eco_settle_rounds   40
+
+# ======================================================================
+# Clock gates
+# ======================================================================
+
+# Gate master by the most flip-flops behind it. The largest drives the
+# 31 flip-flops of the output stage's bounds within the clock slew limit.
+set eco_gate_masters    {8 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 64 ICGx8DC_ASAP7_75t_L}

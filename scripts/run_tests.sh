@@ -37,6 +37,15 @@ case $suite in
             "mutant-95:mutant-95-proof"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
+            "eco-model:eco-model"
+            "eco-front:eco-signoff-front"
+            "eco-mutants:eco-signoff-mutants"
+            "eco-layout:eco-final"
+            "eco-equivalence:eco-equivalence"
+            "eco-taps:eco-tap-figures"
+            "eco-floorplan:eco-check-floorplan"
+            "eco-share-final:eco-stage-share-final"
+            "eco-scan-shift:eco-scan-shift"
         )
         ;;
     signoff)
@@ -60,6 +69,25 @@ case $suite in
             "mutant-95:mutant-95-proof"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
+            "eco-synthesis:eco-synth"
+            "eco-layout:eco-final"
+            "eco-views:eco-views"
+            "eco-equivalence:eco-equivalence"
+            "eco-sign-off:eco-signoff-run"
+            "eco-model:eco-model"
+            "eco-floorplan:eco-check-floorplan"
+            "eco-cells-placed:eco-check-cells-placed"
+            "eco-cells-final:eco-check-cells-final"
+            "eco-stage-share:eco-stage-share"
+            "eco-share-final:eco-stage-share-final"
+            "eco-clock-figures:eco-clock-figures"
+            "eco-taps:eco-tap-figures"
+            "eco-classes:eco-classes"
+            "eco-four-state:eco-four-state"
+            "eco-test-enable:eco-test-enable"
+            "eco-sram-order:eco-sram-order"
+            "eco-scan-shift:eco-scan-shift"
+            "eco-latency:eco-latency"
         )
         ;;
     *)
@@ -83,7 +111,7 @@ for step in "${steps[@]}"; do
         verdict=FAIL
         failed=$((failed + 1))
     fi
-    printf '%-5s %-12s %5d s  %s\n' "$verdict" "$name" $(( $(date +%s) - start )) "$log"
+    printf '%-5s %-17s %5d s  %s\n' "$verdict" "$name" $(( $(date +%s) - start )) "$log"
     if [ "$verdict" = FAIL ]; then
         tail -n 25 "$log" | sed 's/^/      /'
     fi
