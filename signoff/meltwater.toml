@@ -62,20 +62,23 @@ reason = "the ECO stage mends hold on the routed database without moving placed 
 # Hand-off views
 # ======================================================================
 
+# The timing views of release 1.1 are kept beside those of release 1.2;
+# the abstract, pin order and latency are common to both.
+
 [[rebuilt]]
 committed = "views/meltwater.lef"
 built     = "build/views/meltwater.lef"
 
 [[rebuilt]]
-committed = "views/meltwater_ss.lib"
+committed = "views/release_1_1/meltwater_ss.lib"
 built     = "build/views/meltwater_ss.lib"
 
 [[rebuilt]]
-committed = "views/meltwater_ff.lib"
+committed = "views/release_1_1/meltwater_ff.lib"
 built     = "build/views/meltwater_ff.lib"
 
 [[rebuilt]]
-committed = "views/meltwater.sdc"
+committed = "views/release_1_1/meltwater.sdc"
 built     = "build/views/meltwater.sdc"
 
 [[rebuilt]]
