@@ -324,8 +324,8 @@ line ""
 # Hold cells
 # ======================================================================
 
-# The hold repair names its buffers hold<n>.
-set hold_pattern {^hold[0-9]+$}
+# The hold repair names its buffers hold<n>; an ECO adds its prefix.
+set hold_pattern {^(eco[0-9]+_)?hold[0-9]+$}
 
 proc is_hold {inst} {
     global hold_pattern
