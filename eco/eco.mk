@@ -112,8 +112,13 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_FLOW) BUILD_DIR=$(ECO
 eco-layout: $(ECO_FLOW)/6_finish.odb
 	@cat $(ECO_FLOW)/5_4_eco_change.summary $(ECO_FLOW)/5_5_eco_repair.summary $(ECO_FLOW)/6_finish.summary
 
-eco-final: eco-layout
-	@$(ECO_MAKE) $(ECO_FLOW)/final.gds
+# The sub-make takes the ECO's database as built and so cannot see it
+# change; these rules, which can, remove what it would keep.
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/stream_gds.py
+	rm -f $@
+	@$(ECO_MAKE) $@
+
+eco-final: eco-layout $(ECO_FLOW)/final.gds
 
 # ======================================================================
 # Views and equivalence
@@ -123,8 +128,13 @@ eco-final: eco-layout
 ECO_BENCH = BENCH_DIR=$(ECO_DIR)/tb BENCH_FILES="$(wildcard $(ECO_SRC)/rtl/*.v) $(wildcard $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/meltwater_tb.sv"
 
 .PHONY: eco-views eco-equivalence
-eco-views: eco-final
+$(ECO_DIR)/views.stamp: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.spef $(VIEWS_SCRIPTS) $(VIEWS_SDC) $(ECO_DESIGN)
+	rm -rf $(ECO_DIR)/views
 	@$(ECO_MAKE) $(ECO_BENCH) views
+	touch $@
+
+eco-views: eco-final $(ECO_DIR)/views.stamp
+	@cat $(ECO_DIR)/views/check/abstract.rpt $(ECO_DIR)/views/check/liberty.rpt
 
 # The routed netlist against the patched RTL's reference. Registers and
 # clock gates are paired by name, so the copy that is compared has the
@@ -206,3 +216,15 @@ eco-tap-figures: eco-layout
 	    $(LAYOUT_TOOL) -no_init -exit flow/eco_clock_taps.tcl > $(ECO_FLOW)/eco_clock_taps.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(ECO_FLOW)/eco_clock_taps.log || tail -5 $(ECO_FLOW)/eco_clock_taps.log; \
 	    [ $$status -eq 0 ] && grep -q '^PASS' $(ECO_FLOW)/eco_clock_taps.log
+
+# ======================================================================
+# Picture
+# ======================================================================
+
+# The placement of the ECO layout with its cells marked, for the record
+ECO_PICTURE := doc/images/eco_1_2.png
+
+.PHONY: eco-picture
+eco-picture: eco-layout flow/eco_picture.py
+	$(PYTHON) flow/eco_picture.py --def $(ECO_FLOW)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
+	    --prefix $(ECO_PREFIX) --fill FILLER --fill TAPCELL --out $(ECO_PICTURE)
