@@ -13,6 +13,7 @@ include tests/bench.mk
 include tests/unit/unit.mk
 include scripts/checks.mk
 include tests/mutant95/mutant95_proof.mk
+include tests/mutant12/mutant12_proof.mk
 include eco/eco.mk
 
 SIGNOFF        ?= signoff

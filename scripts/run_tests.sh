@@ -67,6 +67,7 @@ case $suite in
             "test-enable:test-enable"
             "sram-order:sram-order"
             "mutant-95:mutant-95-proof"
+            "mutant-12:mutant-12-proof"
             "scan-shift:scan-shift SCAN_SIM_NETLIST=build/flow/final.v"
             "latency:check-latency"
             "eco-synthesis:eco-synth"
