@@ -7,7 +7,8 @@ only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults they could show. A later
 review of the plan added four cases, and the specification changes the plan in
 five places, each with its own failing case. Section 4 holds the findings on
-the power and area recovery of release 1.1. The results are kept below.
+the power and area recovery of release 1.1, and section 5 those on the output
+range of release 1.2. The results are kept below.
 
 Severity is high where the block would not work or would miss a requirement,
 and medium where the fault would cost rework. A cover is a testbench run,
@@ -328,3 +329,64 @@ listed below with the test or run that covers each.
        of a bit share a gate, and the D pin class has its own line in the
        hold cell budget.
      - the class report's D pin hold without hold cells and its cell count
+
+5 Review of the output range change
+===================================
+
+Release 1.2 adds the output bounds lo and hi, clamps every quad in the output
+stage and is built as an ECO on the final layout of release 1.1. The findings
+on that change are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R18
+     - A lower threshold 4 lo - 2 held in 12 bits wraps to 4094 at lo = 0,
+       the reset value, so after a reset every sample whose estimate is
+       below 4094 leaves as 0 instead of the output of release 1.1.
+     - high
+     - The threshold is held at 0 for lo = 0 when the active copy loads,
+       and the comparison runs on bits 11:1 of the estimate against
+       2 lo - 1 (specification, section 4.5).
+     - every case of release 1.1 on the patched RTL with the reset bounds,
+       and test=range, with lo of 0 and 1 on estimates of 0 to 6 quarters
+   * - R19
+     - The final database of release 1.1 is filled, so the cells of the ECO
+       find no free site. The repair names its buffers as it adds them, so
+       the frozen check cannot list them ahead among the cells it excepts.
+     - medium
+     - Fill is removed before placement and inserted again after the repair.
+       Every added cell, repair buffers included, carries the instance prefix
+       ``eco1_``. The frozen check excepts the prefix and the removed cells
+       by name; it leaves fill out, so fill needs no entry.
+     - the frozen check of the ECO's sign-off configuration, with 0 cells of
+       release 1.1 moved, and the removed cells listed in the ECO record
+   * - R20
+     - A gate of release 1.2 hung on a leaf net of about 44 sinks launches
+       the active bounds about 45 ps late at SS. The output rounding stage
+       with the clamp has 108.5 ps to spare above the setup target, and the
+       select and its decode take about 55 ps of them, which leaves about
+       8.5 ps.
+     - medium
+     - Each new gate taps the tree at the net whose arrival puts its
+       flip-flops inside the register spread, as near the mean as the nets
+       allow, at SS and at FF (specification, section 9.3).
+     - the clock figures of the new flip-flops against the register mean in
+       the ECO record (the ECO's tap check fails when a new flip-flop lies
+       outside the spread), and the worst path of the output rounding stage
+       in the stage share check of the ECO layout
+   * - R21
+     - test=malformed of release 1.1 writes 0x00D and expects
+       config_refused and a read of 0. The patched RTL accepts the write, so
+       the case fails on a correct block.
+     - medium
+     - The patch carries the case. Its check of a refused address moves to
+       0x00F, and its expectation is generated again from the patched model.
+     - the write to 0x00F in test=range, and the list of changed cases in
+       the ECO record

@@ -15,7 +15,8 @@ Meltwater-IBP interface.
 The block has one clock, ``clk``, shared with its neighbours, and no generated
 clock. It runs at 941 ps in the functional mode and at 5 ns in the scan shift
 mode. The pin is at the middle of the south edge, and the block builds its own
-tree from it, with 647 clock buffers and 318 clock gates. The registers hang
+tree from it, with 647 clock buffers and 322 clock gates (318 in release 1.1;
+the four of release 1.2 hang on nets of that tree). The registers hang
 behind a ``BUFx4`` and a ``BUFx2`` at the root of their tree, and the eight
 SRAM clock pins are fed from the pin by a branch of their own, so that they
 are clocked ahead of the registers (Meltwater-IBP specification, section
@@ -23,29 +24,33 @@ are clocked ahead of the registers (Meltwater-IBP specification, section
 
 The chip balances its own tree to the block's insertion delay, measured from
 the ``clk`` pin to the register clock pins on the final layout with its own
-extraction (``make clock-figures``, a step of run signoff-12). The figures
-are listed below in ps, with those of release 1.0 (run signoff-9).
+extraction (``make eco-clock-figures`` and ``make clock-figures``, steps of
+run signoff-13). The figures are listed below in ps for release 1.2, the ECO
+layout, beside release 1.1.
 
 =============================================  ==========  ==========  ==========  ==========
-Figure                                         SS, 1.1     FF, 1.1     SS, 1.0     FF, 1.0
+Figure                                         SS, 1.2     FF, 1.2     SS, 1.1     FF, 1.1
 =============================================  ==========  ==========  ==========  ==========
-Insertion delay, minimum                       252.5       143.1       177.0       101.3
-Insertion delay, mean                          266.9       154.0       184.7       107.5
-Insertion delay, maximum                       273.9       160.6       201.9       123.2
-Register spread (maximum less minimum)         21.3        17.5        24.9        22.0
-Worst setup skew of a timed pair               148.4       80.5        71.7        43.7
-Worst hold skew of a timed pair                -147.9      -79.4       -46.4       -34.1
-SRAM clock pins against the register mean      -111.8 to   -57.7 to    -16.6 to    -1.1 to
-                                               -100.8      -46.4       +25.5       +20.6
+Insertion delay, minimum                       253.1       143.2       252.5       143.1
+Insertion delay, mean                          267.5       154.2       266.9       154.0
+Insertion delay, maximum                       274.7       160.6       273.9       160.6
+Register spread (maximum less minimum)         21.6        17.4        21.3        17.5
+Worst setup skew of a timed pair               148.4       80.5        148.4       80.5
+Worst hold skew of a timed pair                -148.0      -79.4       -147.9      -79.4
+SRAM clock pins against the register mean      -112.3 to   -57.9 to    -111.8 to   -57.7 to
+                                               -101.3      -46.6       -100.8      -46.4
 =============================================  ==========  ==========  ==========  ==========
 
 The skews are the timer's, over every pair of registers, clock gates and
 SRAMs that a path joins, with the pessimism removal taken and the
-uncertainty left out. The worst pairs of release 1.1 are an SRAM and a
-register next to it, whose lead is intended: a write-data register to the
-SRAM for setup and the SRAM to its capture register for hold. The insertion
-delay rose by 82 ps at SS with the clock gates and the root buffers, and the
-port budgets of section 2 count from the register nearest the mean at SS.
+uncertainty left out. The worst pairs are an SRAM and a register next to
+it, whose lead is intended: a write-data register to the SRAM for setup and
+the SRAM to its capture register for hold. The 71 flip-flops of release 1.2
+lie between 266.6 and 273.4 ps at SS and between 152.4 and 156.7 ps at FF,
+inside the spread of the registers of release 1.1. Against release 1.0 the
+insertion delay rose by 82 ps at SS with the clock gates and the root
+buffers of release 1.1, and the port budgets of section 2 count from the
+register nearest the mean at SS.
 
 ``rst_n`` is active low and synchronous to ``clk``. The top must drive it from
 a register on ``clk``. Edge a is the first rising edge at which ``rst_n`` is
@@ -149,8 +154,11 @@ Pin order          pins by edge and position
 Latency            4,903 beats, 4,905 cycles with a position beat every cycle
 =================  ==========================================================
 
-The timing models hold no derate, so the chip derates the block as one
-cell. Sign-off reads hold at FF with 10.5 ps to spare (run signoff-12), which
+The committed Liberty files and SDC are those of release 1.2. Those of
+release 1.1 are kept in ``views/release_1_1/``, and the LEF, pin order and
+latency are common to both releases. The timing models hold no derate, so
+the chip derates the block as one cell. Sign-off reads hold at FF with
+10.5 ps to spare in both releases (run signoff-13), which
 covers the 4 to 6 ps by which flat timing at a top can read a block's hold
 worse than the block alone.
 No view is written for the scan shift mode, whose port
@@ -184,6 +192,9 @@ flags back.
 0x4002              write noise shift = 2
 0x4870              write stripe height = 2160
 0x4004              write stripes per frame = 4
+0x000D              set pointer to 0x00D (release 1.2)
+0x4040              write lower bound lo = 64
+0x43AC              write upper bound hi = 940
 0x0100              set pointer to 0x100
 0x4000 + gain       96 writes, the gain tables of passes 1 to 3 (0x4080 for 0.5)
 0x000B              set pointer to 0x00B
@@ -193,6 +204,15 @@ flags back.
 The frame then starts with a start-of-frame beat (``s_axis_tuser`` = 01) at
 column 0. A write to the stripe height below ``PASSES`` + 3, or of 0 stripes,
 is refused and sets config_refused.
+
+From release 1.2 the output bounds at 0x00D and 0x00E clamp every quad of a
+frame to lo..hi. The writer of a narrow-range 10-bit interface sets them to
+64 and 940, as above, or to 4 and 1019 to keep the timing reference codes
+free. The reset values, 0 and 1023, give the output of release 1.1. A write
+to 0x00D or 0x00E takes effect at the first quad of the next frame at the
+output, about 4,903 beats after that frame's start-of-frame beat, and status
+beats are never clamped. Release 1.1 refused both addresses; from 1.2 the
+first refused address above the map is 0x00F.
 
 7 End of a stream
 =================

@@ -125,6 +125,9 @@ Bits            Output position       Phase
 63:48           (2r+1, 2c+1)          diagonal
 ==============  ====================  ===============
 
+From release 1.2 every sample of a quad is clamped to the output range
+(section 4.2). Status beats (section 3.2) are never clamped.
+
 On a quad beat ``m_axis_tuser[1]`` is 0 and ``m_axis_tuser[0]`` is 1 only for
 the quad of column 0 of row 0 of stripe 0 of a frame. ``m_axis_tlast`` is 1 on
 the quad of column 975. The quad of position p is presented two cycles after
@@ -197,6 +200,8 @@ Address            Register                    Bits     Reset               Note
 0x00A              stripes per frame           3:0      4                   0 in bits 3:0 refused
 0x00B              sticky flags                5:0      0                   write 1 to clear, read gives the flags
 0x00C              frame count, bits 11:0      none     0                   read only, a write is refused
+0x00D              output lower bound lo       9:0      0                   bits 11:10 ignored, read as 0
+0x00E              output upper bound hi       9:0      1023                bits 11:10 ignored, read as 0
 0x100 to 0x11F     gain table of pass 1        7:0      128                 unsigned 0.8, entry = noise index
 0x120 to 0x13F     gain table of pass 2        7:0      128                 as pass 1
 0x140 to 0x15F     gain table of pass 3        7:0      128                 as pass 1
@@ -204,6 +209,19 @@ any other          none                        none                         a wr
 =================  ==========================  =======  ==================  ========================================
 
 A refused write leaves every register unchanged and sets config_refused.
+
+The output bounds at 0x00D and 0x00E are new in release 1.2. Release 1.1
+refused a write to either address and set config_refused, and release 1.2
+accepts it. Addresses 0x00F to 0x0FF and 0x160 to 0x1FF stay refused. Like
+every shadow register, the bounds are copied to the snapshot at the next
+start-of-frame beat, and a read returns the shadow. They reach the output
+with the first quad of that frame (Meltwater-IBP specification, section 6).
+
+Each output sample y is the estimate x rounded to 10 bits and saturated
+(y = 1023 for x >= 4094, else (x + 2) >> 2). It leaves as lo where y < lo,
+as hi where y > hi, and as y otherwise. With lo above hi, a sample below lo
+gives lo and every other sample gives hi. The reset values pass every sample
+unchanged, so with them every quad equals that of release 1.1.
 
 4.3 Sticky flags
 ----------------
@@ -250,6 +268,21 @@ below.
    * - A write before a frame that begins without a start-of-frame beat
      - The frame keeps the old snapshot and sets start_missing. The write
        waits for the next start-of-frame beat.
+   * - A write of a bound and a read of it in the same frame (release 1.2)
+     - The read returns the value written. The quads of the frame keep the
+       bounds that they started with, and the new value applies from the
+       first quad of the next frame started by a start-of-frame beat.
+   * - Quads of a frame that leave after the next start-of-frame beat
+       (release 1.2)
+     - They keep the bounds of their own frame. The new bounds apply from the
+       first quad of the new frame.
+   * - A start-of-frame beat between a write of lo and a write of hi
+       (release 1.2)
+     - The frame that the beat starts takes the new lo and the old hi, and
+       the new hi applies from the next frame. If the new lo is above the old
+       hi, that frame gives the outcome of crossed bounds (section 4.2). Two
+       writes with no start-of-frame beat between them apply to the same
+       frame.
    * - A read command beside quads
      - The status beat takes the free output slot of the command's cycle.
        Quads keep their positions and never meet status beats.
@@ -270,6 +303,13 @@ below.
      - frame_short is set and the new frame starts. Every position of the cut
        frame's rows still gives a quad, and its last rows take the rows that
        follow in input order as their rows below.
+   * - The bounds of a frame cut short by a start-of-frame beat
+       (release 1.2)
+     - The cut frame's rows leave with the bounds that the output stage
+       loads when the frame's first row reaches it, ``PASSES`` + 2 rows
+       after that row entered. After a cut at ``PASSES`` + 2 rows or fewer,
+       these are the bounds of the frame that cut it. After a later cut they
+       are the cut frame's own.
    * - A frame cut short by a flush row
      - frame_short is set and the frame ends. Its quads are given as for a cut
        by a start of frame.

@@ -66,8 +66,8 @@ Noise estimator    ``mw_noise_estimator``,    3x3 differences, lower median, shi
                    ``mw_sort_network``
 Correction pass    ``mw_correction_pass``,    residual, upsample, gain, add and clamp, SRAMs 2k and 2k+1
                    ``mw_pass_store``
-Output stream      ``mw_output_stream``       final rounding, quad packing, status beats, east port
-                                              registers
+Output stream      ``mw_output_stream``       final rounding, output range, quad packing, status beats,
+                                              east port registers
 Shared parts       ``mw_sram``,               SRAM macro wrapper, clock gate wrapper, advance-enabled
                    ``mw_clock_gate``,         delay line
                    ``mw_delay_line``
@@ -277,7 +277,35 @@ Column c+1 and row r+1 are taken by the edge rules. Each pass needs four
 4.5 Output
 ----------
 
-Each lane is min(round(y\ :sub:`PASSES`, 2), 1023), zero-extended to 16 bits.
+Each lane is first rounded and saturated, y = min(round(x, 2), 1023) with x
+the 12-bit estimate y\ :sub:`PASSES`. From release 1.2 it is then clamped to
+the output range, lo where y < lo, hi where y > hi and y otherwise, and
+zero-extended to 16 bits. The bounds lo and hi are those of the Meltwater-IBP
+interface, section 4.2. With the reset values (0 and 1023) every quad equals
+that of release 1.1.
+
+The RTL compares x itself, not y, so that both comparisons run beside the
+rounding adder and the clamp adds only one select level to the output
+rounding stage. The following hold for every x from 0 to 4095.
+
+* y < lo exactly when x < 4 lo - 2.
+* y > hi exactly when x >= 4 hi + 2.
+
+Both thresholds are even, so bit 0 of x takes no part and the comparisons
+are made on x[11:1] against 2 lo - 1 and 2 hi + 1. They are formed when the
+output stage loads its active copy (section 6). The upper one is hi with a 1
+appended and needs no register. The lower one is held in an 11-bit register
+as lo - 1 with a 1 appended, and is set to 0 for lo = 0, where 4 lo - 2 is -2.
+A plain 12-bit threshold would wrap there to 4094 and send every sample below
+4094 to 0. The lower comparison takes priority, which gives the outcome of
+crossed bounds (lo above hi) in the interface.
+
+The next output word of release 1.1 (the rounded quad on an advance, the
+status word on a read, the held word otherwise) is kept as a net of its own.
+The range and the reads of 0x00D and 0x00E take over from it in one select
+ahead of the data register. The ECO of release 1.2 (section 12) finds this net
+in the routed 1.1 design, so the change adds that select and no copy of the
+status read logic.
 
 5 Edge rules
 ============
@@ -333,13 +361,14 @@ Each stage keeps an active copy of the fields it uses. It loads the copy from
 the snapshot when the first row of a frame reaches it, which is the start of
 input row (first row of the frame + offset). The offsets are listed below.
 
-=====================  ===========
+=====================  ==============
 Stage                  Row offset
-=====================  ===========
+=====================  ==============
 Interpolator           2
 Noise estimator        3
 Pass k                 2 + k
-=====================  ===========
+Output stream          ``PASSES`` + 2
+=====================  ==============
 
 Every row of a frame is processed with one configuration, even while the
 previous frame is still in the later passes. A write before a start-of-frame
@@ -347,6 +376,15 @@ beat applies to that frame, and a write after it applies to the next frame
 that starts with a start-of-frame beat. If a start of frame cuts a frame short
 after j rows, with j at most ``PASSES`` + 2, the stages whose offset is j or
 more use the new frame's snapshot for the old frame's rows as well.
+
+The output stream's active copy is new in release 1.2. It holds the output
+bounds and the lower threshold of section 4.5, and loads when a row
+descriptor flagged as a frame's first row reaches the output stage. The
+bounds therefore change at the output, not at the input's start-of-frame
+beat. Those of frame k apply from the first quad of frame k, and a quad of
+frame k-1 that leaves after frame k's start-of-frame beat keeps the bounds of
+frame k-1. The rule for a frame cut short holds for the output stream with
+its offset of ``PASSES`` + 2.
 
 A read command answers with a status beat that holds the shadow value, the
 pointer, the sticky flags and the frame count. Reads see the shadow, not the
@@ -376,22 +414,27 @@ group's load enable, or that enable or the local reset where the group holds
 reset state, so that a reset loads through the gate. Its test enable is
 ``scan_en``. Every enable comes from a register through at most a few gates,
 because a gate's clock pin is earlier than its leaf registers. The groups
-are listed below.
+are listed below with their gates in releases 1.1 and 1.2.
 
-==========================================  ====================================  =====
-Group                                       Enable                                Gates
-==========================================  ====================================  =====
-Pipeline and delay-line registers,          advance, or reset for counters        87
+==========================================  ====================================  =====  =====
+Group                                       Enable                                1.1    1.2
+==========================================  ====================================  =====  =====
+Pipeline and delay-line registers,          advance, or reset for counters        87     87
 position counters, row descriptors
-Word staging of the input store and the     advance and the word's slot           60
+Word staging of the input store and the     advance and the word's slot           60     60
 pass stores (one gate per slot)
-Capture registers of the SRAM reads         read strobe delayed one cycle         32
-Shadow configuration words, pointer         decoded write, or reset               108
-Frame snapshot, active configuration        snapshot copy or row load, or reset   30
+Capture registers of the SRAM reads         read strobe delayed one cycle         32     32
+Shadow configuration words, pointer         decoded write, or reset               108    110
+Frame snapshot, active configuration        snapshot copy or row load, or reset   30     32
 copies, noise shift
-Frame count                                 start of frame, or reset              1
-Total                                                                             318
-==========================================  ====================================  =====
+Frame count                                 start of frame, or reset              1      1
+Total                                                                             318    322
+==========================================  ====================================  =====  =====
+
+The four gates of release 1.2 serve the output bounds. The shadow words lo
+and hi have a gate each. The bounds snapshot (``u_bounds_gate``) loads with
+the snapshot copy, and the output stream's active copy (``u_range_gate``)
+loads with the row load of a frame's first row at the output stage.
 
 A delay line is grouped by slice of bits, so that consecutive stages of one
 bit share a gate and each stage-to-stage link stays on one gated branch. The
@@ -640,6 +683,37 @@ The ECO also mends setup below 60 ps at SS. With 45 ps it left the
 interpolator's across adder at +31.3 ps, under the release's 40 ps target
 (flow-10).
 
+9.3 Output rounding stage with the range clamp
+----------------------------------------------
+
+The clamp of release 1.2 (section 4.5) adds one select level to the output
+rounding stage, whose worst path used 762.5 ps of the period on the final
+layout of release 1.0 (run share-1). The room left for the clamp under the
+release's setup target of +40 ps at SS is derived below.
+
+===============================================  ===========
+Item                                             ps
+===============================================  ===========
+Period                                           941
+Setup uncertainty                                -30
+Setup target                                     -40
+Output rounding stage without the clamp          -762.5
+Room for the clamp                               108.5
+Select of the bound or the rounded sample        about 30
+Decode of the select from the two comparisons    about 25
+Late launch of the active bounds                 about 8
+Left                                             about 45.5
+===============================================  ===========
+
+The late launch stays near 8 ps only where the gate of the active copy taps
+the clock tree at the right net. A gate hung on a leaf net of about 44 sinks
+launches the bounds about 45 ps late at SS, which leaves about 8.5 ps. Each
+gate of release 1.2 therefore taps the tree at the net whose arrival puts its
+flip-flops inside the register spread, as near the mean as the nets allow,
+at SS and at FF. On the final layout of release 1.1 the register mean is
+266.9 ps at SS and 154.0 ps at FF, with a spread of 21.3 and 17.5 ps
+(Meltwater-IBP integration notes, section 1).
+
 10 Cell budget
 ==============
 
@@ -731,7 +805,19 @@ test=row_end      idle cycles at each of the last six beats of a row and at the 
                   of column groups
 test=read_stall   an idle cycle or a configuration beat after every beat of a
                   frame and its flush, so after every read of every store
+test=range        output bounds read at their reset values and after writes with
+                  bits 11:10 set, the refused 0x00F, bounds changed in mid-frame,
+                  crossed bounds, lo of 0 and 1 on estimates of 0 to 6 quarters
+test=range_short  bounds of frames cut short after 1 to ``PASSES`` + 3 rows and of
+                  frames of one to three rows, a reset in a bounded frame, a frame
+                  started by a pixel row
 ================  ==================================================================
+
+The runs test=range and test=range_short are new in release 1.2. Of the
+cases of release 1.1 only test=malformed changes. It wrote 0x00D and expected
+a refusal, so its check of a refused address moves to 0x00F, and its
+expectation is generated again from the patched model. The other cases of
+release 1.1 run with the reset bounds and expect the quads of release 1.1.
 
 The workload run prints ``FIGURE quad_rate_pct``, the output quads per cycle
 in percent over a window of sustained input taken after the pipeline has
@@ -768,6 +854,13 @@ SRAM access order           no unused word accessed, no word read or written    
                             twice in a row (section 3.2)
 Mutant 95 proof             the surviving mutant of the pass 3 store equals the   RTL, pass 3 store
                             RTL at the store's ports and macro pins
+Mutant 12 proof             with the noise shift's reset value changed, every     RTL, golden and mutant
+                            register that the index path reads is equal, and
+                            the index path reaches nothing else
+ECO taps (release 1.2)      every flip-flop that the ECO adds lies inside the     ECO layout with
+                            register spread of release 1.1 at SS and at FF        extraction
+ECO equivalence             the ECO netlist equals the patched RTL                ECO final netlist
+(release 1.2)
 ==========================  ====================================================  ==========================
 
 Gate-level simulation uses the project's SRAM model (section 3.2). Mutants
@@ -791,7 +884,106 @@ Release  Change                                       Reason
          write-data selects of the SRAM pairs from    1,638 on scan inputs) and its sign-off
          registers                                    power report (13.2 mW in the flip-flops,
                                                       8,176 AO32 enable and reset gates)
+1.2      output bounds at 0x00D and 0x00E with a      the programmable output range required
+         clamp in the output stage (section 4.5),     of release 1.2, in the form set by
+         as an ECO on the layout of release 1.1       findings R18 to R21 of the Meltwater-IBP
+         (section 12)                                 design review, section 5
 =======  ===========================================  ==========================================
 
-The function, the ports, the pin order, the latency and the outline are
-those of release 1.0.
+The ports, the pin order, the latency and the outline of both releases are
+those of release 1.0. Release 1.1 keeps the function of release 1.0. Release
+1.2 changes it only through the two bounds, and with their reset values every
+quad equals that of release 1.1.
+
+12 Release 1.2
+==============
+
+Release 1.2 adds the output range of section 4.5 as a functional ECO on the
+final layout of release 1.1.
+
+12.1 Change
+-----------
+
+The registers that the change adds are listed below with their clock gates
+(section 7.1).
+
+===================================  ===============  ==========  ====================
+Registers                            Unit             Flip-flops  Clock gates
+===================================  ===============  ==========  ====================
+shadow words lo and hi               Configuration    20          one for each word
+snapshot of the bounds               Configuration    20          ``u_bounds_gate``
+active lo, hi and lower threshold    Output stream    31          ``u_range_gate``
+Total                                                 71          4
+===================================  ===============  ==========  ====================
+
+12.2 ECO method
+---------------
+
+Release 1.1 stays the frozen design. Its RTL, scripts and tests are
+unchanged and are rebuilt by make. The change to the RTL, the reference
+model and the cases is one patch, which make applies to a copy of the
+sources in the build folder. The copy is synthesized by the synthesis script
+of release 1.1.
+
+A cone matcher compares the patched netlist with the final netlist of
+release 1.1. Simulated signatures of every net propose pairs, and a pair is
+taken only when it is proved equal, by structure, by all input values or by
+a satisfiability check. Registers pair by name, where the name that synthesis
+appends for the kind of cell may differ. The matcher finds the register,
+clock gate and output ends that changed and copies their fan-in cones down
+to proved nets of release 1.1. The cells of release 1.1 that then drive
+nothing are listed and removed. It applies its plan to the old netlist and
+compares every end again, and it fails if any end differs.
+
+The ECO stages run on the final database of release 1.1 in the order below.
+
+#. Fill is removed, because the filled database has no free site.
+#. The plan of the cone matcher is applied, and the new flip-flops become
+   scan flip-flops.
+#. The new cells are placed with every cell of release 1.1 locked. A new
+   cell that drives the D pin of a flip-flop of release 1.1 is placed beside
+   it, and the others settle at the mean place of the cells they share nets
+   with. Slew and load of the new nets are then repaired, with the cells of
+   release 1.1 keeping their masters.
+#. Each new clock gate taps the clock tree as section 9.3 gives.
+#. The flip-flops of each new gate are linked into the scan chain of the
+   nearest flip-flop of release 1.1, ahead of it.
+#. The changed nets are routed incrementally.
+#. Hold is repaired below 10 ps at FF and setup below 40 ps at SS, on
+   extracted parasitics.
+#. Fill is inserted again, and the DEF, netlist, parasitics, GDS and views
+   are written.
+
+Every added cell, the repair buffers included, carries the instance prefix
+``eco1_``, because the names of repair buffers cannot be known ahead. The ECO
+has a sign-off configuration of its own (``meltwater_eco1``) with the same
+limits as release 1.1. Its frozen check compares the layout with the final
+DEF of release 1.1 and keeps the placement, the clock tree, the pins, the pin
+order and the outline. The cells with the prefix, the fill cells and the
+removed cells, listed by name, are excepted.
+
+12.3 Targets
+------------
+
+The targets of the ECO layout are listed below.
+
+=============================================  ====================================================
+Item                                           Target
+=============================================  ====================================================
+Cells of release 1.1 moved                     0
+Cells removed                                  only from the replaced cones, fill aside
+Cells added                                    at most 800, hold cells included
+Setup at SS, sign-off                          at least +40 ps
+Hold at FF, sign-off                           at least 0 ps
+Output rounding stage with the clamp           within the setup target, and at least 60% of the
+                                               period (section 9)
+Hold cells                                     at most 2,000
+Standard-cell area                             at most 6,480 um\ :sup:`2`
+Logic power                                    at most 22.5 mW
+Latency                                        4,903 beats
+Throughput                                     100%
+Outline, pin order, LEF                        unchanged
+Locked limits, own checks, stage share rule    every one met
+Sign-off                                       SIGNOFF PASS of both configurations, ``meltwater``
+                                               and ``meltwater_eco1``
+=============================================  ====================================================

@@ -228,3 +228,4 @@ ECO_PICTURE := doc/images/eco_1_2.png
 eco-picture: eco-layout flow/eco_picture.py
 	$(PYTHON) flow/eco_picture.py --def $(ECO_FLOW)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
 	    --prefix $(ECO_PREFIX) --fill FILLER --fill TAPCELL --out $(ECO_PICTURE)
+	@$(ECO_MAKE) picture ROUTED_PICTURE=doc/images/routed_1_2.png

@@ -287,3 +287,88 @@ The test enable check was added for mutant 26. It fails on the mutant with
 sign-off fault check plants the mutant as ``gain_95_enable``. It covers
 the 109 gates whose registers can be read back (the pointer, the shadow
 words, the gain words and the frame count), not the other 209.
+
+Mutants 9: the mutation check of release 1.2
+--------------------------------------------
+
+The ECO configuration's sign-off run (eco-sign-1, the patched copy of
+commit e046bd9) drew its mutants from the patched RTL and caught 27 of 30
+of all mutants and 18 of 20 control mutants, which passes (at least 85% and
+70%). Its survivors are the five of Mutants 8, under the numbers below,
+and none lies in the logic that release 1.2 adds. Coverage of the patched
+RTL was 586 of 586 lines and 313 of 313 branches.
+
+====  ==================================================  ============================================
+No.   Mutant                                              Finding
+====  ==================================================  ============================================
+2     bit 12 of the input beat register stuck at 0        as in Mutants 8: read by nothing
+13    bit 2 of the noise shift's reset value inverted     mutant 12 of Mutants 8
+26    the test enable of gain word 95's clock gate        caught by the test enable check, run on the
+      stuck at 0                                          patched copy (``make eco-test-enable``)
+93    pass 3's "last residual word complete" term         as in Mutants 8, proved equal
+      inverted
+99    bit 1 of the input column counter's increment       caught by the SRAM order check, run on the
+      inverted                                            patched copy (``make eco-sram-order``)
+====  ==================================================  ============================================
+
+The test enable check of the patched copy reads back 110 words, the two
+bounds among them. A fault that ties the lower bound's test enable low
+(``eco/faults/lower_bound_enable.patch``) makes it fail with ``lower bound
+(0x00d): read value 0x000``; the ECO configuration plants it as
+``lower_bound_enable``.
+
+Mutants 10: mutant 12 proved by induction and a cone check
+----------------------------------------------------------
+
+Mutant 12 of Mutants 8 (13 of Mutants 9) gives the noise stage's shift
+register the reset value 6 in place of 2. ``make mutant-12-proof``
+(``tests/mutant12/``) builds a golden and a mutant copy of the RTL of
+release 1.1 with the macros cut out as shared free inputs and the clock
+gates as boxes, and proves by induction at depth 2, from a common
+arbitrary start state with ``rst_n`` low in the first cycle and
+``scan_en`` held low, the properties below.
+
+- Every register that the index path reads, the three passes' gain
+  registers among them, is equal in the two copies in every cycle: the
+  reset tree, the advance copies, the input stream, configuration, control,
+  the noise position and the noise estimator's data registers, the input
+  store outside the index path, and the enable, write and address pins of
+  the two input store SRAMs.
+- The 22 registers of the index path (the noise index, its delay lines, the
+  index words of the input store and the pass index delays) may differ
+  only as a lemma bounds them: before the first frame row reaches the noise
+  stage, or within fixed beat counts after it. Each pass's gains stay 128
+  until the first frame row reaches that pass, so a differing index looks
+  up the same gain in both copies.
+
+A cone check (``tests/mutant12/index_cone.py``) then follows the index
+path forward through logic, registers, clock gate boxes and the input
+store's SRAM words, which the lemma models, and stops at the registers
+that the induction proves equal. It must reach no output port, no other
+SRAM pin and no register outside those two sets. It reaches the gain
+registers of the three passes and the input store's checked registers,
+and nothing else.
+
+The runs are listed below (a machine loaded by a sign-off run beside them).
+
+=================  ==========================================  =========  ==================================
+Run                Input                                       Wall time  Result
+=================  ==========================================  =========  ==================================
+proof12-1          mutant 12                                   9 min 18   base and induction pass, cone
+                                                                          check passes
+proof12-control    mutant 12 and a shift load one row late     56 s       induction fails on the lemma
+                   (``control.patch``), which the bench
+                   catches
+proof12-leak       mutant 12 and an index bit into the         8 min 39   induction passes, cone check
+                   residuals (``leak.patch``)                             fails: it reaches
+                                                                          ``g_pass[*].u_correction_pass
+                                                                          .residual``
+=================  ==========================================  =========  ==================================
+
+The leak run shows that the induction alone would not see a leak of the
+index into the datapath. What no tool checks is the last step: that the
+equal registers and the contained cone make every output port equal.
+It follows from the two results by induction over the cycles and is
+argued, not proved. The proof also takes the clock gate model as given,
+holds the pass store macros as free inputs shared by both copies, and
+covers the functional mode only.

@@ -13,3 +13,17 @@ meltwater,setup_slack_ns,0.048657
 meltwater,synth_cells,28015
 meltwater,timed_endpoints,49499
 meltwater,wire_length_um,291902
+meltwater_eco1,bench_latency_margin_beats,41
+meltwater_eco1,bench_quad_rate_pct,100
+meltwater_eco1,cell_area_um2,6051.95
+meltwater_eco1,core_area_um2,32439.2
+meltwater_eco1,die_area_um2,34047.7
+meltwater_eco1,excepted_endpoints,0
+meltwater_eco1,exceptions,1
+meltwater_eco1,hold_slack_ns,0.010545
+meltwater_eco1,period_ns,0.941
+meltwater_eco1,power_mw,55.3712
+meltwater_eco1,setup_slack_ns,0.048657
+meltwater_eco1,synth_cells,28361
+meltwater_eco1,timed_endpoints,49866
+meltwater_eco1,wire_length_um,301133
