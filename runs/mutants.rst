@@ -291,8 +291,9 @@ words, the gain words and the frame count), not the other 209.
 Mutants 9: the mutation check of release 1.2
 --------------------------------------------
 
-The ECO configuration's sign-off run (eco-sign-1, the patched copy of
-commit e046bd9) drew its mutants from the patched RTL and caught 27 of 30
+The ECO configuration's sign-off runs (eco-sign-1 on the working tree after
+commit e046bd9, and signoff-14 on a fresh clone of 216d7da, with the same
+draw) took their mutants from the patched RTL and caught 27 of 30
 of all mutants and 18 of 20 control mutants, which passes (at least 85% and
 70%). Its survivors are the five of Mutants 8, under the numbers below,
 and none lies in the logic that release 1.2 adds. Coverage of the patched

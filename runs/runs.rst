@@ -67,6 +67,23 @@ ci-11       3498300  test command        +42.9      0           +10.6  1        
 ci-12       dafa4f5  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
 ci-13       e494e40  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
 ci-14       1b92c07  test command        +42.9      0           +10.6  1         0      32,789 routed   release_1_1
+cones-1..6  local    ECO cone plan       n/a        n/a         n/a    n/a       n/a    1,138..370 new  eco_1_2
+eco-1       local    ECO layout, GDS     -181.8     n/r         +10.6  n/r       n/r    see record      eco_1_2
+eco-2       local    ECO layout, GDS     -284.7     n/r         +10.6  n/r       n/r    see record      eco_1_2
+eco-3       local    ECO layout, GDS     -213.1     -3,426.8    +10.6  n/r       n/r    see record      eco_1_2
+eco-4       local    ECO layout, GDS     -196.0     n/r         +2.1   n/r       n/r    see record      eco_1_2
+eco-5       e046bd9  ECO layout, GDS     +42.9      0           +10.6  n/r       n/r    33,228 routed   eco_1_2
+eco-sign-1  local    whole sign-off      +48.7      0           -16.6  n/r       n/r    33,228 routed   eco_1_2
+eco-6       local    ECO change stage    +3.7 (pl)  0           -2.2   n/r       n/a    see record      eco_1_2
+eco-7       local    ECO layout, GDS     +42.9      0           +12.4  n/r       n/r    see record      eco_1_2
+eco-8       b1d5a0e  ECO layout, GDS     +42.9      0           +10.6  n/r       0      33,218 routed   eco_1_2
+eco-sign-2  b1d5a0e  sign-off part       +48.7      0           +10.5  n/r       n/a    33,218 routed   eco_1_2
+tapbad-1    local    tap check fault     n/a        n/a         n/a    n/a       n/a    eco-8 + taps    eco_1_2
+proof12-*   c7b11b9  k-induction, cone   n/a        n/a         n/a    n/a       n/a    RTL pair        mutants
+signoff-13  d96caf5  whole sign-off      +48.7      0           +10.5  n/r       0      33,218 routed   eco_1_2
+signoff-14  216d7da  whole sign-off      +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
+rel-3       216d7da  release bars        +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
+ci-15       216d7da  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -90,3 +107,22 @@ Run signoff-11 ran with ``--record`` on the build of flow-11 and wrote
 the record that signoff-12, on a fresh clone of the release commit, left
 unchanged. Runs ci-12 (306 s), ci-13 (292 s) and ci-14 (286 s) are the test
 command on the commits after the tag, each with 23 of 23 steps passing.
+
+The ECO runs judged release 1.2 (the ECO record). Their ECO rows give the
+flow's own figures after the repair stage, with the rows of the first three
+trials at SS after that repair; n/r marks a figure that was not read.
+Run eco-6 stopped in the repair stage on a syntax fault, so its figures are
+those of the change stage on placement estimates (pl). Runs eco-sign-1 and
+eco-sign-2 are the sign-off command on the ECO configuration: the first,
+on eco-5, failed on parasitics, hold, clock slew, the frozen list, power
+and IR (hold there is its own figure at FF); the second ran slack, clocks,
+parasitics, power, IR and frozen on eco-8 and passed them. Run signoff-13,
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of d96caf5,
+passed 37 of 38 steps in 28 min 21 s; the ECO configuration failed only
+its rebuilt check, because the committed Liberty and SDC were those of an
+earlier ECO layout, and it wrote the ECO configuration's record rows.
+Runs signoff-14, rel-3 and ci-15 checked release 1.2 on fresh clones of
+216d7da: both configurations gave SIGNOFF PASS, the release bars of the
+ECO configuration passed with nothing open, and the test command passed
+32 of 32 steps. Their rows give the ECO layout's figures; the figures of
+release 1.1 in signoff-14 equal those of signoff-12.

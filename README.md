@@ -31,6 +31,16 @@ ECO stages place 435 cells (the hold and repair cells among them) with
 every cell of release 1.1 left where it was. The method is in the
 specification, section 12, and the record of the ECO in runs/eco_1_2.rst.
 
+Release 1.2 is commit 216d7da, tagged `v1.2`. On fresh clones of that
+commit `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1, applied
+the ECO and gave **SIGNOFF PASS** for both configurations with all 39
+steps passing (run signoff-14, 37 min 2 s), and left the record unchanged;
+`signoff run signoff/meltwater_eco1.toml --release` on that build gave
+**SIGNOFF PASS** with nothing open (run rel-3); and the test command passed
+its 32 steps in 11 min 38 s (run ci-15). `signoff lock` passes and
+`signoff/pending` is empty. Every target of the release is met; the
+release record is runs/release_1_2.rst.
+
 Targets against measured results (SS corner, 941 ps), release 1.2 beside
 release 1.1. Each figure names the run in `runs/` that made it; the 1.2
 runs are on the commit tagged `v1.2`, the 1.1 runs on 3498300.
