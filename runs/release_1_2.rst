@@ -113,6 +113,12 @@ flip-flops lie inside the register spread of release 1.1 at SS (266.6 to
 273.4 ps) and FF (152.4 to 156.7 ps). The figures of release 1.1 equal
 those of its release record, run signoff-12.
 
+The earlier releases stay buildable from their tags: ``make flow-final``
+on fresh clones checked out at ``v1.0`` and ``v1.1`` wrote their final
+DEFs again with MD5 a239e368188b276588de48af7df39227 (release 1.0) and
+46232c52f26a536c8d6b4d730baa0fbb (release 1.1), as their release records
+give.
+
 5. Open
 -------
 

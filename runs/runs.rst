@@ -84,6 +84,7 @@ signoff-13  d96caf5  whole sign-off      +48.7      0           +10.5  n/r      
 signoff-14  216d7da  whole sign-off      +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
 rel-3       216d7da  release bars        +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
 ci-15       216d7da  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
+ci-16       fd99799  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -126,3 +127,5 @@ Runs signoff-14, rel-3 and ci-15 checked release 1.2 on fresh clones of
 ECO configuration passed with nothing open, and the test command passed
 32 of 32 steps. Their rows give the ECO layout's figures; the figures of
 release 1.1 in signoff-14 equal those of signoff-12.
+Run ci-16 is the test command on fd99799, the commit that records the
+release runs: 32 of 32 steps in 12 min 42 s.
