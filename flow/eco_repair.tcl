@@ -68,11 +68,13 @@ if {$setup_ends + $hold_ends == 0} {
     # Start cells keep their masters and places; the new cells may be sized
     # and moved, and any net may take buffers.
     set start_insts {}
+    set locked {}
     foreach inst [$block getInsts] {
         if {![string match $prefix* [$inst getName]]} {
             lappend start_insts $inst
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
         }
     }
@@ -86,10 +88,8 @@ if {$setup_ends + $hold_ends == 0} {
         -hold_margin $eco_hold_margin {*}$eco_repair_options
     detailed_placement
     unset_dont_touch [get_cells -quiet [lmap inst $start_insts {$inst getName}]]
-    foreach inst $start_insts {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 
     # Repair cells carry the ECO's prefix like every other added cell.
