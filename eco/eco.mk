@@ -73,7 +73,7 @@ $(ECO_PLAN): $(ECO_SYNTH) $(FLOW_RESULTS)/final.v flow/eco_cones.py
 # ======================================================================
 
 ECO_HOOKS  := tools/eco_hooks.tcl
-ECO_COMMON := $(FLOW_COMMON) flow/settings_eco.tcl $(ECO_HOOKS)
+ECO_COMMON := $(FLOW_COMMON) flow/settings_eco.tcl flow/eco_procs.tcl $(ECO_HOOKS)
 
 # As flow_stage, in the ECO's folder; the first input is the database.
 # $(1) stage name, $(2) script, $(3) inputs, $(4) output file

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
@@ -32,24 +33,7 @@ foreach inst [$block getInsts] {
 }
 summary_line "fill cells removed" $fill_removed
 
-# Each net's pins and their cells' places and masters, to find the nets
-# whose wires must be routed again
-proc net_pins {} {
-    global block
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
+# Nets whose pins change from here on are routed again at the end.
 set pins_before [net_pins]
 
 # The router follows every net whose pins change from here on.
@@ -191,11 +175,6 @@ close $removed_file
 # Scan and test enables
 # ======================================================================
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Nearest start cell whose master matches the pattern, from a point
 proc nearest_start {pattern x y} {
     global block start_cells
@@ -205,7 +184,7 @@ proc nearest_start {pattern x y} {
         if {![dict exists $start_cells [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} {
             continue
         }
-        lassign [centre_of $inst] cx cy
+        lassign [centre $inst] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
             set best $inst
@@ -370,7 +349,7 @@ foreach inst $added {
     if {$se eq "NULL"} {
         continue
     }
-    lassign [centre_of $inst] x y
+    lassign [centre $inst] x y
     set master [[$inst getMaster] getName]
     set pattern [expr {[string match $clock_gate_pattern $master] ? $clock_gate_pattern : "SDF*"}]
     set source [nearest_start $pattern $x $y]
@@ -385,19 +364,21 @@ foreach inst $added {
 # ======================================================================
 
 # Every start cell stays where it is.
-proc legalize {} {
+proc start_insts {} {
     global block start_cells
-    set locked {}
+    set insts {}
     foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {[dict exists $start_cells [$inst getName]]} {
+            lappend insts $inst
         }
     }
+    return $insts
+}
+
+proc legalize {} {
+    set locked [lock_placed [start_insts]]
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock $locked
     check_placement -verbose
 }
 legalize
@@ -445,7 +426,7 @@ summary_line "free register tree nets" [llength $tree_nets]
 proc sink_distance {net x y} {
     set best 1e18
     foreach iterm [$net getITerms] {
-        lassign [centre_of [$iterm getInst]] cx cy
+        lassign [centre [$iterm getInst]] cx cy
         set best [expr {min($best, abs($cx - $x) + abs($cy - $y))}]
     }
     return $best
@@ -466,7 +447,7 @@ foreach corner {slow fast} {
 set tap_file [open $results_dir/eco_taps.txt w]
 puts $tap_file [format "# %-48s %-28s %8s %8s  (register min mean max: %s)" gate net slow fast $window]
 foreach gate $tap_gates {
-    lassign [centre_of $gate] x y
+    lassign [centre $gate] x y
     set ranked {}
     foreach net $tree_nets {
         lappend ranked [list [sink_distance $net $x $y] $net]
@@ -514,31 +495,21 @@ set masters_before {}
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_placed [start_insts]]
 repair_design
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+unlock $locked
+set design_cells [prefix_new_cells $masters_before]
+foreach inst $design_cells {
+    lappend added $inst
+    dict set new_cells [$inst getName] 1
 }
 set resized 0
-set design_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-        $inst rename "$prefix$name"
-        lappend added $inst
-        dict set new_cells "$prefix$name" 1
-        incr design_cells
-    } elseif {[dict exists $start_cells $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+foreach inst [start_insts] {
+    if {[dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
         incr resized
     }
 }
-summary_line "repair_design cells added" $design_cells
+summary_line "repair_design cells added" [llength $design_cells]
 summary_line "start cells resized" $resized
 legalize
 
@@ -564,7 +535,7 @@ dict for {key members} [scan_groups] {
     set sx 0
     set sy 0
     foreach inst $members {
-        lassign [centre_of $inst] x y
+        lassign [centre $inst] x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
@@ -577,7 +548,7 @@ dict for {key members} [scan_groups] {
 
     # shortest hop first, starting from the cell that feeds the old link
     set driver [$feed getFirstOutput]
-    lassign [centre_of [expr {$driver eq "NULL" ? $next : [$driver getInst]}]] px py
+    lassign [centre [expr {$driver eq "NULL" ? $next : [$driver getInst]}]] px py
     set order {}
     set left $members
     while {[llength $left] > 0} {
@@ -585,7 +556,7 @@ dict for {key members} [scan_groups] {
         set best_distance 1e18
         set index 0
         foreach inst $left {
-            lassign [centre_of $inst] cx cy
+            lassign [centre $inst] cx cy
             set distance [expr {abs($cx - $px) + abs($cy - $py)}]
             if {$distance < $best_distance} {
                 set best $index
@@ -596,7 +567,7 @@ dict for {key members} [scan_groups] {
         set inst [lindex $left $best]
         lappend order $inst
         set left [lreplace $left $best $best]
-        lassign [centre_of $inst] px py
+        lassign [centre $inst] px py
     }
     set tail [link_chain $block $feed $order]
     $feed_pin connect $tail
@@ -652,17 +623,7 @@ summary_line "chain lengths" [join $lengths /]
 # Routing
 # ======================================================================
 
-# Every net whose pins changed loses its wires and is routed again.
-set rerouted 0
-dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
-    }
-}
+set rerouted [unroute_changed $pins_before]
 write_db $stage_output.placed.odb
 write_def $stage_output.placed.def
 global_connect

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 set block  [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 set eco_repair_options {}
@@ -36,23 +37,6 @@ summary_line "hold ends below margin before" $hold_ends
 # Repair
 # ======================================================================
 
-proc net_pins {} {
-    global block
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
 set names_before {}
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
@@ -68,16 +52,12 @@ if {$setup_ends + $hold_ends == 0} {
     # Start cells keep their masters and places; the new cells may be sized
     # and moved, and any net may take buffers.
     set start_insts {}
-    set locked {}
     foreach inst [$block getInsts] {
         if {![string match $prefix* [$inst getName]]} {
             lappend start_insts $inst
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
         }
     }
+    set locked [lock_placed $start_insts]
     set_dont_touch [get_cells -quiet [lmap inst $start_insts {$inst getName}]]
 
     global_route -start_incremental
@@ -88,29 +68,11 @@ if {$setup_ends + $hold_ends == 0} {
         -hold_margin $eco_hold_margin {*}$eco_repair_options
     detailed_placement
     unset_dont_touch [get_cells -quiet [lmap inst $start_insts {$inst getName}]]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock $locked
 
     # Repair cells carry the ECO's prefix like every other added cell.
-    set added 0
-    foreach inst [$block getInsts] {
-        if {![dict exists $names_before [$inst getName]]} {
-            $inst rename "$prefix[$inst getName]"
-            incr added
-        }
-    }
-
-    set rerouted 0
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr rerouted
-        }
-    }
+    set added [llength [prefix_new_cells $names_before]]
+    set rerouted [unroute_changed $pins_before]
     global_connect
     global_route -end_incremental -congestion_report_file $results_dir/5_5_congestion.rpt
     summary_line "repair cells added" $added

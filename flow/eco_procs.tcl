@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------
+# eco_procs.tcl   Procedures shared by the release 1.2 ECO stages
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Nets routed again
+# ======================================================================
+
+# Each net's pins and their cells' places and masters
+proc net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Every net whose pins differ from those given loses its wires, so that the
+# router draws it again; returns the count of such nets
+proc unroute_changed {pins_before} {
+    global block
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr changed
+        }
+    }
+    return $changed
+}
+
+# ======================================================================
+# Cells
+# ======================================================================
+
+# Locks the placed cells among those given and returns them
+proc lock_placed {insts} {
+    set locked {}
+    foreach inst $insts {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Gives the ECO's prefix to every cell not named in the dict given, and
+# returns those cells
+proc prefix_new_cells {names_before} {
+    global block prefix
+    set renamed {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]]} {
+            $inst rename "$prefix[$inst getName]"
+            lappend renamed $inst
+        }
+    }
+    return $renamed
+}
