@@ -25,7 +25,7 @@ are clocked ahead of the registers (Meltwater-IBP specification, section
 The chip balances its own tree to the block's insertion delay, measured from
 the ``clk`` pin to the register clock pins on the final layout with its own
 extraction (``make eco-clock-figures`` and ``make clock-figures``, steps of
-run signoff-13). The figures are listed below in ps for release 1.2, the ECO
+run signoff-15). The figures are listed below in ps for release 1.2, the ECO
 layout, beside release 1.1.
 
 =============================================  ==========  ==========  ==========  ==========
@@ -158,7 +158,7 @@ The committed Liberty files and SDC are those of release 1.2. Those of
 release 1.1 are kept in ``views/release_1_1/``, and the LEF, pin order and
 latency are common to both releases. The timing models hold no derate, so
 the chip derates the block as one cell. Sign-off reads hold at FF with
-10.5 ps to spare in both releases (run signoff-13), which
+10.5 ps to spare in both releases (run signoff-15), which
 covers the 4 to 6 ps by which flat timing at a top can read a block's hold
 worse than the block alone.
 No view is written for the scan shift mode, whose port

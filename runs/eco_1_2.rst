@@ -83,7 +83,7 @@ structure and with a second seed, and fails if any differs.
 3. Layout
 ---------
 
-The layout trials are listed below (runs eco-1 to eco-8), with the flow's
+The layout trials are listed below (runs eco-1 to eco-9), with the flow's
 own figures at SS and FF on its extraction.
 
 ==========  =========================================  ==========  ==========  =========  =====================================
@@ -103,7 +103,9 @@ eco-6       taps on the free tree only, gates sized,   +3.7        (stopped)   n
             patches kept, names escaped
 eco-7       hold repair to the margin, not only to 0   +3.7        +42.9       +12.4      863 cells added: the repair padded
                                                                                           ends that met the margin
-eco-8       eco-6 with the hold repair of eco-5        +3.7        +42.9       +10.6      final layout
+eco-8       eco-6 with the hold repair of eco-5        +3.7        +42.9       +10.6      tap cells left PLACED
+eco-9       the repair stage unlocks only what it      +3.7        +42.9       +10.6      final layout
+            locked
 ==========  =========================================  ==========  ==========  =========  =====================================
 
 The sign-off run of eco-5 (eco-sign-1) failed on five findings, each mended
@@ -125,10 +127,18 @@ in eco-6 to eco-8.
   tree alone, reached from the clock pin through buffers, without the SRAM
   branch.
 
+A read of the change after release candidate 216d7da found one more fault.
+The repair stage set every cell of release 1.1 that it found locked back
+to PLACED, so the 2,259 tap and end cap cells, locked in release 1.1
+(FIXED in its DEF), were written PLACED in the ECO DEF of eco-8. No check
+failed on it, since their places did not change. In eco-9 the stage
+unlocks only the cells it locked; the taps stay FIXED, and every place,
+figure and view equals that of eco-8 (ECO DEF MD5 e2340a86 for 441fd764).
+
 4. What the ECO changed
 -----------------------
 
-The figures of the final layout (eco-8) are listed below.
+The figures of the final layout (eco-9) are listed below.
 
 ==========================================  =====================================
 Figure                                      ECO layout
@@ -157,7 +167,7 @@ Gate                                            Flip-flops   Inserted ahead of
 ``u_output_stream.u_range_gate`` (active copy)  31           ``g_pass[2].u_correction_pass.gains[216]``
 ==============================================  ===========  ============================================
 
-The taps that the change stage chose, and the arrival of the flip-flops
+The clock taps that the change stage chose, and the arrival of the flip-flops
 behind each gate on the final layout, are listed below (``make
 eco-tap-figures``). The registers of release 1.1 lie between 253.1 and
 274.7 ps at SS (mean 267.5) and between 143.2 and 160.6 ps at FF (mean

@@ -4,30 +4,37 @@ Release 1.2
 1. Release
 ----------
 
-Release 1.2 of Meltwater-IBP is commit 216d7da, tagged ``v1.2``. It adds
+Release 1.2 of Meltwater-IBP is commit c864b1a, tagged ``v1.2``. It adds
 the output bounds at 0x00D and 0x00E as an ECO on the final database of
 release 1.1, whose own build from the same commit wrote the final DEF of
 release 1.1 again (MD5 46232c52f26a536c8d6b4d730baa0fbb). The ECO layout
-is that of eco-8; the builds of signoff-13, signoff-14 and ci-15 each
-wrote an ECO DEF with the same checksum (MD5
-441fd7640160e9e0ebf955d128c42d21). The release was checked on fresh clones
-of 216d7da with sign-off version 1.6d, as listed below.
+is that of eco-9 (ECO DEF MD5 e2340a86bb9bcf712e4ae4cde4ec8c03). The
+release was checked on fresh clones of c864b1a with sign-off version
+1.6d, as listed below.
 
 ==========  ============================================================  ==========  ============================================
 Run         Command                                                       Wall time   Verdict
 ==========  ============================================================  ==========  ============================================
-ci-15       ``.ci/run`` with an empty home folder                         698 s       32 of 32 steps pass
-signoff-14  ``make signoff SIGNOFF_FLAGS=--record``                       2,222 s     39 of 39 steps pass, SIGNOFF PASS of both
-rel-3       ``signoff run signoff/meltwater_eco1.toml --release``         659 s       SIGNOFF PASS, nothing open
+ci-17       ``.ci/run`` with an empty home folder                         785 s       32 of 32 steps pass
+signoff-15  ``make signoff SIGNOFF_FLAGS=--record``                       2,342 s     39 of 39 steps pass, SIGNOFF PASS of both
+rel-4       ``signoff run signoff/meltwater_eco1.toml --release``         579 s       SIGNOFF PASS, nothing open
 ==========  ============================================================  ==========  ============================================
 
-Runs signoff-14 and rel-3 ran in one clone placed beside the project, so
+Runs signoff-15 and rel-4 ran in one clone placed beside the project, so
 that the lock check could reach the locked files, with the build folder a
-link under ``/var/cache``. The clone of ci-15 lay elsewhere and ran beside
-signoff-14.
+link under ``/var/cache``. The clone of ci-17 lay elsewhere and ran beside
+signoff-15. Run signoff-15 also wrote the record again with
+``--record``, and the clone was clean after it, so the committed record
+stands.
 
-Run signoff-14 also wrote the record again with ``--record``, and the
-clone was clean after it, so the committed record stands.
+The tag first stood on commit 216d7da, where signoff-14 (39 of 39 steps,
+2,222 s), rel-3 (659 s) and ci-15 (698 s) passed in the same way and
+ci-16 passed on fd99799. A read of the change afterwards found that the
+ECO's repair stage wrote the 2,259 tap and end cap cells as PLACED where
+release 1.1 has them FIXED (the ECO record, section 3). Commit 1bb7b78
+mends it and c864b1a shares the ECO stages' procedures; the ECO DEF
+changed only in those cells' status (MD5 441fd764 to e2340a86), and the
+tag was moved to c864b1a after the runs above.
 
 2. Clean-checkout sign-off
 --------------------------
@@ -36,8 +43,8 @@ clone was clean after it, so the committed record stands.
 proved its final netlist equal to its RTL, ran its whole sign-off and the
 own checks of release 1.1, and the proofs of mutants 93 and 12. It then
 built the patched copy, applied the ECO, wrote the ECO's GDS and views,
-proved the ECO netlist equal to the patched RTL (2 min 54 s), ran the whole
-sign-off of the ECO configuration (537 s) and every own check on the ECO
+proved the ECO netlist equal to the patched RTL (3 min 3 s), ran the whole
+sign-off of the ECO configuration (576 s) and every own check on the ECO
 layout. The two sign-off steps ended as follows.
 
 .. code-block:: text
@@ -49,23 +56,23 @@ layout. The two sign-off steps ended as follows.
 ---------------
 
 ``signoff run signoff/meltwater_eco1.toml --release`` on the build of
-signoff-14 applied every check and the release bars. Some of its verdict
-lines follow.
+signoff-15 (run rel-4) applied every check and the release bars. Some of
+its verdict lines follow.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  rebuilt      6 of 6 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  bench        15 of 15 items passed, 75 s
-   PASS  mutants      2 of 2 items passed, 121 s
-   PASS  slack        36 of 36 items passed, 148 s
-   PASS  frozen       6 of 6 items passed, 162 s
-   PASS  equiv        6 of 6 items passed, 168 s
-   PASS  power        3 of 3 items passed, 511 s
-   PASS  drc          3 of 3 items passed, 536 s
-   PASS  ir           2 of 2 items passed, 620 s
-   PASS  faults       5 of 5 items passed, 30 s
+   PASS  bench        15 of 15 items passed, 78 s
+   PASS  mutants      2 of 2 items passed, 124 s
+   PASS  slack        36 of 36 items passed, 155 s
+   PASS  frozen       6 of 6 items passed, 166 s
+   PASS  equiv        6 of 6 items passed, 170 s
+   PASS  power        3 of 3 items passed, 458 s
+   PASS  drc          3 of 3 items passed, 519 s
+   PASS  ir           2 of 2 items passed, 547 s
+   PASS  faults       5 of 5 items passed, 28 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS meltwater_eco1: 32 passed; not applicable: antenna, levels
 
@@ -73,7 +80,7 @@ lines follow.
 ----------
 
 The figures of release 1.2 are listed below beside those of release 1.1,
-both from run signoff-14 (the sign-off command's own figures and the own
+both from run signoff-15 (the sign-off command's own figures and the own
 checks of each layout).
 
 =============================================  ======================  ======================

@@ -85,6 +85,10 @@ signoff-14  216d7da  whole sign-off      +48.7      0           +10.5  n/r      
 rel-3       216d7da  release bars        +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
 ci-15       216d7da  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
 ci-16       fd99799  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
+eco-9       1bb7b78  ECO layout, GDS     +42.9      0           +10.6  n/r       0      33,218 routed   eco_1_2
+signoff-15  c864b1a  whole sign-off      +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
+rel-4       c864b1a  release bars        +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
+ci-17       c864b1a  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -129,3 +133,8 @@ ECO configuration passed with nothing open, and the test command passed
 release 1.1 in signoff-14 equal those of signoff-12.
 Run ci-16 is the test command on fd99799, the commit that records the
 release runs: 32 of 32 steps in 12 min 42 s.
+Run eco-9 is eco-8 with the tap and end cap cells kept FIXED by the
+repair stage; places and figures are those of eco-8. Runs signoff-15
+(39 of 39 steps, 2,342 s summed over the steps), rel-4 and ci-17 (32 of 32
+steps in 785 s) checked it on fresh clones of c864b1a, where the tag
+``v1.2`` now stands.

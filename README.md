@@ -31,13 +31,13 @@ ECO stages place 435 cells (the hold and repair cells among them) with
 every cell of release 1.1 left where it was. The method is in the
 specification, section 12, and the record of the ECO in runs/eco_1_2.rst.
 
-Release 1.2 is commit 216d7da, tagged `v1.2`. On fresh clones of that
+Release 1.2 is commit c864b1a, tagged `v1.2`. On fresh clones of that
 commit `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1, applied
 the ECO and gave **SIGNOFF PASS** for both configurations with all 39
-steps passing (run signoff-14, 37 min 2 s), and left the record unchanged;
+steps passing (run signoff-15, 39 min 2 s summed over its steps), and left the record unchanged;
 `signoff run signoff/meltwater_eco1.toml --release` on that build gave
-**SIGNOFF PASS** with nothing open (run rel-3); and the test command passed
-its 32 steps in 11 min 38 s (run ci-15). `signoff lock` passes and
+**SIGNOFF PASS** with nothing open (run rel-4); and the test command passed
+its 32 steps in 13 min 5 s (run ci-17). `signoff lock` passes and
 `signoff/pending` is empty. Every target of the release is met; the
 release record is runs/release_1_2.rst.
 
@@ -47,40 +47,40 @@ runs are on the commit tagged `v1.2`, the 1.1 runs on 3498300.
 
 | Target | Limit | Release 1.2 (ECO layout) | Release 1.1 | Run (1.2) |
 |---|---|---|---|---|
-| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | 100% | signoff-14 |
-| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | 41 beats | signoff-14 |
-| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | 4,903 beats | latency check, signoff-14 |
-| Bench runs on the RTL | all pass | 12 of 12 | 10 of 10 | signoff-14 |
-| Coverage of lines and branches | at least 90% | 100%, 100% | 100%, 100% | signoff-14 |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | signoff-14 |
-| Gate-level bench on the synthesized and routed netlists | all pass | 24 of 24 items | 20 of 20 items | signoff-14 |
-| Cells (PASSES = 3) | about 50,000 placed | 28,361 synthesized, 33,218 after routing | 28,015, 32,789 | signoff-14 |
-| Cells of release 1.1 moved; removed | 0; only from the replaced cones, fill aside | 0 moved, 0 resized; 6 removed | | signoff-14 (frozen) |
-| Cells added, hold cells included | at most 800 | 435 | | signoff-14 (frozen) |
-| Hold cells in the final layout | at most 2,000 | 1,646 | 1,640 | classes, signoff-14 |
-| Standard-cell area (`cell_area_um2`) | at most 6,480 um2 | 6,052.0 um2 | 5,985.5 um2 | signoff-14 |
-| Logic power in the workload (`power_mw` less the SRAMs) | at most 22.5 mW | 18.5 mW (55.37 mW in all) | 18.4 mW (55.3 mW) | signoff-14 |
-| Setup slack at SS, both modes, extracted | at least +40 ps | +48.7 ps | +48.7 ps | signoff-14 |
-| Hold slack at FF, both modes, extracted | at least 0 | +10.5 ps | +10.5 ps | signoff-14 |
-| Output rounding stage with the clamp, final layout | within the setup target, at least 60% | 810.5 ps, 86.1% | 774.7 ps, 82.3% | stage-share check, signoff-14 |
-| New flip-flops against the register spread of 1.1 | inside, SS and FF | 71 of 71, 266.6 to 273.4 ps SS, 152.4 to 156.7 ps FF | | tap check, signoff-14 |
-| SRAM clock pins against the register mean | in the window of specification 9.1 | -112.3 to -101.3 ps SS, -57.9 to -46.6 ps FF | -111.8 to -100.8, -57.7 to -46.4 | clock figures, signoff-14 |
-| Clock insertion delay, SS and FF | for the chip's tree | mean 267.5 and 154.2 ps, spread 21.6 and 17.4 ps | 266.9 and 154.0, 21.3 and 17.5 | clock figures, signoff-14 |
-| Equivalence of the final netlist with its RTL | proved | proved (patched RTL) | proved | equivalence, signoff-14 |
-| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 0.82% (5.7 mV), estimate | 0.82% (5.7 mV) | signoff-14 |
-| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | 0, pass | signoff-14 |
-| Committed views equal to a rebuild | equal | 6 of 6 | 6 of 6 (views/release_1_1 for the timing views) | signoff-14 |
-| Die area, outline, pin order, LEF | unchanged | 34,047.7 um2, 108 of 108 pins in place, LEF equal | 34,047.7 um2 | signoff-14 |
-| Utilization | 55% planned at the floorplan | 53.5% routed | 53.3% routed | floorplan check, signoff-14 |
-| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | same | floorplan check, signoff-14 |
-| SLVT share | at most 32% | 8.5% placed, 8.7% routed | 7.5% placed, 8.5% routed | cell check, signoff-14 |
-| Register fanout | at most 32 loads | 23 placed, 23 routed | 23, 23 | cell check, signoff-14 |
-| Every arithmetic stage uses 60% of the period | at least 60% at SS | 83.8% to 87.9% final (82.9% to 90.5% placed) | 82.3% to 87.9% | stage-share check, signoff-14 |
-| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | 0 of 3,220 | four-state check, signoff-14 |
-| Clock gates opened by `scan_en` | every readable word | 110 of 110 words | 108 of 108 | test enable check, signoff-14 |
-| SRAM access order of section 3.2 in every bench run | no miss | 12 of 12 runs, 8 SRAMs each | 10 of 10 | SRAM order check, signoff-14 |
-| Own checks catch their planted faults | every fault | 5 of 5 | 4 of 4 | sign-off faults check, signoff-14 |
-| Scan shift through every chain of the final netlist | every bit | 2,226 of 2,226 bits over 8 chains | 2,049 of 2,049 | scan shift simulation, signoff-14 |
+| Throughput, quads per cycle with input held valid | at least 99.9% | 100% | 100% | signoff-15 |
+| Latency margin, (PASSES + 2) x 976 + 64 minus latency | at least 0 beats | 41 beats (latency 4,903) | 41 beats | signoff-15 |
+| Latency equal to L = 5 x 976 + 23 | exactly | 4,903 beats | 4,903 beats | latency check, signoff-15 |
+| Bench runs on the RTL | all pass | 12 of 12 | 10 of 10 | signoff-15 |
+| Coverage of lines and branches | at least 90% | 100%, 100% | 100%, 100% | signoff-15 |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | signoff-15 |
+| Gate-level bench on the synthesized and routed netlists | all pass | 24 of 24 items | 20 of 20 items | signoff-15 |
+| Cells (PASSES = 3) | about 50,000 placed | 28,361 synthesized, 33,218 after routing | 28,015, 32,789 | signoff-15 |
+| Cells of release 1.1 moved; removed | 0; only from the replaced cones, fill aside | 0 moved, 0 resized; 6 removed | | signoff-15 (frozen) |
+| Cells added, hold cells included | at most 800 | 435 | | signoff-15 (frozen) |
+| Hold cells in the final layout | at most 2,000 | 1,646 | 1,640 | classes, signoff-15 |
+| Standard-cell area (`cell_area_um2`) | at most 6,480 um2 | 6,052.0 um2 | 5,985.5 um2 | signoff-15 |
+| Logic power in the workload (`power_mw` less the SRAMs) | at most 22.5 mW | 18.5 mW (55.37 mW in all) | 18.4 mW (55.3 mW) | signoff-15 |
+| Setup slack at SS, both modes, extracted | at least +40 ps | +48.7 ps | +48.7 ps | signoff-15 |
+| Hold slack at FF, both modes, extracted | at least 0 | +10.5 ps | +10.5 ps | signoff-15 |
+| Output rounding stage with the clamp, final layout | within the setup target, at least 60% | 810.5 ps, 86.1% | 774.7 ps, 82.3% | stage-share check, signoff-15 |
+| New flip-flops against the register spread of 1.1 | inside, SS and FF | 71 of 71, 266.6 to 273.4 ps SS, 152.4 to 156.7 ps FF | | tap check, signoff-15 |
+| SRAM clock pins against the register mean | in the window of specification 9.1 | -112.3 to -101.3 ps SS, -57.9 to -46.6 ps FF | -111.8 to -100.8, -57.7 to -46.4 | clock figures, signoff-15 |
+| Clock insertion delay, SS and FF | for the chip's tree | mean 267.5 and 154.2 ps, spread 21.6 and 17.4 ps | 266.9 and 154.0, 21.3 and 17.5 | clock figures, signoff-15 |
+| Equivalence of the final netlist with its RTL | proved | proved (patched RTL) | proved | equivalence, signoff-15 |
+| Static IR drop per rail, SRAM at 1.5 mW | at most 3% | 0.82% (5.7 mV), estimate | 0.82% (5.7 mV) | signoff-15 |
+| DRC beyond a stock block, LVS | none, clean | 0, pass (SRAM a black box) | 0, pass | signoff-15 |
+| Committed views equal to a rebuild | equal | 6 of 6 | 6 of 6 (views/release_1_1 for the timing views) | signoff-15 |
+| Die area, outline, pin order, LEF | unchanged | 34,047.7 um2, 108 of 108 pins in place, LEF equal | 34,047.7 um2 | signoff-15 |
+| Utilization | 55% planned at the floorplan | 53.5% routed | 53.3% routed | floorplan check, signoff-15 |
+| Keep-out: no cells, no signal routing below M5 | none | 0 cells, 0 wire shapes | same | floorplan check, signoff-15 |
+| SLVT share | at most 32% | 8.5% placed, 8.7% routed | 7.5% placed, 8.5% routed | cell check, signoff-15 |
+| Register fanout | at most 32 loads | 23 placed, 23 routed | 23, 23 | cell check, signoff-15 |
+| Every arithmetic stage uses 60% of the period | at least 60% at SS | 83.8% to 87.9% final (82.9% to 90.5% placed) | 82.3% to 87.9% | stage-share check, signoff-15 |
+| No control output unknown after reset (four-state) | none | 0 of 3,220 cycles | 0 of 3,220 | four-state check, signoff-15 |
+| Clock gates opened by `scan_en` | every readable word | 110 of 110 words | 108 of 108 | test enable check, signoff-15 |
+| SRAM access order of section 3.2 in every bench run | no miss | 12 of 12 runs, 8 SRAMs each | 10 of 10 | SRAM order check, signoff-15 |
+| Own checks catch their planted faults | every fault | 5 of 5 | 4 of 4 | sign-off faults check, signoff-15 |
+| Scan shift through every chain of the final netlist | every bit | 2,226 of 2,226 bits over 8 chains | 2,049 of 2,049 | scan shift simulation, signoff-15 |
 
 Release 1.1 is commit 3498300, tagged `v1.1`, and release 1.0 is commit
 df435a6, tagged `v1.0`; both stay buildable from their tags. The
