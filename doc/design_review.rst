@@ -7,8 +7,9 @@ only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults they could show. A later
 review of the plan added four cases, and the specification changes the plan in
 five places, each with its own failing case. Section 4 holds the findings on
-the power and area recovery of release 1.1, and section 5 those on the output
-range of release 1.2. The results are kept below.
+the power and area recovery of release 1.1, section 5 those on the output
+range of release 1.2 and section 6 those on the two-pass derivative of
+release 1.3. The results are kept below.
 
 Severity is high where the block would not work or would miss a requirement,
 and medium where the fault would cost rework. A cover is a testbench run,
@@ -390,3 +391,91 @@ on that change are listed below with the test or run that covers each.
        0x00F, and its expectation is generated again from the patched model.
      - the write to 0x00F in test=range, and the list of changed cases in
        the ECO record
+
+6 Review of the two-pass derivative
+===================================
+
+Release 1.3 adds a derivative with two passes and five SRAMs (specification,
+section 13). The findings on its plan are listed below with the test or run
+that covers each. R22 to R24 were found on the plan, R25 to R27 by the
+specification's own derivation of the memory map and the access schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R22
+     - With the noise estimator producing the index of row t-2, pass 1 (row
+       t-3) and pass 2 (row t-4) would each need a stored index row, and the
+       map holds one. The pass without its row would take a neighbouring
+       row's gains, and every quad whose two rows' indices differ would
+       miscompare.
+     - high
+     - The estimator produces the index of row t-3 from input rows t-4 to
+       t-2, so pass 1 takes it live and the one stored row serves pass 2
+       (specification, section 13.5).
+     - a derivative case whose noise level changes from row to row,
+       compared bit for bit with the model at two passes
+   * - R23
+     - The five-SRAM map in the shared RTL needs a generate condition around
+       the SRAM instances, which renames them even at three passes. The
+       release 1.2 ECO matches instance names of the rebuilt 1.1 layout and
+       its patch was written against the 1.1 files, so an edited top or
+       store could stop the patch applying or break the ECO's matching, and
+       a testbench edit would change the bench of both released
+       configurations.
+     - medium
+     - The released RTL, testbench, cases, flow scripts and settings stay as
+       they are. The derivative's changes are a patch that make applies to a
+       copy of the release 1.2 sources, and its layout settings and pin
+       placement are files of its own (specification, section 13.1).
+     - the final DEFs of releases 1.1 and 1.2 rebuilt by ``make signoff``
+       equal to their release records, and the locked testbench unchanged
+   * - R24
+     - The plan's outline took 4,100 um\ :sup:`2` of cells. The plan's own
+       ratio gives about 5,790 um\ :sup:`2` for 43,000 cells, at which the
+       planned core would start at 62.6% instead of 55%.
+     - low
+     - The estimate is about 5,700 um\ :sup:`2`, and the floorplan step
+       derives the outline from the derivative's first synthesis in any case
+       (specification, section 13.10).
+     - the outline and utilization printed by the floorplan step for the
+       derivative's first synthesis, recorded with its RTL freeze
+   * - R25
+     - The split stream with the phases of the release's pass stores (read
+       in phase 4, write in phase 1) meets the store of pass 1 on SRAMs 2
+       and 3 in every group, because both passes have the same phase in the
+       middle of a row.
+     - high
+     - The split stream reads in phase 3 and writes in phase 2. A register
+       holds slot 4 of the current word from the read, and another slot 0 of
+       the finished word until the write (specification, section 13.3).
+     - the SRAM order check on every derivative run, with a planted fault at
+       a boundary of the split stream, and the case with stalls and idle
+       cycles in the boundary groups
+   * - R26
+     - At the end of a row the phase offsets between the stores change by
+       one, because a row of 976 columns is one column longer than a multiple
+       of five. A split stream word of SRAM 2 or 3 near the row end would
+       then meet pass 1, and the read of word 0 could meet the input store
+       on SRAM 0.
+     - medium
+     - The words near both ends of the row lie in SRAMs 0 and 4, and the
+       read of word 0 falls at pass 2 column 973, input phase 3
+       (specification, section 13.3).
+     - the SRAM order check and the bench runs that cross every row end
+   * - R27
+     - The plan kept the index row in 40 words of 25 columns, whose
+       boundaries fall every five groups.
+     - low
+     - The index row is kept in twenty-column words (49 words, four
+       groups each), which fit SRAM 1 with its input rows (244 of 256
+       words) and whose boundaries fall on the group counter's bits
+       (specification, section 13.2).
+     - the case with the noise level changing from row to row, and the SRAM
+       order check

@@ -328,3 +328,29 @@ below.
        of them after it rises. After the reset the registers hold their reset
        values, the flags, the frame count and the pointer are 0, no frame is
        in progress and the next position beat is column 0.
+
+6 Two-pass derivative
+=====================
+
+Release 1.3 adds a derivative with ``PASSES`` = 2 and five SRAMs
+(Meltwater-IBP specification, section 13). Its ports, beats, quads, status
+beats, flags and the outcomes of section 5 are those above with
+``PASSES`` = 2. The differences from the three-pass block are listed below.
+
+====================================  ==================  ==================
+Item                                  Three passes        Two passes
+====================================  ==================  ==================
+Gain tables                           0x100 to 0x15F      0x100 to 0x13F
+Addresses 0x140 to 0x15F              gain table of       refused, a read
+                                      pass 3              gives 0
+Least stripe height                   6                   5
+Flush (``PASSES`` + 3 rows)           5,856 beats         4,880 beats
+Latency L                             4,903 beats         3,922 beats
+Cut after this many rows or fewer     5                   4
+takes the new frame's bounds
+Outline and pin places                release 1.0         the derivative's
+                                                          own
+====================================  ==================  ==================
+
+The derivative's outline and pin places are given in the Meltwater-IBP
+integration notes.

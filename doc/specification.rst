@@ -147,10 +147,10 @@ residuals of one row (120 bits). An estimate word holds one output column of
 each of five quads, from both output rows of the quad. Words 195 and 245 to
 255 are not used.
 
-With ``PASSES`` = 2 the same map needs six SRAMs. The requirements expect five,
-which fit only if no residual row is stored and each pass recomputes the older
-residual from its stored estimate and one more input row. That map is derived
-here if the first synthesis chooses two passes.
+With ``PASSES`` = 2 this map would need six SRAMs. The two-pass derivative
+of release 1.3 fits in five, because no residual row is stored and each pass
+recomputes the older residual from its stored estimate and one more input
+row. Its map is derived in section 13.2.
 
 3.2 Access schedule
 -------------------
@@ -987,3 +987,251 @@ Locked limits, own checks, stage share rule    every one met
 Sign-off                                       SIGNOFF PASS of both configurations, ``meltwater``
                                                and ``meltwater_eco1``
 =============================================  ====================================================
+
+13 Release 1.3, the two-pass derivative
+=======================================
+
+Release 1.3 adds a second product built from the same sources, with
+``PASSES`` = 2 and five SRAMs, for a chip whose area budget cannot take the
+three-pass block. Throughput is unchanged and the latency is one stripe row
+shorter. The three-pass block stays release 1.2. The derivative has its own
+outline, floorplan, layout, sign-off configuration (``meltwater_two_pass``)
+and hand-off views. Everything not given in this section is as for three
+passes.
+
+13.1 Sources
+------------
+
+Release 1.2 is an ECO on the rebuilt layout of release 1.1 and matches its
+instance names, so the released RTL, testbench, cases, flow scripts and
+settings are not edited. The derivative's changes to the RTL, the model, the
+cases and the testbench are one patch, which make applies to a copy of the
+release 1.2 sources (the release 1.1 sources with the release 1.2 patch
+applied). The output range of release 1.2 is therefore part of the
+derivative. Its layout settings and its pin placement are files of its own,
+which make puts in place of the release's in the copy. The parts of the
+derivative are listed below.
+
+======================================  ================================================
+Item                                    Derivative
+======================================  ================================================
+Top module, ports, clock, modes, scan   as release 1.2, ``PASSES`` = 2 by default
+Memories                                five ``fakeram_256x128``
+Cases                                   written by the model at ``PASSES`` = 2 into the
+                                        copy
+Testbench                               the release's, with a plusarg that names the
+                                        folder of the cases
+Sign-off limits                         the derivative's own, with a ceiling of 86,000
+                                        cells
+======================================  ================================================
+
+13.2 Memory map
+---------------
+
+While input row t enters, pass 1 corrects row t-3 and pass 2 row t-4. Pass k
+forms the residual of row t-1-k from the live estimate and input row t-1-k,
+as for three passes. The residual of row t-2-k is formed again from the
+stored estimate quad of that row and input row t-2-k (section 13.4), so no
+residual row is stored. The stores then hold the rows listed below, counted
+in five-column words of 120 bits (section 3.1).
+
+=====================================  =====================  =====
+Row                                    Kept for               Words
+=====================================  =====================  =====
+input rows t-1 and t-2                 interpolator           195
+input rows t-3 and t-4                 interpolator, noise    195
+                                       estimator, pass 2
+noise index row t-4                    pass 2                 49
+y0 quad row t-3, even output columns   pass 1                 195
+y0 quad row t-3, odd output columns    pass 1                 195
+y1 quad row t-4, even output columns   pass 2                 195
+y1 quad row t-4, odd output columns    pass 2                 195
+Total                                                         1,219
+=====================================  =====================  =====
+
+The five SRAMs hold 1,280 words. Six streams of 195 words cannot each have an
+SRAM, because no SRAM can take two. One stream, the odd columns of pass 2
+(the split stream), is therefore split by column range over the spare words
+of four SRAMs. The noise index row is kept in twenty-column words, which hold
+the 5-bit indices of columns 20n to 20n + 19 (100 bits), and word 48 holds
+columns 960 to 974. The map is listed below.
+
+=====  =================================  =======================================  =====
+SRAM   Words 0 to 194                     Words 196 and up                         Used
+=====  =================================  =======================================  =====
+0      input rows t-1 and t-2             split stream words 0 to 15 (196-211)     211
+1      input rows t-3 and t-4             index row, words 0 to 48 (196-244)       244
+2      pass 1, even output columns        split stream words 16 to 75 (196-255)    255
+3      pass 1, odd output columns         split stream words 76 to 135 (196-255)   255
+4      pass 2, even output columns        split stream words 136 to 194 (196-254)  254
+=====  =================================  =======================================  =====
+
+SRAMs 0 and 1 belong to the input store, SRAMs 2 and 3 to the store of pass
+1 and SRAM 4 to the store of pass 2. The split stream is written and read by
+the store of pass 2 through a second request port in front of each of the
+four macros it uses. The words of the split stream near the ends of a row
+lie in SRAMs 0 and 4, so that the split stream meets the store of pass 1
+only in the middle of the row, where both passes have the same phase.
+
+13.3 Access schedule
+--------------------
+
+Each store counts columns as in section 3.2. The take column of pass 2 is
+that of pass 1 less 5 within a row, and the input store's column is pass 2's
+take column plus 11. Within a row the input store's phase is therefore the
+phase of pass 2 plus 1, and pass 1 has the same phase as pass 2. The
+accesses of the split stream are listed below beside those of the release's
+pass store.
+
+==========================  =====================================  ====================================
+Access                      Own streams (SRAMs 2, 3 and 4)         Split stream
+==========================  =====================================  ====================================
+read                        word g + 1 in phase 4 of group g,      word g + 1 in phase 3 of group g,
+                            word 0 at column 975                   word 0 in phase 3 of group 194
+write                       word g - 1 in phase 1 of group g,      word g - 1 in phase 2 of group g,
+                            word 194 in phase 1 of group 0         word 194 in phase 2 of group 0
+==========================  =====================================  ====================================
+
+The accesses of every SRAM in the five beats of a group in the middle of a
+row are listed below, by the phase of pass 2. The split stream goes to the
+one SRAM that holds the word it reads or writes.
+
+=====  =====  ===========  ===========  ===========  ===========  ===========
+Pass   Input  SRAM 0       SRAM 1       SRAM 2       SRAM 3       SRAM 4
+phase  phase
+=====  =====  ===========  ===========  ===========  ===========  ===========
+0      1      input write  input write
+1      2                   index        pass 1       pass 1       pass 2
+                                        write        write        write
+2      3      split write  index        split write  split write  split write
+3      4      split read   index        split read   split read   split read
+4      0      input read   input read   pass 1 read  pass 1 read  pass 2 read
+=====  =====  ===========  ===========  ===========  ===========  ===========
+
+The index row is read once and written once in four groups, in input phases
+2 to 4, and never in phases 0 and 1. Each SRAM thus carries at most four
+accesses in a group, and two never share a beat.
+
+The read of the split stream moves to the next SRAM two groups before its
+write does. Its accesses by group are listed below.
+
+============  ========================  =========================
+Group         Read, word (SRAM)         Write, word (SRAM)
+============  ========================  =========================
+0             1 (0)                     194 (4)
+1 to 14       2 to 15 (0)               0 to 13 (0)
+15 and 16     16 and 17 (2)             14 and 15 (0)
+17 to 74      18 to 75 (2)              16 to 73 (2)
+75 and 76     76 and 77 (3)             74 and 75 (2)
+77 to 134     78 to 135 (3)             76 to 133 (3)
+135 and 136   136 and 137 (4)           134 and 135 (3)
+137 to 193    138 to 194 (4)            136 to 192 (4)
+194           0 (0)                     193 (4)
+============  ========================  =========================
+
+At the end of a row the offsets between the stores change, because a row of
+976 columns is one column longer than a multiple of five. The beats from
+column 970 of pass 2 to column 4 of the next row are listed below.
+
+======  ======  ======  ==================================================
+Pass 2  Pass 1  Input   Accesses
+======  ======  ======  ==================================================
+970     975     5       SRAMs 0 and 1 read input word 1, pass 1 reads word 0
+971     0       6       SRAMs 0 and 1 write input word 0, SRAM 4 writes
+                        pass 2 word 193
+972     1       7       SRAM 4 split write of word 193, SRAMs 2 and 3 write
+                        pass 1 word 194
+973     2       8       SRAM 0 split read of word 0
+974     3       9       none but the index row
+975     4       10      SRAMs 0 and 1 read input word 2, SRAM 4 reads pass 2
+                        word 0, SRAMs 2 and 3 read pass 1 word 1
+0       5       11      SRAMs 0 and 1 write input word 1
+1       6       12      SRAM 4 writes pass 2 word 194, SRAMs 2 and 3 write
+                        pass 1 word 0
+2       7       13      SRAM 4 split write of word 194
+3       8       14      SRAM 0 split read of word 1
+======  ======  ======  ==================================================
+
+The rules of section 3.2 hold for every SRAM. Because the split stream reads
+one beat earlier than the release's stores, the new word is captured before
+the last column of the current word is taken, so slot 4 of the current word
+is held in a register of its own at the reading advance. Because it writes
+one beat later, slot 0 of the finished word is held in a register of its own
+when slot 0 of the next word is filled. The split stream is read at least two
+advances before its first column is taken, so it never takes a column
+straight from a macro's output.
+
+13.4 Residual recompute
+-----------------------
+
+A residual sample needs only the estimate quad at its own position and the
+input sample there. Pass k therefore forms the residual of row t-2-k as
+e = sat(4 x - round(sum of the four samples, 2)), the formula of section
+4.4, from its stored quad of row t-2-k and input row t-2-k. Pass 1 takes
+input row t-3 and pass 2 input row t-4 from the input store, delayed by
+registers to the column of the stored quad. The result is registered and
+arrives one column after the stored quad, as the stored residual of three
+passes did. It equals the stored residual bit for bit, because the stored
+quad and the input row are those from which the residual of that row was
+formed one row earlier.
+
+13.5 Noise index path
+---------------------
+
+The noise estimator produces the index of row t-3 from input rows t-4 to t-2
+(section 2.2). Pass 1 corrects row t-3 and takes that index live. Pass 2
+corrects row t-4 and takes its index from the one stored index row, which
+the input store writes with the live index one row earlier. With three
+passes the store kept the index rows t-4 and t-5. A stored index row serves
+only the pass one row behind the estimator, so a map with the estimator one
+row later would need two stored rows.
+
+13.6 Split stream select
+------------------------
+
+The read data of the split stream comes from SRAM 0, 2, 3 or 4, selected by
+the range of the word read. The select is registered at the read from the
+word number, a cycle before the read data arrives, so the path from the
+macro's output to the capture register of the split stream holds one 4:1
+select. The capture registers of the two streams in one SRAM are separate.
+The second request port in front of each macro selects the address, the
+write enable and the write data of the split stream when it asks, and those
+of the macro's own store otherwise. The split stream's requests come from
+registers of the store of pass 2 and the advance enable, and SRAM 0 lies at
+the west end of the row, so those requests cross the block.
+
+13.7 Latency
+------------
+
+The output stage lies 7 + 5 x ``PASSES`` beats behind the input, so D is 18
+at two passes and L = 4 x 976 + 18 = 3,922 beats. The limit is 4 x 976 + 64
+= 3,968 beats, and L is 981 beats shorter than for three passes.
+
+13.8 Registers and status
+-------------------------
+
+The register map follows ``PASSES``. The differences from three passes are
+listed in the Meltwater-IBP interface, section 6.
+
+13.9 Cell budget
+----------------
+
+The estimate of section 10 less one pass, with the two residual recomputes
+and the split stream, is about 43,000 cells at layout, with a ceiling of
+86,000 in the derivative's limits. The cell area is estimated at about 5,700
+um\ :sup:`2`, the target of release 1.1 less one pass.
+
+13.10 Floorplan and clock
+-------------------------
+
+The outline follows the rule of section 8.1 (55% utilization at 1.5:1) from
+the derivative's first synthesis, and is frozen with its RTL. The five SRAMs
+need 7,022 um\ :sup:`2`. The keep-out stays at 0.4 W and mid-height and splits
+the SRAM row: SRAMs 0 and 1, a facing pair, stand west of it, and SRAMs 2 to
+4, a facing pair and a single, east of it. The logic band south of the row is
+lower than that of three passes, so logic also fills the spare width of the
+row beside the SRAM groups. The pins keep their edges (section 8.4), with the
+output pins on the east edge below the row.
+
+The SRAM clock pins are clocked from a branch of their own ahead of the
+register tree, as in section 9.1, with the same window.
