@@ -7,6 +7,7 @@ import json
 import sys
 
 path, prefix = sys.argv[1], sys.argv[2].rstrip("/")
+case_folder = len(sys.argv) > 3 and sys.argv[3] == "--cases"
 design = json.load(open(path))
 
 # The specification is the repository's own, which describes both releases.
@@ -35,8 +36,13 @@ def case_path(argument):
     return argument
 
 
-design["bench"]["plusargs"] = [" ".join(case_path(word) for word in run.split())
-                               for run in design["bench"]["plusargs"]]
+# A testbench that takes the folder of its cases as a plusarg is given the
+# copy's folder instead.
+if case_folder:
+    design["bench"]["plusargs"] = [f"+cases={prefix}/tests/cases {run}" for run in design["bench"]["plusargs"]]
+else:
+    design["bench"]["plusargs"] = [" ".join(case_path(word) for word in run.split())
+                                   for run in design["bench"]["plusargs"]]
 
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------
+# two_pass.mk   Two-pass derivative with five SRAMs
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Patched copy of the release 1.2 sources
+# ======================================================================
+
+# The derivative is built from a copy of the release 1.2 copy with a
+# patch of its own. Its layout settings and pin placement take the place
+# of the release's in the copy, and every rule of the copy's own Makefile
+# then serves the derivative.
+TWO_DIR      := $(BUILD_DIR)/two_pass
+TWO_ROOT     := $(abspath $(TWO_DIR))
+TWO_SRC      := $(TWO_DIR)/src
+TWO_PATCH    := two_pass/two_pass.patch
+TWO_DESIGN   := $(TWO_DIR)/design.json
+TWO_FLOW     := $(TWO_DIR)/flow
+TWO_OWN      := flow/settings_two_pass.tcl flow/pins_two_pass.tcl
+TWO_CONFIG   := signoff/meltwater_two_pass.toml
+
+# The copy is made again only when the release 1.2 copy, the patch or the
+# derivative's own files change.
+$(TWO_DIR)/source.stamp: $(ECO_DESIGN) FORCE
+	@mkdir -p $(TWO_DIR)
+	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(TWO_PATCH) $(TWO_OWN) eco/design_paths.py; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TWO_DESIGN): $(TWO_DIR)/source.stamp
+	rm -rf $(TWO_SRC)
+	mkdir -p $(TWO_SRC)
+	tar -c -C $(ECO_SRC) --exclude=./build . | tar -x -C $(TWO_SRC)
+	patch -p1 -s -d $(TWO_SRC) < $(TWO_PATCH)
+	cp flow/settings_two_pass.tcl $(TWO_SRC)/flow/settings.tcl
+	cp flow/pins_two_pass.tcl $(TWO_SRC)/flow/pins.tcl
+	$(PYTHON) eco/design_paths.py $(TWO_SRC)/design.json $(TWO_SRC) --cases > $@
+
+.PHONY: two-pass-source
+two-pass-source: $(TWO_DESIGN)
+
+# Rules of the copy, with its build folder under the project's
+TWO_MAKE = $(MAKE) --no-print-directory -C $(TWO_SRC) BUILD_DIR=$(TWO_ROOT) FLOW_RESULTS=$(TWO_ROOT)/flow
+
+# ======================================================================
+# Synthesis and layout
+# ======================================================================
+
+.PHONY: two-pass-synth two-pass-floorplan two-pass-place two-pass-cts two-pass-route two-pass-final two-pass-views
+two-pass-synth: $(TWO_DESIGN)
+	@$(TWO_MAKE) synth
+
+two-pass-floorplan: two-pass-synth
+	@$(TWO_MAKE) flow-floorplan
+
+two-pass-place: two-pass-synth
+	@$(TWO_MAKE) flow-place
+
+two-pass-cts: two-pass-place
+	@$(TWO_MAKE) flow-cts
+
+two-pass-route: two-pass-place
+	@$(TWO_MAKE) flow-route
+
+two-pass-final: two-pass-place
+	@$(TWO_MAKE) flow-final
+
+two-pass-views: two-pass-final
+	@$(TWO_MAKE) views
+
+# ======================================================================
+# Equivalence and own checks
+# ======================================================================
+
+.PHONY: two-pass-equivalence-placed two-pass-equivalence two-pass-check-floorplan-placed two-pass-check-floorplan \
+        two-pass-cells-placed two-pass-cells-final two-pass-stage-share two-pass-stage-share-final \
+        two-pass-clock-figures two-pass-classes two-pass-model two-pass-four-state two-pass-test-enable \
+        two-pass-sram-order two-pass-latency two-pass-scan-shift
+
+two-pass-equivalence-placed: two-pass-place
+	@$(TWO_MAKE) equivalence EQUIV_NETLIST=$(TWO_ROOT)/flow/place.v
+
+two-pass-equivalence: two-pass-final
+	@$(TWO_MAKE) equivalence EQUIV_NETLIST=$(TWO_ROOT)/flow/final.v
+
+two-pass-check-floorplan-placed: two-pass-place
+	@$(TWO_MAKE) check-floorplan CHECK_DEF=$(TWO_ROOT)/flow/3_place.def
+
+two-pass-check-floorplan: two-pass-final
+	@$(TWO_MAKE) check-floorplan CHECK_DEF=$(TWO_ROOT)/flow/final.def
+
+two-pass-cells-placed: two-pass-place
+	@$(TWO_MAKE) check-cells CELLS_DEF=$(TWO_ROOT)/flow/3_place.def
+
+two-pass-cells-final: two-pass-final
+	@$(TWO_MAKE) check-cells CELLS_DEF=$(TWO_ROOT)/flow/final.def
+
+two-pass-stage-share: two-pass-place
+	@$(TWO_MAKE) check-stage-share
+
+two-pass-stage-share-final: two-pass-final
+	@$(TWO_MAKE) check-stage-share-final
+
+two-pass-clock-figures: two-pass-final
+	@$(TWO_MAKE) clock-figures
+
+two-pass-classes: two-pass-final
+	@$(TWO_MAKE) report-classes
+
+# The shift testbench reads the chain record of the copy's build folder.
+two-pass-scan-shift: two-pass-final
+	@$(TWO_MAKE) scan-shift SCAN_SIM_NETLIST=$(TWO_ROOT)/flow/final.v
+
+# Checks of the RTL and model run inside the copy.
+two-pass-model two-pass-four-state two-pass-test-enable two-pass-sram-order: $(TWO_DESIGN)
+	@$(TWO_MAKE) $(patsubst two-pass-%,%,$@)
+
+two-pass-latency: $(TWO_DESIGN)
+	@$(TWO_MAKE) check-latency
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+.PHONY: two-pass-signoff-front two-pass-signoff-mutants two-pass-signoff-coverage two-pass-early two-pass-signoff-run
+two-pass-signoff-front: two-pass-synth
+	$(SIGNOFF) run $(TWO_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/two_pass_front
+
+two-pass-signoff-mutants: two-pass-synth
+	$(SIGNOFF) run $(TWO_CONFIG) --only mutants --out $(SIGNOFF_DIR)/two_pass_mutants
+
+two-pass-signoff-coverage: two-pass-synth
+	$(SIGNOFF) run $(TWO_CONFIG) --only coverage --out $(SIGNOFF_DIR)/two_pass_coverage
+
+two-pass-early: two-pass-place
+	$(SIGNOFF) run $(TWO_CONFIG) --early $(TWO_FLOW)/3_place.def --out $(SIGNOFF_DIR)/two_pass_early
+
+two-pass-signoff-run: two-pass-views
+	$(SIGNOFF) run $(TWO_CONFIG) --out $(SIGNOFF_DIR)/two_pass_full $(SIGNOFF_FLAGS)
+
+# ======================================================================
+# Picture
+# ======================================================================
+
+TWO_PICTURE := doc/images/routed_two_pass.png
+
+.PHONY: two-pass-picture
+two-pass-picture: two-pass-final
+	@$(TWO_MAKE) picture ROUTED_PICTURE=$(abspath $(TWO_PICTURE))
