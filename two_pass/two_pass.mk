@@ -111,8 +111,12 @@ two-pass-scan-shift: two-pass-final
 	@$(TWO_MAKE) scan-shift SCAN_SIM_NETLIST=$(TWO_ROOT)/flow/final.v
 
 # Checks of the RTL and model run inside the copy.
-two-pass-model two-pass-four-state two-pass-test-enable two-pass-sram-order: $(TWO_DESIGN)
+two-pass-model two-pass-four-state two-pass-test-enable: $(TWO_DESIGN)
 	@$(TWO_MAKE) $(patsubst two-pass-%,%,$@)
+
+# A monitor in each of the five SRAM models
+two-pass-sram-order: $(TWO_DESIGN)
+	@$(TWO_MAKE) sram-order SRAM_ORDER_MODELS=5
 
 two-pass-latency: $(TWO_DESIGN)
 	@$(TWO_MAKE) check-latency
