@@ -398,7 +398,8 @@ on that change are listed below with the test or run that covers each.
 Release 1.3 adds a derivative with two passes and five SRAMs (specification,
 section 13). The findings on its plan are listed below with the test or run
 that covers each. R22 to R24 were found on the plan, R25 to R27 by the
-specification's own derivation of the memory map and the access schedule.
+specification's own derivation of the memory map and the access schedule,
+and R28 by the RTL's check of that derivation.
 
 .. list-table::
    :header-rows: 1
@@ -452,9 +453,9 @@ specification's own derivation of the memory map and the access schedule.
        and 3 in every group, because both passes have the same phase in the
        middle of a row.
      - high
-     - The split stream reads in phase 3 and writes in phase 2. A register
-       holds slot 4 of the current word from the read, and another slot 0 of
-       the finished word until the write (specification, section 13.3).
+     - The split stream reads in phase 2 and writes in phase 0. A register
+       holds slots 3 and 4 of the current word from the read, and slot 4 is
+       written straight from the quad input (specification, section 13.3).
      - the SRAM order check on every derivative run, with a planted fault at
        a boundary of the split stream, and the case with stalls and idle
        cycles in the boundary groups
@@ -465,9 +466,10 @@ specification's own derivation of the memory map and the access schedule.
        then meet pass 1, and the read of word 0 could meet the input store
        on SRAM 0.
      - medium
-     - The words near both ends of the row lie in SRAMs 0 and 4, and the
-       read of word 0 falls at pass 2 column 973, input phase 3
-       (specification, section 13.3).
+     - The words near both ends of the row lie in SRAMs 0 and 4. The read
+       of word 0 falls at pass 2 column 972, input phase 3, and word 194 is
+       written at column 0, after SRAM 4's own read at column 975, with
+       column 974 held in a register (specification, section 13.3).
      - the SRAM order check and the bench runs that cross every row end
    * - R27
      - The plan kept the index row in 40 words of 25 columns, whose
@@ -479,3 +481,16 @@ specification's own derivation of the memory map and the access schedule.
        (specification, section 13.2).
      - the case with the noise level changing from row to row, and the SRAM
        order check
+   * - R28
+     - The first derivation of the schedule took the input store's column
+       as pass 2's take column plus 11. The stage counters start at column
+       975 less their distance from the input while the input counter
+       starts at 0, so the offset is 12. With the split stream reading in
+       phase 3 and writing in phase 2, its reads then met the input store's
+       reads on SRAM 0.
+     - high
+     - The schedule was derived again with the offset of 12, which gives the
+       phases of R25, and the specification's tables were written from it
+       (specification, section 13.3).
+     - the derivative's bench runs, which failed on the first schedule,
+       and the SRAM order check on every run

@@ -1078,42 +1078,43 @@ only in the middle of the row, where both passes have the same phase.
 
 Each store counts columns as in section 3.2. The take column of pass 2 is
 that of pass 1 less 5 within a row, and the input store's column is pass 2's
-take column plus 11. Within a row the input store's phase is therefore the
-phase of pass 2 plus 1, and pass 1 has the same phase as pass 2. The
+take column plus 12. Within a row the input store's phase is therefore the
+phase of pass 2 plus 2, and pass 1 has the same phase as pass 2. The
 accesses of the split stream are listed below beside those of the release's
 pass store.
 
 ==========================  =====================================  ====================================
 Access                      Own streams (SRAMs 2, 3 and 4)         Split stream
 ==========================  =====================================  ====================================
-read                        word g + 1 in phase 4 of group g,      word g + 1 in phase 3 of group g,
-                            word 0 at column 975                   word 0 in phase 3 of group 194
-write                       word g - 1 in phase 1 of group g,      word g - 1 in phase 2 of group g,
-                            word 194 in phase 1 of group 0         word 194 in phase 2 of group 0
+read                        word g + 1 in phase 4 of group g,      word g + 1 in phase 2 of group g,
+                            word 0 at column 975                   word 0 in phase 2 of group 194
+write                       word g - 1 in phase 1 of group g,      word g - 1 in phase 0 of group g,
+                            word 194 in phase 1 of group 0         word 194 at column 0, none at
+                                                                   column 975
 ==========================  =====================================  ====================================
 
-The accesses of every SRAM in the five beats of a group in the middle of a
-row are listed below, by the phase of pass 2. The split stream goes to the
-one SRAM that holds the word it reads or writes.
+The index row is read and written by the input store. Word n is read in
+phase 2 of group 4n + 1 (column 20n + 7) and written in phase 3 of group
+4n + 5 (column 20n + 28), and word 48 in phase 3 of group 1 of the next row
+(column 8). The accesses of every SRAM in the five beats of a group in the
+middle of a row are listed below, by the phase of pass 2. The split stream
+goes to the one SRAM that holds the word it reads or writes.
 
 =====  =====  ===========  ===========  ===========  ===========  ===========
 Pass   Input  SRAM 0       SRAM 1       SRAM 2       SRAM 3       SRAM 4
 phase  phase
 =====  =====  ===========  ===========  ===========  ===========  ===========
-0      1      input write  input write
-1      2                   index        pass 1       pass 1       pass 2
+0      2      split write  index read   split write  split write  split write
+1      3                   index write  pass 1       pass 1       pass 2
                                         write        write        write
-2      3      split write  index        split write  split write  split write
-3      4      split read   index        split read   split read   split read
-4      0      input read   input read   pass 1 read  pass 1 read  pass 2 read
+2      4      split read                split read   split read   split read
+3      0      input read   input read
+4      1      input write  input write  pass 1 read  pass 1 read  pass 2 read
 =====  =====  ===========  ===========  ===========  ===========  ===========
 
-The index row is read once and written once in four groups, in input phases
-2 to 4, and never in phases 0 and 1. Each SRAM thus carries at most four
-accesses in a group, and two never share a beat.
-
-The read of the split stream moves to the next SRAM two groups before its
-write does. Its accesses by group are listed below.
+Each SRAM thus carries at most four accesses in a group, and two never share
+a beat. The read of the split stream moves to the next SRAM two groups
+before its write does. Its accesses by group are listed below.
 
 ============  ========================  =========================
 Group         Read, word (SRAM)         Write, word (SRAM)
@@ -1131,35 +1132,44 @@ Group         Read, word (SRAM)         Write, word (SRAM)
 
 At the end of a row the offsets between the stores change, because a row of
 976 columns is one column longer than a multiple of five. The beats from
-column 970 of pass 2 to column 4 of the next row are listed below.
+column 969 of pass 2 to column 4 of the next row are listed below.
 
 ======  ======  ======  ==================================================
 Pass 2  Pass 1  Input   Accesses
 ======  ======  ======  ==================================================
-970     975     5       SRAMs 0 and 1 read input word 1, pass 1 reads word 0
-971     0       6       SRAMs 0 and 1 write input word 0, SRAM 4 writes
-                        pass 2 word 193
-972     1       7       SRAM 4 split write of word 193, SRAMs 2 and 3 write
-                        pass 1 word 194
-973     2       8       SRAM 0 split read of word 0
-974     3       9       none but the index row
-975     4       10      SRAMs 0 and 1 read input word 2, SRAM 4 reads pass 2
-                        word 0, SRAMs 2 and 3 read pass 1 word 1
-0       5       11      SRAMs 0 and 1 write input word 1
-1       6       12      SRAM 4 writes pass 2 word 194, SRAMs 2 and 3 write
-                        pass 1 word 0
-2       7       13      SRAM 4 split write of word 194
-3       8       14      SRAM 0 split read of word 1
+969     974     5       SRAMs 0 and 1 read input word 1, SRAM 4 reads
+                        pass 2 word 194
+970     975     6       SRAMs 0 and 1 write input word 0, SRAMs 2 and 3
+                        read pass 1 word 0, SRAM 4 split write of word 193
+971     0       7       SRAM 1 reads index word 0, SRAM 4 writes pass 2
+                        word 193
+972     1       8       SRAM 1 writes index word 48, SRAMs 2 and 3 write
+                        pass 1 word 194, SRAM 0 split read of word 0
+973     2       9       none
+974     3       10      SRAMs 0 and 1 read input word 2
+975     4       11      SRAMs 0 and 1 write input word 1, SRAMs 2 and 3
+                        read pass 1 word 1, SRAM 4 reads pass 2 word 0
+0       5       12      SRAM 4 split write of word 194
+1       6       13      SRAMs 2 and 3 write pass 1 word 0, SRAM 4 writes
+                        pass 2 word 194
+2       7       14      SRAM 0 split read of word 1
+3       8       15      SRAMs 0 and 1 read input word 3
+4       9       16      SRAMs 0 and 1 write input word 2, SRAMs 2 and 3
+                        read pass 1 word 2, SRAM 4 reads pass 2 word 1
 ======  ======  ======  ==================================================
 
-The rules of section 3.2 hold for every SRAM. Because the split stream reads
-one beat earlier than the release's stores, the new word is captured before
-the last column of the current word is taken, so slot 4 of the current word
-is held in a register of its own at the reading advance. Because it writes
-one beat later, slot 0 of the finished word is held in a register of its own
-when slot 0 of the next word is filled. The split stream is read at least two
-advances before its first column is taken, so it never takes a column
-straight from a macro's output.
+The rules of section 3.2 hold for every SRAM. The split stream reads two
+beats earlier than the release's stores, so the new word is captured before
+the last two columns of the current word are taken, and slots 3 and 4 of the
+current word are held in a register of its own at the reading advance. A
+column is first taken three advances after its read, so the split stream
+never takes a column straight from a macro's output. The split stream
+writes in phase 0, in the beat whose advance fills slot 4, so slot 4 is
+written straight from the quad input. Word 194 is written one beat later,
+at column 0, because SRAM 4 is read by its own stream at column 975, so
+column 974 is held in a register of its own. The requests of the split
+stream (SRAM, address, write enable) are decoded one advance ahead into
+registers.
 
 13.4 Residual recompute
 -----------------------
