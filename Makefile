@@ -15,7 +15,8 @@ include scripts/checks.mk
 include tests/mutant95/mutant95_proof.mk
 include tests/mutant12/mutant12_proof.mk
 include eco/eco.mk
-include two_pass/two_pass.mk
+# The copies that the ECO and the derivative build from leave this out.
+-include two_pass/two_pass.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/meltwater.toml

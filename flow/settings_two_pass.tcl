@@ -6,10 +6,11 @@
 # Kit and design
 # ======================================================================
 
-set platform_dir   $::env(PLATFORM_DIR)
-set design_name    meltwater
-set flow_threads   8
-set placer_seed    1
+set platform_dir       $::env(PLATFORM_DIR)
+set design_name        meltwater
+set correction_passes  2
+set flow_threads       8
+set placer_seed        1
 
 # Threshold flavours as in synthesis: the first gives the flip-flops and
 # clock gates. The tap cell comes from the regular flavour, which has
@@ -46,7 +47,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 set target_utilization  0.55
 set die_aspect          1.5
 set core_margin         2.16
-set frozen_die          {180.63 120.42}
+set frozen_die          {178.20 118.80}
 set row_site            asap7sc7p5t
 set tracks_script       $platform_dir/openRoad/make_tracks.tcl
 
@@ -71,7 +72,7 @@ set sram_order {
     {u_input_store.u_sram_upper.u_macro              MY}
     {u_input_store.u_sram_lower.u_macro              R0}
     {g_pass[0].u_pass_store.u_sram_even.u_macro      MY}
-    {g_pass[0].u_pass_store.u_sram_odd.u_macro       R0}
+    {g_pass[0].u_pass_store.g_odd.u_sram_odd.u_macro R0}
     {g_pass[1].u_pass_store.u_sram_even.u_macro      R0}
 }
 set pair_channel        14.0
@@ -99,9 +100,9 @@ set output_pins           {m_axis_*}
 set south_pins            {clk rst_n scan_en scan_in* scan_out*}
 set clock_pin             clk
 
-# Stream pins stand 9 M4 tracks apart. The 68 outputs then take 29 um
-# of the east edge, which fits the 30 um of logic band below the SRAMs.
-set stream_pin_pitch      0.432
+# Stream pins stand 8 M4 tracks apart. The 68 outputs then take 25.7 um
+# of the east edge, within the 28.5 um of logic band below the SRAMs.
+set stream_pin_pitch      0.384
 
 # rst_n and scan_en stand this far (um) to either side of clk.
 set control_pin_offset    2.016

@@ -35,7 +35,11 @@ set stages {
     noise_network_end                {u_noise_estimator.index_register*}
     output_rounding                  {u_output_stream.m_axis_tdata*}
 }
-for {set pass 0} {$pass < 3} {incr pass} {
+# The derivative's settings give its pass count.
+if {![info exists correction_passes]} {
+    set correction_passes 3
+}
+for {set pass 0} {$pass < $correction_passes} {incr pass} {
     set prefix "g_pass\\\[$pass\\\].u_correction_pass"
     lappend stages pass[expr {$pass + 1}]_residual  [list $prefix.residual*]
     lappend stages pass[expr {$pass + 1}]_upsample  [list $prefix.upsampled*]

@@ -19,6 +19,9 @@ TWO_FLOW     := $(TWO_DIR)/flow
 TWO_OWN      := flow/settings_two_pass.tcl flow/pins_two_pass.tcl
 TWO_CONFIG   := signoff/meltwater_two_pass.toml
 
+# The patch carries the model and the case generator, and the cases of
+# two passes are written by them into the copy.
+#
 # The copy is made again only when the release 1.2 copy, the patch or the
 # derivative's own files change.
 $(TWO_DIR)/source.stamp: $(ECO_DESIGN) FORCE
@@ -33,6 +36,8 @@ $(TWO_DESIGN): $(TWO_DIR)/source.stamp
 	patch -p1 -s -d $(TWO_SRC) < $(TWO_PATCH)
 	cp flow/settings_two_pass.tcl $(TWO_SRC)/flow/settings.tcl
 	cp flow/pins_two_pass.tcl $(TWO_SRC)/flow/pins.tcl
+	cd $(TWO_SRC) && $(PYTHON) tests/cases/gen_cases.py
+	ln -s $(TWO_ROOT) $(TWO_SRC)/build
 	$(PYTHON) eco/design_paths.py $(TWO_SRC)/design.json $(TWO_SRC) --cases > $@
 
 .PHONY: two-pass-source
@@ -106,7 +111,8 @@ two-pass-clock-figures: two-pass-final
 two-pass-classes: two-pass-final
 	@$(TWO_MAKE) report-classes
 
-# The shift testbench reads the chain record of the copy's build folder.
+# The shift testbench reads its inputs from the build folder of the tree
+# it runs in, which in the copy is a link to the derivative's.
 two-pass-scan-shift: two-pass-final
 	@$(TWO_MAKE) scan-shift SCAN_SIM_NETLIST=$(TWO_ROOT)/flow/final.v
 
