@@ -1226,10 +1226,27 @@ listed in the Meltwater-IBP interface, section 6.
 13.9 Cell budget
 ----------------
 
-The estimate of section 10 less one pass, with the two residual recomputes
-and the split stream, is about 43,000 cells at layout, with a ceiling of
-86,000 in the derivative's limits. The cell area is estimated at about 5,700
-um\ :sup:`2`, the target of release 1.1 less one pass.
+The plan estimated about 43,000 cells at layout for the derivative, the
+estimate of section 10 less one pass with the two residual recomputes and
+the split stream, and about 5,700 um\ :sup:`2` of cells. The derivative's
+limits set a ceiling of 86,000 cells. Its first synthesis and layout (run
+tp-1) gave the counts listed below beside release 1.2, without taps, fill
+and SRAMs.
+
+===========================  ===========  ===========
+Kind                         Release 1.2  Derivative
+===========================  ===========  ===========
+Synthesized cells            28,361       21,055
+Flip-flops                   9,350        6,098
+Clock gates                  322          214
+Cells in the final layout    33,218       24,266
+===========================  ===========  ===========
+
+The placed design holds 22,813 cells, and the final layout 4,191.8
+um\ :sup:`2` of standard cells. The estimate of section 10 counted about
+11,000 scan, clock and hold cells for three passes, and the recovery of
+release 1.1 removed most of them, so the derivative lies well below the
+plan's 43,000 cells and 5,700 um\ :sup:`2`.
 
 13.10 Floorplan and clock
 -------------------------
@@ -1245,3 +1262,16 @@ output pins on the east edge below the row.
 
 The SRAM clock pins are clocked from a branch of their own ahead of the
 register tree, as in section 9.1, with the same window.
+
+13.11 RTL freeze
+----------------
+
+The derivative's RTL was frozen at commit 957389c together with its outline.
+For the first synthesis the floorplan step printed 3,862.3 um\ :sup:`2` of
+cells (flip-flops as scan twins) and 7,022.4 um\ :sup:`2` of SRAM, and a
+netlist outline of 178.20 x 118.80 um at 55.1% with taps. The die is
+178.20 x 118.80 um (21,170 um\ :sup:`2`) and the core 173.88 x 114.48 um,
+and the floorplan step takes them from the derivative's settings. The logic
+band south of the SRAM row is then 28.5 um tall, and the 68 output pins
+stand 0.384 um apart in 25.7 um of the east edge. A later change to the
+derivative's RTL needs a reason, as in section 11.1.

@@ -45,3 +45,29 @@ model = ["tb/models/fakeram_256x128.v"]
 what   = "unread_input"
 names  = ["s_axis_tdata[12]", "s_axis_tdata[13]"]
 reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the interface"
+
+# ======================================================================
+# Faults of the project's own checks
+# ======================================================================
+
+# The SRAM order check on the derivative's copy: an idle read of an
+# unused word, and the split stream's word 16 sent to the wrong SRAM,
+# which the bench cannot see because the word is read back from there.
+[[fault]]
+name    = "column_bit"
+patch   = "tests/sram_order/column_bit.patch"
+command = "make two-pass-sram-order"
+says    = "SRAM ORDER FAIL"
+
+[[fault]]
+name    = "split_boundary"
+patch   = "two_pass/faults/split_boundary.patch"
+command = "make two-pass-sram-order"
+says    = "unused word 212 accessed"
+
+# The test enable check reads back the 78 words of two passes.
+[[fault]]
+name    = "gain_63_enable"
+patch   = "two_pass/faults/gain_63_enable.patch"
+command = "make two-pass-test-enable"
+says    = "gain 63 (0x13f): read value 0x080"

@@ -156,3 +156,48 @@ TWO_PICTURE := doc/images/routed_two_pass.png
 .PHONY: two-pass-picture
 two-pass-picture: two-pass-final
 	@$(TWO_MAKE) picture ROUTED_PICTURE=$(abspath $(TWO_PICTURE))
+
+# ======================================================================
+# Equal mutants
+# ======================================================================
+
+# Two survivors of the derivative's mutation run force a bit to 0 that
+# can change nothing. Mutant gain_pad forces bit 10 of a gain word's read
+# value, which is always 0; it is proved equal to the synthesized netlist
+# of the derivative, which the flow's equivalence check proves equal to
+# its RTL, and the control mutant must fail that proof. Mutant sram_pad
+# forces bit 109 of SRAM 1's write data, which only the macro's read data
+# bit 109 returns; that bit must drive nothing, and bit 110 must drive
+# something.
+TWO_LOWER_SRAM := u_input_store.u_sram_lower.u_macro
+
+.PHONY: two-pass-mutant-proofs
+two-pass-mutant-proofs: two-pass-synth
+	@for mutant in gain_pad control; do \
+	    rm -rf $(TWO_DIR)/mutant_$$mutant; \
+	    mkdir -p $(TWO_DIR)/mutant_$$mutant/src; \
+	    tar -c -C $(TWO_SRC) --exclude=./build . | tar -x -C $(TWO_DIR)/mutant_$$mutant/src; \
+	    patch -p1 -s -d $(TWO_DIR)/mutant_$$mutant/src < two_pass/mutants/$$mutant.patch || exit 1; \
+	done
+	@failed=0; \
+	if $(MAKE) --no-print-directory -C $(TWO_DIR)/mutant_gain_pad/src BUILD_DIR=$(TWO_ROOT)/mutant_gain_pad \
+	        equivalence EQUIV_NETLIST=$(TWO_ROOT)/synth/$(TOP).v > $(TWO_DIR)/mutant_gain_pad.log 2>&1; then \
+	    echo "equal    gain_pad"; \
+	else \
+	    failed=$$((failed + 1)); echo "NOT PROVED gain_pad ($(TWO_DIR)/mutant_gain_pad.log)"; \
+	fi; \
+	if $(MAKE) --no-print-directory -C $(TWO_DIR)/mutant_control/src BUILD_DIR=$(TWO_ROOT)/mutant_control \
+	        equivalence EQUIV_NETLIST=$(TWO_ROOT)/synth/$(TOP).v > $(TWO_DIR)/mutant_control.log 2>&1; then \
+	    failed=$$((failed + 1)); echo "PROVED   control, which differs ($(TWO_DIR)/mutant_control.log)"; \
+	else \
+	    echo "differs  control"; \
+	fi; \
+	if $(PYTHON) two_pass/sram_read_loads.py $(TWO_DIR)/synth/$(TOP).v $(TWO_LOWER_SRAM) 109 --unread; then \
+	    echo "unread   sram_pad"; \
+	else \
+	    failed=$$((failed + 1)); echo "READ     sram_pad"; \
+	fi; \
+	if $(PYTHON) two_pass/sram_read_loads.py $(TWO_DIR)/synth/$(TOP).v $(TWO_LOWER_SRAM) 110 --unread > /dev/null; then \
+	    failed=$$((failed + 1)); echo "UNREAD   bit 110, which the input store reads"; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "MUTANT PROOFS PASS"; else echo "MUTANT PROOFS FAIL: $$failed"; exit 1; fi
