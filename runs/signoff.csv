@@ -27,3 +27,17 @@ meltwater_eco1,setup_slack_ns,0.048657
 meltwater_eco1,synth_cells,28361
 meltwater_eco1,timed_endpoints,49866
 meltwater_eco1,wire_length_um,301133
+meltwater_two_pass,bench_latency_margin_beats,46
+meltwater_two_pass,bench_quad_rate_pct,100
+meltwater_two_pass,cell_area_um2,4191.75
+meltwater_two_pass,core_area_um2,19905.8
+meltwater_two_pass,die_area_um2,21170.2
+meltwater_two_pass,excepted_endpoints,0
+meltwater_two_pass,exceptions,1
+meltwater_two_pass,hold_slack_ns,0.010922
+meltwater_two_pass,period_ns,0.941
+meltwater_two_pass,power_mw,36.55
+meltwater_two_pass,setup_slack_ns,0.05109
+meltwater_two_pass,synth_cells,21055
+meltwater_two_pass,timed_endpoints,32502
+meltwater_two_pass,wire_length_um,215409

@@ -47,6 +47,34 @@ names  = ["s_axis_tdata[12]", "s_axis_tdata[13]"]
 reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the interface"
 
 # ======================================================================
+# Hand-off views
+# ======================================================================
+
+[[rebuilt]]
+committed = "views/two_pass/meltwater.lef"
+built     = "build/two_pass/views/meltwater.lef"
+
+[[rebuilt]]
+committed = "views/two_pass/meltwater_ss.lib"
+built     = "build/two_pass/views/meltwater_ss.lib"
+
+[[rebuilt]]
+committed = "views/two_pass/meltwater_ff.lib"
+built     = "build/two_pass/views/meltwater_ff.lib"
+
+[[rebuilt]]
+committed = "views/two_pass/meltwater.sdc"
+built     = "build/two_pass/views/meltwater.sdc"
+
+[[rebuilt]]
+committed = "views/two_pass/meltwater_pins.txt"
+built     = "build/two_pass/views/meltwater_pins.txt"
+
+[[rebuilt]]
+committed = "views/two_pass/meltwater_latency.txt"
+built     = "build/two_pass/views/meltwater_latency.txt"
+
+# ======================================================================
 # Faults of the project's own checks
 # ======================================================================
 

@@ -23,11 +23,15 @@ TWO_CONFIG   := signoff/meltwater_two_pass.toml
 # two passes are written by them into the copy.
 #
 # The copy is made again only when the release 1.2 copy, the patch or the
-# derivative's own files change.
+# derivative's own files change, or when a written case is missing or
+# differs in size, as in a copy of the project that leaves large files out.
+TWO_CASES_LIST = cd $(TWO_SRC)/tests/cases 2>/dev/null && find . -type f -printf '%p %s\n' | sort
+
 $(TWO_DIR)/source.stamp: $(ECO_DESIGN) FORCE
 	@mkdir -p $(TWO_DIR)
 	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(TWO_PATCH) $(TWO_OWN) eco/design_paths.py; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@($(TWO_CASES_LIST)) | cmp -s - $(TWO_DIR)/cases.list || touch $@
 
 $(TWO_DESIGN): $(TWO_DIR)/source.stamp
 	rm -rf $(TWO_SRC)
@@ -37,7 +41,8 @@ $(TWO_DESIGN): $(TWO_DIR)/source.stamp
 	cp flow/settings_two_pass.tcl $(TWO_SRC)/flow/settings.tcl
 	cp flow/pins_two_pass.tcl $(TWO_SRC)/flow/pins.tcl
 	cd $(TWO_SRC) && $(PYTHON) tests/cases/gen_cases.py
-	ln -s $(TWO_ROOT) $(TWO_SRC)/build
+	ln -s .. $(TWO_SRC)/build
+	($(TWO_CASES_LIST)) > $(TWO_DIR)/cases.list
 	$(PYTHON) eco/design_paths.py $(TWO_SRC)/design.json $(TWO_SRC) --cases > $@
 
 .PHONY: two-pass-source
