@@ -89,6 +89,9 @@ eco-9       1bb7b78  ECO layout, GDS     +42.9      0           +10.6  n/r      
 signoff-15  c864b1a  whole sign-off      +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
 rel-4       c864b1a  release bars        +48.7      0           +10.5  n/r       0      33,218 routed   release_1_2
 ci-17       c864b1a  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_2
+tp-1        957389c  GDS, sign-off       +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+tp-2        2809582  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+tp-3        a3df240  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -138,3 +141,9 @@ repair stage; places and figures are those of eco-8. Runs signoff-15
 (39 of 39 steps, 2,342 s summed over the steps), rel-4 and ci-17 (32 of 32
 steps in 785 s) checked it on fresh clones of c864b1a, where the tag
 ``v1.2`` now stands.
+
+The tp runs are the first full pass of the two-pass derivative (its
+record): tp-1 failed sign-off on its number of bench runs and on the
+missing record, tp-2 on its planted faults, which found no case files in
+sign-off's copies of the project, and tp-3 gave SIGNOFF PASS. All three ran
+on one layout, and their figures are the sign-off command's.

@@ -46,6 +46,13 @@ case $suite in
             "eco-floorplan:eco-check-floorplan"
             "eco-share-final:eco-stage-share-final"
             "eco-scan-shift:eco-scan-shift"
+            "two-pass-model:two-pass-model"
+            "two-pass-front:two-pass-signoff-front"
+            "two-pass-mutants:two-pass-signoff-mutants"
+            "two-pass-placement:two-pass-place"
+            "two-pass-equivalence:two-pass-equivalence-placed"
+            "two-pass-early:two-pass-early"
+            "two-pass-floorplan:two-pass-check-floorplan-placed"
         )
         ;;
     signoff)
@@ -89,6 +96,25 @@ case $suite in
             "eco-sram-order:eco-sram-order"
             "eco-scan-shift:eco-scan-shift"
             "eco-latency:eco-latency"
+            "two-pass-synthesis:two-pass-synth"
+            "two-pass-layout:two-pass-final"
+            "two-pass-views:two-pass-views"
+            "two-pass-equivalence:two-pass-equivalence"
+            "two-pass-sign-off:two-pass-signoff-run"
+            "two-pass-model:two-pass-model"
+            "two-pass-floorplan:two-pass-check-floorplan"
+            "two-pass-cells-placed:two-pass-cells-placed"
+            "two-pass-cells-final:two-pass-cells-final"
+            "two-pass-stage-share:two-pass-stage-share"
+            "two-pass-share-final:two-pass-stage-share-final"
+            "two-pass-clock-figures:two-pass-clock-figures"
+            "two-pass-classes:two-pass-classes"
+            "two-pass-four-state:two-pass-four-state"
+            "two-pass-test-enable:two-pass-test-enable"
+            "two-pass-sram-order:two-pass-sram-order"
+            "two-pass-scan-shift:two-pass-scan-shift"
+            "two-pass-latency:two-pass-latency"
+            "two-pass-mutant-proofs:two-pass-mutant-proofs"
         )
         ;;
     *)

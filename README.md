@@ -112,6 +112,47 @@ sign-off command draws.
 
 The block is one flat level, so no flat timing across a hierarchy arises.
 
+## Two-pass derivative (release 1.3, first full pass)
+
+Release 1.3 adds a second product: the same block with two correction
+passes and five SRAMs, for a chip that cannot spend the area of three
+passes. The released sources stay as they are; the derivative is
+`two_pass/two_pass.patch` on the release 1.2 copy (RTL, model, case
+generator, testbench case folder), its own layout settings
+(`flow/settings_two_pass.tcl`) and pin script (`flow/pins_two_pass.tcl`),
+built by make in `build/two_pass` and signed off by
+`signoff/meltwater_two_pass.toml` with its own locked limits. The memory
+map keeps no residual row: each pass recomputes the older residual from
+its stored estimate and an input row, and pass 2's odd estimate stream is
+split by column range over the spare words of four SRAMs (specification,
+section 13; review findings R22 to R28).
+
+<img src="doc/images/routed_two_pass.png" alt="Routed layout of the two-pass derivative" width="400">
+
+Its RTL and outline are frozen at commit 957389c (specification 13.11). Its
+first full pass on commit a3df240 gave **SIGNOFF PASS** for
+`meltwater_two_pass` (run tp-3, runs/two_pass_1_3.rst), and
+`signoff/pending` stays empty. The main figures of that run are listed
+below.
+
+| Target | Limit | Derivative (tp-3) |
+|---|---|---|
+| Throughput, latency margin | at least 99.9%, 0 beats | 100%, 46 beats (latency 3,922 = 4 x 976 + 18) |
+| Bench runs, coverage | all pass, at least 90% | 12 of 12, 100% lines and branches |
+| Mutants caught, all and control | 85%, 70% | 86.7%, 95.0% |
+| Die, utilization | 55% at 1.5:1 from the first synthesis | 178.20 x 118.80 um (21,170 um2), 56.6% routed |
+| Cells | about 43,000 planned, at most 86,000 | 21,055 synthesized, 24,266 in the final layout |
+| Standard-cell area, hold cells | recorded beside release 1.2 | 4,191.8 um2, 884 (release 1.2: 6,052.0 um2, 1,646) |
+| Setup at SS, hold at FF, both modes | at least 0 | +51.1 ps, +10.9 ps |
+| Power in the workload, static IR drop | at most 3% | 36.55 mW (23.15 mW SRAMs, estimate), 0.68% |
+| SRAM clock pins against the register mean | window of specification 9.1 | -102.0 to -91.9 ps SS, -53.5 to -42.8 ps FF |
+
+Open for the derivative: its closure and release (views in
+`views/two_pass` are those of this first layout), the proof of mutation
+survivor 12 (argued as in release 1.1; the release's proof does not run on
+the derivative's RTL), and the SRAM without layout, as for the
+three-pass block.
+
 ## Using the repository
 
 The tools the project needs are the installed `signoff` command (the
@@ -140,8 +181,13 @@ then runs the model and cases of the patched copy, the sign-off command's
 lock, design, bench and mutation checks of `signoff/meltwater_eco1.toml`,
 the ECO stages to GDS, the equivalence of the ECO netlist with the patched
 RTL, the tap check, the floorplan check, the stage-share check and the scan
-shift of the ECO layout. It prints one line a step and closes with the
-counts of passed and failed steps. CI runs it through `.ci/run`.
+shift of the ECO layout. For the two-pass derivative it runs the model
+and cases of its copy, the lock, design, bench and mutation checks of
+`signoff/meltwater_two_pass.toml`, its layout through detailed placement,
+the equivalence of its placed netlist with its RTL, its early sign-off and
+the floorplan and scan check of its placed design. It prints one line a
+step and closes with the counts of passed and failed steps. CI runs it
+through `.ci/run`.
 
 `make signoff` is the sign-off target. It rebuilds synthesis, the layout
 to GDS and the views, proves the final netlist equal to the RTL, runs the
@@ -155,7 +201,11 @@ applies the ECO of release 1.2 (`make eco-synth`, `make eco-final`,
 layout (floorplan and scan targets, cells placed and final, stage share
 placed and final, clock figures with the SRAM window, the tap check, the
 class report, four-state, test enable, SRAM order, scan shift and
-latency), and reports every step even after a failure. `make signoff SIGNOFF_FLAGS=--record` renews
+latency). It builds the two-pass derivative to GDS and views, proves its
+netlist equal to its RTL, runs `signoff run
+signoff/meltwater_two_pass.toml`, every own check on its layout and the
+proofs of its equal mutants (`make two-pass-mutant-proofs`), and reports
+every step even after a failure. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the main figures. It takes
 about 40 minutes on 15 cores. `signoff run signoff/meltwater.toml --release`
 applies the release bars to what is built.
@@ -179,7 +229,10 @@ checks `make eco-check-floorplan`, `eco-check-cells-placed`,
 `eco-clock-figures`, `eco-classes`, `eco-scan-shift`, `eco-four-state`,
 `eco-test-enable`, `eco-sram-order`, `eco-latency` and `eco-model`, and
 the sign-off targets `make eco-signoff-front`, `eco-signoff-mutants` and
-`eco-signoff-run`.
+`eco-signoff-run`. The derivative's targets start with `two-pass-`
+(`two_pass/two_pass.mk`): `two-pass-source`, `two-pass-synth`,
+`two-pass-place`, `two-pass-final`, `two-pass-views`, `two-pass-picture`,
+`two-pass-equivalence`, its own checks and its sign-off runs.
 
 Make `build/` a link to a folder with room (the layout databases take
 about a gigabyte); results are rebuilt from committed files.
