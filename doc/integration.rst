@@ -282,3 +282,39 @@ gives the complement of the bit shifted in, and the other seven chains give
 the bit itself, as the chain list written by the flow (``scan_chains.txt``)
 states. The scan shift simulation of the final netlist shifted 2,049 bits
 through all eight chains with none wrong (run signoff-12). No test patterns are generated for the block.
+
+12 Two-pass derivative
+======================
+
+The two-pass derivative of release 1.3 (Meltwater-IBP specification,
+section 13) is a second macro with the same ports, beats and registers at
+``PASSES`` = 2, whose differences are listed in the Meltwater-IBP
+interface, section 6. Its views are kept in ``views/two_pass`` (views
+datasheet, section 6). The figures of its first full pass (run tp-3) that
+the chip needs are listed below.
+
+====================================  ==============================================
+Item                                  Derivative
+====================================  ==============================================
+Outline                               178.20 x 118.80 um (21,170 um\ :sup:`2`)
+Input stream pins                     west edge, y 12.56 to 20.24 um
+Output stream pins                    east edge, y 3.54 to 29.26 um
+Clock, reset and scan enable          south edge, x 89.10, 87.08 and 91.12 um
+Clock insertion, SS and FF            mean 227.6 and 133.3 ps, spread 16.6 and
+                                      13.3 ps
+SRAM clock pins against the mean      -102.0 to -91.9 ps at SS, -53.5 to -42.8 ps
+                                      at FF
+Latency                               L = 4 x 976 + 18 = 3,922 beats
+Flush                                 ``PASSES`` + 3 = 5 flush rows (4,880 beats)
+Power in the workload                 36.55 mW, of which 23.15 mW in the five
+                                      SRAMs (estimate)
+Static IR drop                        0.68% (4.8 mV)
+Scan                                  8 chains of 762 or 763 flip-flops, 6,098 in
+                                      all
+====================================  ==============================================
+
+The pin places of the derivative are its own, so a chip that can take
+either macro must route to each. Its scan chains follow the record of its
+own layout (``scan_chains.txt``). Chains 3 and 7 give the complement of
+the bit shifted in, and the other six the bit itself, as that record
+states.

@@ -1263,7 +1263,41 @@ output pins on the east edge below the row.
 The SRAM clock pins are clocked from a branch of their own ahead of the
 register tree, as in section 9.1, with the same window.
 
-13.11 RTL freeze
+13.11 Verification
+------------------
+
+The derivative's cases are written by the model at two passes into its
+copy. Every case of release 1.2 runs at two passes, and the new cases are
+second parts of the runs that share their subject, because sign-off takes
+at most twelve runs. The parts that the derivative adds are listed below.
+
+================  ==========================================================
+Run               Part added for the derivative
+================  ==========================================================
+test=index_rows   noise that changes from row to row, with a distinct gain
+                  for each index in every table (R22)
+test=row_end      stalls and idle cycles in the groups at each boundary of
+                  the split stream (columns 80, 380 and 680) and at the row
+                  ends, and the idle pattern of the second seed of test=idle
+test=read_stall   a stall after every position beat, so after every read of
+                  all five SRAMs
+test=short        frames cut short after 1 to 5 rows
+test=reset        a reset in mid-stream with a pixel or a read command held
+                  in the first cycle after it
+test=config       every field written between pixel beats and read back,
+                  taking effect at the next frame
+test=range        frames with their own bounds, crossed bounds among them
+================  ==========================================================
+
+The SRAM order check runs with a monitor in each of the five SRAMs. The
+words of the split stream count as used up to word 211 of SRAM 0, 255 of
+SRAMs 2 and 3 and 254 of SRAM 4. It catches a planted fault that sends
+word 16 of the split stream to SRAM 0, which the bench cannot see,
+because the word is read back from where it was written. The test enable
+check reads back the 78 words of two passes, the latency check expects
+3,922 beats, and the stage share check measures the stages of two passes.
+
+13.12 RTL freeze
 ----------------
 
 The derivative's RTL was frozen at commit 957389c together with its outline.

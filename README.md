@@ -129,7 +129,7 @@ section 13; review findings R22 to R28).
 
 <img src="doc/images/routed_two_pass.png" alt="Routed layout of the two-pass derivative" width="400">
 
-Its RTL and outline are frozen at commit 957389c (specification 13.11). Its
+Its RTL and outline are frozen at commit 957389c (specification 13.12). Its
 first full pass on commit a3df240 gave **SIGNOFF PASS** for
 `meltwater_two_pass` (run tp-3, runs/two_pass_1_3.rst), and
 `signoff/pending` stays empty. The main figures of that run are listed
