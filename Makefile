@@ -32,6 +32,7 @@ PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
 .PHONY: model
 model:
 	$(PYTHON) model/check_model.py
+	rm -rf $(BUILD_DIR)/cases
 	$(PYTHON) tests/cases/gen_cases.py --out $(BUILD_DIR)/cases
 	diff -rq $(BUILD_DIR)/cases tests/cases --exclude=README.rst --exclude=gen_cases.py
 

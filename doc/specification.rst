@@ -1204,9 +1204,9 @@ the range of the word read. The select is registered at the read from the
 word number, a cycle before the read data arrives, so the path from the
 macro's output to the capture register of the split stream holds one 4:1
 select. The capture registers of the two streams in one SRAM are separate.
-The second request port in front of each macro selects the address, the
-write enable and the write data of the split stream when it asks, and those
-of the macro's own store otherwise. The split stream's requests come from
+The second request port in front of each macro (``mw_shared_sram``)
+selects the address, the write enable and the write data of the split
+stream when it asks, and those of the macro's own store otherwise. The split stream's requests come from
 registers of the store of pass 2 and the advance enable, and SRAM 0 lies at
 the west end of the row, so those requests cross the block.
 
@@ -1308,4 +1308,14 @@ netlist outline of 178.20 x 118.80 um at 55.1% with taps. The die is
 and the floorplan step takes them from the derivative's settings. The logic
 band south of the SRAM row is then 28.5 um tall, and the 68 output pins
 stand 0.384 um apart in 25.7 um of the east edge. A later change to the
-derivative's RTL needs a reason, as in section 11.1.
+derivative's RTL needs a reason, as in section 11.1. The changes are listed
+below.
+
+=========================================  ==========================================
+Change                                     Reason
+=========================================  ==========================================
+the second request port of SRAMs 0, 2, 3   a read of the change found the same merge
+and 4 moved into a wrapper of its own,     of the two requesters written four times;
+``mw_shared_sram`` (the macros become      the netlist has the same cells and the
+``...u_sram.u_macro``)                     layout the same figures (run tp-4)
+=========================================  ==========================================

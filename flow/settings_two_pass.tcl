@@ -69,11 +69,11 @@ set tap_reach           30.0
 # where the split stream selects among them.
 set sram_master         fakeram_256x128
 set sram_order {
-    {u_input_store.u_sram_upper.u_macro              MY}
-    {u_input_store.u_sram_lower.u_macro              R0}
-    {g_pass[0].u_pass_store.u_sram_even.u_macro      MY}
-    {g_pass[0].u_pass_store.g_odd.u_sram_odd.u_macro R0}
-    {g_pass[1].u_pass_store.u_sram_even.u_macro      R0}
+    {u_input_store.u_sram_upper.u_sram.u_macro              MY}
+    {u_input_store.u_sram_lower.u_macro                     R0}
+    {g_pass[0].u_pass_store.u_sram_even.u_sram.u_macro      MY}
+    {g_pass[0].u_pass_store.g_odd.u_sram_odd.u_sram.u_macro R0}
+    {g_pass[1].u_pass_store.u_sram_even.u_sram.u_macro      R0}
 }
 set pair_channel        14.0
 set single_channel      8.0

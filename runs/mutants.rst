@@ -373,3 +373,64 @@ It follows from the two results by induction over the cycles and is
 argued, not proved. The proof also takes the clock gate model as given,
 holds the pass store macros as free inputs shared by both copies, and
 covers the functional mode only.
+
+Mutants 11: the mutation check of the two-pass derivative
+---------------------------------------------------------
+
+The sign-off command's mutation run on the derivative's RTL (runs tp-1 to
+tp-4) caught 86.7% of all mutants and 95.0% of the control mutants. Five
+survived, and each is settled as listed below.
+
+========  ==========================================  =============================================
+Mutant    Change                                      Outcome
+========  ==========================================  =============================================
+1         bit 12 of the input stream's data stuck     unread input bit, allowed by the sign-off
+          at 0                                        configuration
+12        bit 2 of the noise shift's reset value      proved as mutant 12 of release 1.2, on the
+          inverted                                    derivative's RTL (``make
+                                                      two-pass-mutant-12-proof``)
+16        bit 109 of SRAM 1's write data stuck at 0   the macro returns that bit only on
+                                                      rd_out[109], which drives nothing in the
+                                                      synthesized netlist (``make
+                                                      two-pass-mutant-proofs``)
+28        bit 10 of a gain word's read value stuck    proved equal to the synthesized netlist,
+          at 0                                        whose equivalence with the RTL the flow
+                                                      proves (``make two-pass-mutant-proofs``)
+97        a column counter bit inverted (control)     caught by the SRAM order check, whose
+                                                      planted fault column_bit is this change
+========  ==========================================  =============================================
+
+Mutant 16 cannot be proved equal by the equivalence check, because the
+register that holds bit 109 is not reset and can hold a 1 at the macro's
+pin before it is first loaded with 0, so the pins differ while no reader
+sees them. The check of rd_out[109] reads the netlist that equivalence
+proves equal to the RTL. The proof rule runs two controls: bit 110 stuck
+at 0, which equivalence finds different, and the same load count on
+rd_out[110], which must find its readers. Both behave as expected.
+
+The proof of mutant 12 was carried over to the derivative. Its file list
+now comes from the design file, and its lemma models the derivative's
+index store: one index row in twenty-column words on SRAM 1, with the
+bound up to which each word may differ (word n up to beat 20n + 26, word
+48 up to beat 982; tightening either by one beat makes the induction
+fail). SRAM 0 holds split stream words from the datapath, so it is shared
+by both copies like the pass store macros, and the cone check covers its
+pins. The runs are listed below.
+
+=================  ==========================================  =========  ==================================
+Run                Input                                       Wall time  Result
+=================  ==========================================  =========  ==================================
+proof12-tp-1       mutant 12                                   3 min 11   base and induction pass, cone
+                                                                          check passes
+proof12-tp-ctrl    mutant 12 and the late shift load           2 min 51   induction fails on the lemma
+                   (``control.patch``)
+proof12-tp-leak    mutant 12 and an index bit into the         2 min 1    induction passes, cone check
+                   residuals (``leak.patch``)                             fails at ``g_pass[*].u_correction
+                                                                          _pass.residual``
+proof12-tp-2       mutant 12 on the RTL with the shared        2 min 48   base and induction pass, cone
+                   request port in its own wrapper                        check passes
+=================  ==========================================  =========  ==================================
+
+As for release 1.2, the last step from the equal registers and the
+contained cone to equal ports is argued, not proved, and the proof takes
+the clock gate model as given and covers the functional mode only.

@@ -141,9 +141,9 @@ Mutant    Change                                      Reason
 ========  ==========================================  ===========================================
 1         bit 12 of the input stream's data stuck     bits 13:12 of a pixel or command beat carry
           at 0                                        nothing (allowed unread input)
-12        reset value of the noise shift              as mutant 12 of release 1.1, argued; the
-                                                      release's proof does not run on the
-                                                      derivative's RTL
+12        reset value of the noise shift              proved as for release 1.2, with the proof
+                                                      carried over to the derivative's RTL
+                                                      (runs/mutants.rst, Mutants 11)
 16        bit 109 of SRAM 1's write data stuck at 0   that bit is only read back on rd_out[109],
                                                       which drives nothing (``make
                                                       two-pass-mutant-proofs``)
@@ -160,6 +160,9 @@ rd_out[110] is read. Both controls behave as expected.
 5 Next
 ------
 
-The derivative's closure and release follow: its hand-off views in
-``views/two_pass`` are those of this layout, its integration figures are
-those above, and the proof of mutant 12 has not been adapted to its RTL.
+After tp-3 the merge of the two requesters in front of SRAMs 0, 2, 3 and 4,
+which the RTL wrote four times, moved into a wrapper of its own
+(``mw_shared_sram``). The netlist kept its cells and the layout its
+figures, and run tp-4 signed it off again (README). The derivative's
+closure and release follow: its hand-off views in ``views/two_pass`` are
+those of this layout, and its integration figures are those above.

@@ -115,6 +115,7 @@ case $suite in
             "two-pass-scan-shift:two-pass-scan-shift"
             "two-pass-latency:two-pass-latency"
             "two-pass-mutant-proofs:two-pass-mutant-proofs"
+            "two-pass-mutant-12:two-pass-mutant-12-proof"
         )
         ;;
     *)
@@ -138,7 +139,7 @@ for step in "${steps[@]}"; do
         verdict=FAIL
         failed=$((failed + 1))
     fi
-    printf '%-5s %-17s %5d s  %s\n' "$verdict" "$name" $(( $(date +%s) - start )) "$log"
+    printf '%-5s %-24s %5d s  %s\n' "$verdict" "$name" $(( $(date +%s) - start )) "$log"
     if [ "$verdict" = FAIL ]; then
         tail -n 25 "$log" | sed 's/^/      /'
     fi

@@ -84,7 +84,7 @@ two-pass-views: two-pass-final
 .PHONY: two-pass-equivalence-placed two-pass-equivalence two-pass-check-floorplan-placed two-pass-check-floorplan \
         two-pass-cells-placed two-pass-cells-final two-pass-stage-share two-pass-stage-share-final \
         two-pass-clock-figures two-pass-classes two-pass-model two-pass-four-state two-pass-test-enable \
-        two-pass-sram-order two-pass-latency two-pass-scan-shift
+        two-pass-sram-order two-pass-latency two-pass-scan-shift two-pass-mutant-12-proof
 
 two-pass-equivalence-placed: two-pass-place
 	@$(TWO_MAKE) equivalence EQUIV_NETLIST=$(TWO_ROOT)/flow/place.v
@@ -131,6 +131,11 @@ two-pass-sram-order: $(TWO_DESIGN)
 
 two-pass-latency: $(TWO_DESIGN)
 	@$(TWO_MAKE) check-latency
+
+# The proof that mutant 12, the noise shift's reset value, changes no
+# register that the index path reads, on the derivative's RTL
+two-pass-mutant-12-proof: $(TWO_DESIGN)
+	@$(TWO_MAKE) mutant-12-proof
 
 # ======================================================================
 # Sign-off

@@ -148,10 +148,9 @@ below.
 | SRAM clock pins against the register mean | window of specification 9.1 | -102.0 to -91.9 ps SS, -53.5 to -42.8 ps FF |
 
 Open for the derivative: its closure and release (views in
-`views/two_pass` are those of this first layout), the proof of mutation
-survivor 12 (argued as in release 1.1; the release's proof does not run on
-the derivative's RTL), and the SRAM without layout, as for the
-three-pass block.
+`views/two_pass` are those of this first layout), the last step of the
+mutant 12 proof (argued, as for release 1.2; runs/mutants.rst, Mutants
+11), and the SRAM without layout, as for the three-pass block.
 
 ## Using the repository
 
