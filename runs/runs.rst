@@ -92,6 +92,9 @@ ci-17       c864b1a  test command        +42.9      0           +10.6  n/r      
 tp-1        957389c  GDS, sign-off       +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 tp-2        2809582  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 tp-3        a3df240  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+ci-18       7dd559d  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
+signoff-16  7dd559d  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+tp-4        7d00116  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -146,4 +149,13 @@ The tp runs are the first full pass of the two-pass derivative (its
 record): tp-1 failed sign-off on its number of bench runs and on the
 missing record, tp-2 on its planted faults, which found no case files in
 sign-off's copies of the project, and tp-3 gave SIGNOFF PASS. All three ran
-on one layout, and their figures are the sign-off command's.
+on one layout, and their figures are the sign-off command's. Run ci-18 is
+the test command on a fresh clone of 7dd559d with an empty home folder: 39
+of 39 steps in 13 min 55 s, its rows giving the flow's own figures of the
+derivative. Run signoff-16, ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of 7dd559d beside the project, passed 58 of 58 steps in 48 min
+11 s with SIGNOFF PASS for all three configurations, left runs/signoff.csv
+unchanged, and rebuilt the final DEFs of releases 1.1 and 1.2 byte for byte
+(MD5 46232c52... and e2340a86...). Run tp-4 signed off the derivative again
+after its shared SRAM port moved into a wrapper of its own: SIGNOFF PASS,
+31 passed, with the same figures.

@@ -33,6 +33,8 @@ tp-2        2809582  whole sign-off with ``--record`` after      FAIL on faults;
                      folding the bench into 12 runs
 tp-3        a3df240  whole sign-off with the case list mended    SIGNOFF PASS, 31 passed, 3 not applicable
                      and the views committed
+tp-4        7d00116  whole sign-off after the shared SRAM port   SIGNOFF PASS, 31 passed, 3 not applicable
+                     moved into its own wrapper
 ==========  =======  ==========================================  =============================================
 
 Run tp-1 failed the design check on the number of bench runs.
@@ -163,6 +165,6 @@ rd_out[110] is read. Both controls behave as expected.
 After tp-3 the merge of the two requesters in front of SRAMs 0, 2, 3 and 4,
 which the RTL wrote four times, moved into a wrapper of its own
 (``mw_shared_sram``). The netlist kept its cells and the layout its
-figures, and run tp-4 signed it off again (README). The derivative's
+figures, and run tp-4 signed it off again. The derivative's
 closure and release follow: its hand-off views in ``views/two_pass`` are
 those of this layout, and its integration figures are those above.

@@ -131,9 +131,13 @@ section 13; review findings R22 to R28).
 
 Its RTL and outline are frozen at commit 957389c (specification 13.12). Its
 first full pass on commit a3df240 gave **SIGNOFF PASS** for
-`meltwater_two_pass` (run tp-3, runs/two_pass_1_3.rst), and
-`signoff/pending` stays empty. The main figures of that run are listed
-below.
+`meltwater_two_pass` (run tp-3, runs/two_pass_1_3.rst), and so did commit
+7d00116, after its shared SRAM port moved into a wrapper of its own (run
+tp-4, same figures). `signoff/pending` stays empty. `make signoff` on a
+fresh clone of 7dd559d passed all 58 steps with SIGNOFF PASS for releases
+1.1 and 1.2 and the derivative, and rebuilt the final DEFs of releases 1.1
+and 1.2 byte for byte (run signoff-16). The main figures of tp-3 are
+listed below.
 
 | Target | Limit | Derivative (tp-3) |
 |---|---|---|
