@@ -85,7 +85,7 @@ runs are on the commit tagged `v1.2`, the 1.1 runs on 3498300.
 Release 1.1 is commit 3498300, tagged `v1.1`, and release 1.0 is commit
 df435a6, tagged `v1.0`; both stay buildable from their tags. The
 configuration `signoff/meltwater.toml` signs off release 1.1 and
-`signoff/meltwater_eco1.toml` release 1.2; `make signoff` runs both.
+`signoff/meltwater_eco1.toml` release 1.2, and `signoff/meltwater_two_pass.toml` the two-pass derivative below; `make signoff` runs all three.
 
 Closed: the specification (now with the output range, the ECO method and
 its targets, and the change list) and its review table (R18 to R21 for
@@ -210,7 +210,7 @@ signoff/meltwater_two_pass.toml`, every own check on its layout and the
 proofs of its equal mutants (`make two-pass-mutant-proofs`), and reports
 every step even after a failure. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the main figures. It takes
-about 40 minutes on 15 cores. `signoff run signoff/meltwater.toml --release`
+about 50 minutes on 15 cores (48 min 11 s in run signoff-16). `signoff run signoff/meltwater.toml --release`
 applies the release bars to what is built.
 
 Other targets: `make model`, `make cases` (writes `tests/cases/` again from
