@@ -95,6 +95,8 @@ tp-3        a3df240  whole sign-off      +51.1      0           +10.9  n/r      
 ci-18       7dd559d  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
 signoff-16  7dd559d  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 tp-4        7d00116  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+ci-19       0093c44  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
+signoff-17  0093c44  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -158,4 +160,10 @@ fresh clone of 7dd559d beside the project, passed 58 of 58 steps in 48 min
 unchanged, and rebuilt the final DEFs of releases 1.1 and 1.2 byte for byte
 (MD5 46232c52... and e2340a86...). Run tp-4 signed off the derivative again
 after its shared SRAM port moved into a wrapper of its own: SIGNOFF PASS,
-31 passed, with the same figures.
+31 passed, with the same figures. Runs ci-19 (39 of 39 steps in 15 min
+17 s) and signoff-17 (59 of 59 steps in 48 min 51 s, the three
+configurations at SIGNOFF PASS, the release DEFs byte for byte again, the
+derivative's DEF MD5 0d9e813d...) checked fresh clones of 0093c44.
+Signoff-17 moved only the derivative's power figure in runs/signoff.csv,
+from 36.55 to 36.54 mW, after the instance names of its SRAM ports
+changed.

@@ -36,7 +36,7 @@ meltwater_two_pass,excepted_endpoints,0
 meltwater_two_pass,exceptions,1
 meltwater_two_pass,hold_slack_ns,0.010922
 meltwater_two_pass,period_ns,0.941
-meltwater_two_pass,power_mw,36.55
+meltwater_two_pass,power_mw,36.5393
 meltwater_two_pass,setup_slack_ns,0.05109
 meltwater_two_pass,synth_cells,21055
 meltwater_two_pass,timed_endpoints,32502

@@ -134,9 +134,10 @@ first full pass on commit a3df240 gave **SIGNOFF PASS** for
 `meltwater_two_pass` (run tp-3, runs/two_pass_1_3.rst), and so did commit
 7d00116, after its shared SRAM port moved into a wrapper of its own (run
 tp-4, same figures). `signoff/pending` stays empty. `make signoff` on a
-fresh clone of 7dd559d passed all 58 steps with SIGNOFF PASS for releases
+fresh clone of 0093c44 passed all 59 steps with SIGNOFF PASS for releases
 1.1 and 1.2 and the derivative, and rebuilt the final DEFs of releases 1.1
-and 1.2 byte for byte (run signoff-16). The main figures of tp-3 are
+and 1.2 byte for byte (run signoff-17; signoff-16 on 7dd559d before it),
+and the test command passed its 39 steps in 15 min 17 s (run ci-19). The main figures of tp-3 are
 listed below.
 
 | Target | Limit | Derivative (tp-3) |
@@ -210,7 +211,7 @@ signoff/meltwater_two_pass.toml`, every own check on its layout and the
 proofs of its equal mutants (`make two-pass-mutant-proofs`), and reports
 every step even after a failure. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` after a change that moves the main figures. It takes
-about 50 minutes on 15 cores (48 min 11 s in run signoff-16). `signoff run signoff/meltwater.toml --release`
+about 50 minutes on 15 cores (48 min 51 s in run signoff-17). `signoff run signoff/meltwater.toml --release`
 applies the release bars to what is built.
 
 Other targets: `make model`, `make cases` (writes `tests/cases/` again from
