@@ -27,6 +27,11 @@ TWO_CONFIG   := signoff/meltwater_two_pass.toml
 # differs in size, as in a copy of the project that leaves large files out.
 TWO_CASES_LIST = cd $(TWO_SRC)/tests/cases 2>/dev/null && find . -type f -printf '%p %s\n' | sort
 
+# Copy of a source tree without its build link, with a patch applied
+# $(1) tree, $(2) new folder, $(3) patch
+TWO_COPY = rm -rf $(2) && mkdir -p $(2) && tar -c -C $(1) --exclude=./build . | tar -x -C $(2) \
+    && patch -p1 -s -d $(2) < $(3)
+
 $(TWO_DIR)/source.stamp: $(ECO_DESIGN) FORCE
 	@mkdir -p $(TWO_DIR)
 	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(TWO_PATCH) $(TWO_OWN) eco/design_paths.py; } > $@.new
@@ -34,10 +39,7 @@ $(TWO_DIR)/source.stamp: $(ECO_DESIGN) FORCE
 	@($(TWO_CASES_LIST)) | cmp -s - $(TWO_DIR)/cases.list || touch $@
 
 $(TWO_DESIGN): $(TWO_DIR)/source.stamp
-	rm -rf $(TWO_SRC)
-	mkdir -p $(TWO_SRC)
-	tar -c -C $(ECO_SRC) --exclude=./build . | tar -x -C $(TWO_SRC)
-	patch -p1 -s -d $(TWO_SRC) < $(TWO_PATCH)
+	$(call TWO_COPY,$(ECO_SRC),$(TWO_SRC),$(TWO_PATCH))
 	cp flow/settings_two_pass.tcl $(TWO_SRC)/flow/settings.tcl
 	cp flow/pins_two_pass.tcl $(TWO_SRC)/flow/pins.tcl
 	cd $(TWO_SRC) && $(PYTHON) tests/cases/gen_cases.py
@@ -183,12 +185,8 @@ TWO_LOWER_SRAM := u_input_store.u_sram_lower.u_macro
 
 .PHONY: two-pass-mutant-proofs
 two-pass-mutant-proofs: two-pass-synth
-	@for mutant in gain_pad control; do \
-	    rm -rf $(TWO_DIR)/mutant_$$mutant; \
-	    mkdir -p $(TWO_DIR)/mutant_$$mutant/src; \
-	    tar -c -C $(TWO_SRC) --exclude=./build . | tar -x -C $(TWO_DIR)/mutant_$$mutant/src; \
-	    patch -p1 -s -d $(TWO_DIR)/mutant_$$mutant/src < two_pass/mutants/$$mutant.patch || exit 1; \
-	done
+	@$(call TWO_COPY,$(TWO_SRC),$(TWO_DIR)/mutant_gain_pad/src,two_pass/mutants/gain_pad.patch)
+	@$(call TWO_COPY,$(TWO_SRC),$(TWO_DIR)/mutant_control/src,two_pass/mutants/control.patch)
 	@failed=0; \
 	if $(MAKE) --no-print-directory -C $(TWO_DIR)/mutant_gain_pad/src BUILD_DIR=$(TWO_ROOT)/mutant_gain_pad \
 	        equivalence EQUIV_NETLIST=$(TWO_ROOT)/synth/$(TOP).v > $(TWO_DIR)/mutant_gain_pad.log 2>&1; then \
