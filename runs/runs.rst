@@ -97,6 +97,7 @@ signoff-16  7dd559d  whole sign-off      +51.1      0           +10.9  n/r      
 tp-4        7d00116  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 ci-19       0093c44  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
 signoff-17  0093c44  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+ci-20       49462c6  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -166,4 +167,6 @@ configurations at SIGNOFF PASS, the release DEFs byte for byte again, the
 derivative's DEF MD5 0d9e813d...) checked fresh clones of 0093c44.
 Signoff-17 moved only the derivative's power figure in runs/signoff.csv,
 from 36.55 to 36.54 mW, after the instance names of its SRAM ports
-changed.
+changed. Run ci-20 is the test command on a fresh clone of 49462c6, whose
+derivative rules copy and patch their trees through one make function: 39
+of 39 steps in 13 min 4 s.

@@ -137,7 +137,9 @@ tp-4, same figures). `signoff/pending` stays empty. `make signoff` on a
 fresh clone of 0093c44 passed all 59 steps with SIGNOFF PASS for releases
 1.1 and 1.2 and the derivative, and rebuilt the final DEFs of releases 1.1
 and 1.2 byte for byte (run signoff-17; signoff-16 on 7dd559d before it),
-and the test command passed its 39 steps in 15 min 17 s (run ci-19). The main figures of tp-3 are
+and the test command passed its 39 steps in 15 min 17 s (run ci-19), and
+again in 13 min 4 s on 49462c6, after a change of the derivative's make
+rules only (run ci-20). The main figures of tp-3 are
 listed below.
 
 | Target | Limit | Derivative (tp-3) |
