@@ -1263,6 +1263,21 @@ output pins on the east edge below the row.
 The SRAM clock pins are clocked from a branch of their own ahead of the
 register tree, as in section 9.1, with the same window.
 
+Hold is repaired as in section 9.2, with the same 12 ps margin. The budget
+of hold cells in the final layout is that of section 9.2 scaled by the
+derivative's flip-flops against those of three passes, 6,098 of 9,350
+(0.652), rounded to the nearest cell, by the same classes.
+
+======================  ============  ==========
+Class                   Three passes  Derivative
+======================  ============  ==========
+SRAM input              300           196
+scan input (SI)         600           391
+D pin                   1,000         652
+mixed                   100           65
+Total                   2,000         1,304
+======================  ============  ==========
+
 13.11 Verification
 ------------------
 

@@ -47,9 +47,14 @@ $(VIEWS_DIR)/meltwater_latency.txt: $(CHECKS_DIR)/workload.log scripts/check_lat
 # The layout is read as it stands and never rebuilt here, so that the
 # report can be pointed at a copy of another build through FLOW_RESULTS.
 # An empty CLASSES_SPEF times a stage database on placement estimates.
-CLASSES_DIR  ?= $(CHECKS_DIR)
-CLASSES_DB   ?= $(FLOW_RESULTS)/6_finish.odb
-CLASSES_SPEF ?= $(FLOW_RESULTS)/final.spef
+# CLASSES_SIGNOFF, the parasitics folder of a sign-off run, times the
+# layout on that run's extraction of each corner. CLASSES_GROUPS names a
+# file of named endpoint groups whose worst setup paths are added.
+CLASSES_DIR     ?= $(CHECKS_DIR)
+CLASSES_DB      ?= $(FLOW_RESULTS)/6_finish.odb
+CLASSES_SPEF    ?= $(FLOW_RESULTS)/final.spef
+CLASSES_SIGNOFF ?=
+CLASSES_GROUPS  ?=
 
 .PHONY: report-classes
 report-classes:
@@ -59,7 +64,8 @@ report-classes:
 	done
 	@mkdir -p $(CLASSES_DIR)
 	env $(FLOW_ENV) SCAN_ENABLE_FREE=0 FLOW_INPUT=$(CLASSES_DB) FLOW_OUTPUT=$(abspath $(CLASSES_DIR))/path_classes \
-	    CLASSES_SPEF=$(CLASSES_SPEF) $(LAYOUT_TOOL) -no_init -exit scripts/path_classes.tcl \
+	    CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SIGNOFF=$(CLASSES_SIGNOFF) CLASSES_GROUPS=$(CLASSES_GROUPS) \
+	    $(LAYOUT_TOOL) -no_init -exit scripts/path_classes.tcl \
 	    > $(CLASSES_DIR)/path_classes.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|classes written)' $(CLASSES_DIR)/path_classes.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^classes written' $(CLASSES_DIR)/path_classes.log; then \

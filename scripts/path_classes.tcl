@@ -17,8 +17,24 @@ set block [ord::get_db_block]
 # as the tree stage does. The parasitics are read after the constraints,
 # as in the finish stage, so that the figures are the flow's own. Sign-off
 # reads them first and chooses the port budgets' reference register on them.
+#
+# CLASSES_SIGNOFF names the parasitics folder of a sign-off run instead,
+# which holds one extraction a corner (SS.spef, FF.spef). Each corner reads
+# its own, and the constraints are read again after them, as sign-off
+# orders it, so that the figures are those of that run.
 set spef $::env(CLASSES_SPEF)
-if {$spef eq ""} {
+set signoff_dir [expr {[info exists ::env(CLASSES_SIGNOFF)] ? $::env(CLASSES_SIGNOFF) : ""}]
+if {$signoff_dir ne ""} {
+    foreach {corner name} {slow SS fast FF} {
+        set file [file join $signoff_dir $name.spef]
+        if {![file exists $file]} {
+            error "no parasitics at $file"
+        }
+        read_spef -corner $corner $file
+    }
+    read_sdc $::env(FUNC_SDC)
+    set parasitics "sign-off extraction, [file join $signoff_dir {SS.spef}] and FF.spef"
+} elseif {$spef eq ""} {
     estimate_parasitics -placement
     set parasitics "placement estimates"
 } else {
@@ -319,6 +335,42 @@ if {$worst_crossing ne ""} {
     line [format "Worst path across units: %.1f ps, %s" {*}$worst_crossing]
 }
 line ""
+
+# ======================================================================
+# Named groups of endpoints
+# ======================================================================
+
+# CLASSES_GROUPS names a file of groups, one a line: a name in quotes and
+# the patterns of its endpoint pins. Each group's worst setup path at SS
+# is reported, and a group whose patterns match no pin fails the report.
+if {[info exists ::env(CLASSES_GROUPS)] && $::env(CLASSES_GROUPS) ne ""} {
+    set groups_file [open $::env(CLASSES_GROUPS)]
+    line "Worst setup path of each named group, SS (Ends: pins matched)"
+    line [format "%-50s %8s %6s  %-64s %s" Group Slack Ends Startpoint Endpoint]
+    while {[gets $groups_file group_line] >= 0} {
+        if {[regexp {^\s*(#|$)} $group_line]} {
+            continue
+        }
+        set patterns [lassign $group_line group_name]
+        set pins {}
+        foreach pattern $patterns {
+            lappend pins {*}[get_pins -quiet $pattern]
+        }
+        if {[llength $pins] == 0} {
+            fail "group $group_name matches no pin"
+            continue
+        }
+        set path [lindex [find_timing_paths -path_delay max -corner slow -to $pins -group_path_count 1] 0]
+        if {$path eq ""} {
+            fail "group $group_name has no timed path"
+            continue
+        }
+        line [format "%-50s %8.1f %6d  %-64s %s" $group_name [get_property $path slack] [llength $pins] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $groups_file
+    line ""
+}
 
 # ======================================================================
 # Hold cells

@@ -118,6 +118,13 @@ two-pass-clock-figures: two-pass-final
 two-pass-classes: two-pass-final
 	@$(TWO_MAKE) report-classes
 
+# The same report on the extraction of the derivative's last whole
+# sign-off run, for the closure record by class
+.PHONY: two-pass-classes-signoff
+two-pass-classes-signoff: two-pass-final
+	@$(TWO_MAKE) report-classes CLASSES_SIGNOFF=$(abspath $(SIGNOFF_DIR))/two_pass_full/parasitics \
+	    CLASSES_DIR=$(TWO_ROOT)/checks/signoff_classes CLASSES_GROUPS=$(abspath two_pass/class_groups.txt)
+
 # The shift testbench reads its inputs from the build folder of the tree
 # it runs in, which in the copy is a link to the derivative's.
 two-pass-scan-shift: two-pass-final
