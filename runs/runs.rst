@@ -98,6 +98,8 @@ tp-4        7d00116  whole sign-off      +51.1      0           +10.9  n/r      
 ci-19       0093c44  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
 signoff-17  0093c44  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 ci-20       49462c6  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
+tp-5        c145cb1  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
+classes-2   c145cb1  path classes        +50.9      0           +10.9  n/r       0      24,266 routed   paths_by_class_two_pass
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -170,3 +172,8 @@ from 36.55 to 36.54 mW, after the instance names of its SRAM ports
 changed. Run ci-20 is the test command on a fresh clone of 49462c6, whose
 derivative rules copy and patch their trees through one make function: 39
 of 39 steps in 13 min 4 s.
+Run tp-5 signed off the derivative with its locked limits holding the
+frozen outline as a goal (die area at most 21,171 um2): SIGNOFF PASS, 31
+passed, goals 3 of 3 with the die at 21,170 um2, in 6 min 59 s, with the
+figures of tp-3. Run classes-2 timed the same layout by class on tp-5's
+extraction, its slack 0.2 ps under sign-off's at the same endpoint.

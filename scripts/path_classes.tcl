@@ -552,6 +552,36 @@ dict for {master count} $cells_by_master {
 }
 line ""
 
+# The D pins that hold cells serve, by the units at both ends of their
+# worst hold path at FF
+if {[dict exists $ends_by_class "D pin"]} {
+    set unit_pairs [dict create]
+    foreach end [dict keys [dict get $ends_by_class "D pin"]] {
+        set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins [plain $end]] \
+                              -group_path_count 1] 0]
+        if {$path eq ""} {
+            dict incr unit_pairs "no timed path"
+            continue
+        }
+        set start_unit [unit_of_pin [get_property $path startpoint]]
+        set end_unit [unit_of_pin [get_property $path endpoint]]
+        dict incr unit_pairs "$start_unit > $end_unit"
+    }
+    line "D pins served by hold cells, by the units of their worst hold path, FF"
+    set shown 0
+    set rest 0
+    foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $unit_pairs] {
+        if {$shown < 12} {
+            line [format "  %-60s %6d" $pair $count]
+            incr shown
+        } else {
+            incr rest $count
+        }
+    }
+    line [format "  %-60s %6d" "other pairs" $rest]
+    line ""
+}
+
 # ======================================================================
 # Hold slack at FF by endpoint class
 # ======================================================================
