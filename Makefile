@@ -92,8 +92,11 @@ test:
 signoff:
 	scripts/run_tests.sh signoff
 
+# The hand-off views of the three configurations: release 1.1, the
+# release 1.2 ECO and the two-pass derivative, each with its GDS, netlist
+# and parasitics
 .PHONY: all
-all: synth flow-place
+all: views eco-views two-pass-views
 
 .PHONY: clean
 clean:

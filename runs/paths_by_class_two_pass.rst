@@ -2,8 +2,7 @@ Classes 2: setup paths and hold cells of the two-pass derivative by class
 =========================================================================
 
 Run classes-2 timed the final layout of the two-pass derivative by class of
-path, with ``make two-pass-classes-signoff`` at the commit that adds this
-record (the report's unit count of D pins was added then to 6b8c172). The layout
+path, with ``make two-pass-classes-signoff`` at commit 5336c2f. The layout
 is that of runs tp-3 to tp-5 (final DEF MD5 0d9e813d...), and the
 parasitics are the extraction of sign-off run tp-5 (commit c145cb1), read
 one corner each (SS for setup, FF for hold), with the functional

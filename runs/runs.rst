@@ -99,7 +99,7 @@ ci-19       0093c44  test command        +42.6      0           +11.8  n/r      
 signoff-17  0093c44  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 ci-20       49462c6  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
 tp-5        c145cb1  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
-classes-2   c145cb1  path classes        +50.9      0           +10.9  n/r       0      24,266 routed   paths_by_class_two_pass
+classes-2   5336c2f  path classes        +50.9      0           +10.9  n/r       0      24,266 routed   paths_by_class_two_pass
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
