@@ -19,4 +19,6 @@ Meltwater-IBP design review               failing cases found in the plan and in
                                           changes to it, with fixes and covers
 Meltwater-IBP integration notes           clock, reset, port budgets, placement, power,
                                           hand-off views, configuration and recovery
+Meltwater-IBP build, test and sign-off    make targets, the test command's steps and the
+                                          sign-off target
 ========================================  ===================================================

@@ -287,34 +287,209 @@ through all eight chains with none wrong (run signoff-12). No test patterns are 
 ======================
 
 The two-pass derivative of release 1.3 (Meltwater-IBP specification,
-section 13) is a second macro with the same ports, beats and registers at
-``PASSES`` = 2, whose differences are listed in the Meltwater-IBP
-interface, section 6. Its views are kept in ``views/two_pass`` (views
-datasheet, section 6). The figures of its first full pass (run tp-3) that
-the chip needs are listed below.
+section 13) is a second hard macro with the same ports, beats and
+registers at ``PASSES`` = 2 and five SRAMs. Its register and stream
+differences are listed in the Meltwater-IBP interface, section 6. Both
+macros carry the cell name ``meltwater``, so a chip instantiates one of
+them. The derivative's layout is final, and its views are described in
+the Meltwater hand-off views, section 6. Sections 1 to 11 hold for it
+except where this section gives its own figures. Layout figures are read
+from its final layout, and power, IR drop and slack from its sign-off run
+tp-5 (commit c145cb1).
 
-====================================  ==============================================
-Item                                  Derivative
-====================================  ==============================================
-Outline                               178.20 x 118.80 um (21,170 um\ :sup:`2`)
-Input stream pins                     west edge, y 12.56 to 20.24 um
-Output stream pins                    east edge, y 3.54 to 29.26 um
-Clock, reset and scan enable          south edge, x 89.10, 87.08 and 91.12 um
-Clock insertion, SS and FF            mean 227.6 and 133.3 ps, spread 16.6 and
-                                      13.3 ps
-SRAM clock pins against the mean      -102.0 to -91.9 ps at SS, -53.5 to -42.8 ps
-                                      at FF
-Latency                               L = 4 x 976 + 18 = 3,922 beats
-Flush                                 ``PASSES`` + 3 = 5 flush rows (4,880 beats)
-Power in the workload                 36.55 mW, of which 23.15 mW in the five
-                                      SRAMs (estimate)
-Static IR drop                        0.68% (4.8 mV)
-Scan                                  8 chains of 762 or 763 flip-flops, 6,098 in
-                                      all
-====================================  ==============================================
+12.1 Outline and pins
+---------------------
 
-The pin places of the derivative are its own, so a chip that can take
-either macro must route to each. Its scan chains follow the record of its
-own layout (``scan_chains.txt``). Chains 3 and 7 give the complement of
-the bit shifted in, and the other six the bit itself, as that record
-states.
+The block is 178.20 x 118.80 um (21,170 um\ :sup:`2`), the outline frozen
+with its RTL (Meltwater-IBP specification, section 13.12). The pins keep
+the edges and layers of the three-pass block, at places of their own, and
+the north edge has no pins. The pin centres of each group are listed
+below in block coordinates.
+
+===============================================  ======  =====  ====  ============================
+Pins                                             Edge    Layer  Pins  Centres (um)
+===============================================  ======  =====  ====  ============================
+``s_axis_tdata[0]`` to ``[15]``                  west    M4     16    x 0.042, y 12.540 to 18.300
+``s_axis_tlast``, ``s_axis_tready``,             west    M4     5     x 0.042, y 18.684 to 20.220
+``s_axis_tuser[0]``, ``[1]``, ``s_axis_tvalid``
+``m_axis_tdata[0]`` to ``[63]``                  east    M4     64    x 178.158, y 3.516 to 27.708
+``m_axis_tlast``, ``m_axis_tuser[0]``, ``[1]``,  east    M4     4     x 178.158, y 28.092 to 29.244
+``m_axis_tvalid``
+``rst_n``, ``clk``, ``scan_en``                  south   M5     3     y 0.042, x 87.084, 89.100
+                                                                      and 91.116
+``scan_in[i]``, ``scan_out[i]``, chains 0 to 3   south   M5     8     y 0.042, x 5.580 to 83.532
+``scan_in[i]``, ``scan_out[i]``, chains 4 to 7   south   M5     8     y 0.042, x 94.668 to 172.620
+===============================================  ======  =====  ====  ============================
+
+The stream pins of each edge stand 0.384 um apart in the order listed,
+with the data bits in rising index at rising y. The output pins lie below
+the SRAM row along the north edge. On the south edge ``scan_in[i]``
+precedes ``scan_out[i]``, and the scan pins of each half stand 11.136 um
+apart. The block uses
+M1 to M7 for signals and M8 and M9 for its grid over its whole area, so
+the top routes no signals over it.
+
+12.2 Keep-out
+-------------
+
+The monitor keep-out stays at 40% of the block width from the west edge
+and at mid-height, centred at (71.280, 59.400) um, and it splits the SRAM
+row between SRAMs 1 and 2. The final DEF holds the keep-out with its halo
+as a placement blockage and as obstructions on M1 to M4, and the keep-out
+itself lies 2 um inside it. Both boxes are listed below in block
+coordinates.
+
+=======================  ======================================  ===========================
+Box                      Lower left to upper right (um)          Holds
+=======================  ======================================  ===========================
+Keep-out                 (63.280, 51.400) to (79.280, 67.400)    the monitor
+Keep-out with halo       (61.280, 49.400) to (81.280, 69.400)    no cells, no block routing
+                                                                 on M1 to M4
+=======================  ======================================  ===========================
+
+Block signals may cross the keep-out on M5 to M7.
+
+12.3 Clock
+----------
+
+The tree has 417 clock buffers and 214 clock gates. The registers hang
+behind the same ``BUFx4`` and ``BUFx2`` as in the three-pass block, and
+the five SRAM clock pins are fed from the pin by a branch of their own
+with one repeater. The figures below are measured from the ``clk`` pin
+on the final layout with its own extraction (``make
+two-pass-clock-figures``), in ps.
+
+=============================================  ================  ================
+Figure                                         SS                FF
+=============================================  ================  ================
+Insertion delay, minimum                       217.7             125.7
+Insertion delay, mean                          227.6             133.3
+Insertion delay, maximum                       234.3             139.0
+Register spread (maximum less minimum)         16.6              13.3
+Worst setup skew of a timed pair               136.9             75.6
+Worst hold skew of a timed pair                -135.6            -73.3
+SRAM clock pins against the register mean      -102.0 to -91.9   -53.5 to -42.8
+Window of specification section 9.1            -135 to -80       -70 to -40
+=============================================  ================  ================
+
+Every SRAM clock pin lies inside the window at both corners. As in the
+three-pass block, the worst pairs are an SRAM and a register next to it.
+Run tp-5 gives the same mean at SS, 227.6 ps, and puts every port
+register within 9.4 ps of it. The insertion delay is 39.9 ps shorter at
+SS and 20.9 ps shorter at FF than in release 1.2.
+
+12.4 Port timing
+----------------
+
+The port budgets of section 2 hold unchanged, with the same external
+delays, uncertainties, driving cell and load. The delays count from the
+clock pin of ``g_stored_sample[1].u_sample_delay.g_slice[1].stage[6][3]``,
+which the derivative's constraints take as the register nearest the mean
+insertion delay at SS, so the chip clocks the neighbouring registers at
+227.6 ps at SS. The worst port paths are listed below.
+
+=================================  ======  ========  ======================================
+Path                               Corner  Slack     Source
+=================================  ======  ========  ======================================
+register to output port, setup     SS      277.8 ps  run tp-5 (``m_axis_tdata[9]``)
+register to output port, hold      FF      45.5 ps   run tp-5 (``m_axis_tdata[31]``)
+input port to register, setup      SS      231.7 ps  run classes-2 on the extraction of
+                                                     run tp-5 (``s_axis_tvalid``)
+worst path of the block, setup     SS      51.1 ps   run tp-5
+worst path of the block, hold      FF      10.9 ps   run tp-5
+=================================  ======  ========  ======================================
+
+12.5 Latency, flush and configuration
+-------------------------------------
+
+The latency is L = (``PASSES`` + 2) x 976 + D = 4 x 976 + 18 = 3,922
+beats (Meltwater-IBP specification, section 13.7), which the workload run
+of tp-5 measured 46 beats below the limit of 3,968. While the reader
+sends a position beat every cycle, the quad of position p leaves 3,924
+cycles after the beat of position p. The rules of section 10 hold
+otherwise, and the last 3,922 positions of a stream leave only with the
+next stripe or a flush.
+
+A flush is ``PASSES`` + 3 = 5 rows of flush beats (4,880 beats). The last
+quad leaves before the flush ends, because 4,880 beats exceed L. A flush
+of four rows (3,904 beats) would leave the last 18 positions inside.
+
+The gain tables of passes 1 and 2 take 64 words at 0x100 to 0x13F, so the
+configuration packet of section 6 sends 64 gain writes. Addresses 0x140
+to 0x15F are refused and read as 0. A stripe height below 5 is refused.
+
+12.6 Power and IR drop
+----------------------
+
+The power of the workload run at 941 ps, measured by run tp-5 on the
+final layout at the typical corner, is listed below by group. The SRAM
+share is an estimate, because the SRAM has no power model beyond its
+typical Liberty.
+
+============================  ==========
+Group                         Power (mW)
+============================  ==========
+Clock tree                    3.00
+Registers                     5.65
+Other logic                   4.74
+Five SRAMs (estimate)         23.14
+Total                         36.54
+============================  ==========
+
+The block's static IR drop, measured by run tp-5 with ideal supplies at
+its pins and this power, is 0.68% (4.79 mV) on ``VDD`` and 0.67% (4.69 mV)
+on ``VSS``. The worst point of both rails is the SRAM clock branch's
+buffer near the north edge. The chip's grid may therefore drop at most
+2.32% (16.2 mV) on ``VDD`` and 2.33% (16.3 mV) on ``VSS`` at the block's
+pins, the rest of the specification's 3%. The drop rests on the SRAM
+estimate and is an estimate as well.
+
+12.7 Supply straps
+------------------
+
+The supply pins are vertical M9 straps, 1.6 um wide, and the straps of
+one net repeat every 10.8 um, as in the three-pass block. The 17 ``VSS``
+straps begin at x = 2.36 um and the 16 ``VDD`` straps at x = 7.76 um (left
+edges), so each ``VDD`` strap lies 3.8 um to the right of a ``VSS``
+strap. All of them start at y = 2.151 um. The ``VDD`` straps end at
+y = 117.360 um and the ``VSS`` straps at y = 116.649 um.
+
+12.8 Scan
+---------
+
+The block has eight scan chains, six of 762 flip-flops and chains 3 and 7
+of 763, 6,098 in all. They take the same ports and shift at 5 ns with the
+budgets of section 2. ``scan_out`` of chains 3 and 7 gives the complement
+of the bit shifted in, and the other six chains give the bit itself, as
+the flow's chain list of this layout states. Note that chain 0 of the
+three-pass block is the inverting one. The scan shift simulation of this
+layout's final netlist, one of the layout's own checks, shifted 2,054
+bits through all eight chains with none wrong. No test patterns are
+generated for the block.
+
+12.9 Differences from the three-pass block
+------------------------------------------
+
+The figures that the chip team must take from this section instead of
+sections 1 to 11 are listed below.
+
+=========================  ============================================  ============================================================
+Item                       Three passes                                  Derivative
+=========================  ============================================  ============================================================
+Outline                    225.99 x 150.66 um                            178.20 x 118.80 um
+SRAMs                      8                                             5
+Pin places                 Meltwater-IBP interface, section 1            section 12.1
+Keep-out                   (82.396, 67.330) to (98.396, 83.330)          (63.280, 51.400) to (79.280, 67.400)
+M9 straps                  21 ``VSS``, 20 ``VDD``                        17 ``VSS``, 16 ``VDD``
+Clock buffers and gates    647 and 322                                   417 and 214
+Insertion mean, SS and FF  267.5 and 154.2 ps                            227.6 and 133.3 ps
+Port reference register    ``g_pass[2].u_pass_store.capture_high[114]``  ``g_stored_sample[1].u_sample_delay.g_slice[1].stage[6][3]``
+Gain tables                0x100 to 0x15F                                0x100 to 0x13F
+Least stripe height        6                                             5
+Latency L                  4,903 beats                                   3,922 beats
+Flush                      6 rows, 5,856 beats                           5 rows, 4,880 beats
+Power in the workload      55.3 mW                                       36.54 mW
+Static IR drop, ``VDD``    0.82%                                         0.68%
+Scan chains                1,159 or 1,160 flip-flops,                    762 or 763 flip-flops, chains 3
+                           chain 0 inverting                             and 7 inverting
+=========================  ============================================  ============================================================

@@ -378,7 +378,7 @@ Mutants 11: the mutation check of the two-pass derivative
 ---------------------------------------------------------
 
 The sign-off command's mutation run on the derivative's RTL (runs tp-1 to
-tp-4) caught 86.7% of all mutants and 95.0% of the control mutants. Five
+tp-3) caught 86.7% of all mutants and 95.0% of the control mutants. Five
 survived, and each is settled as listed below.
 
 ========  ==========================================  =============================================
@@ -434,3 +434,31 @@ proof12-tp-2       mutant 12 on the RTL with the shared        2 min 48   base a
 As for release 1.2, the last step from the equal registers and the
 contained cone to equal ports is argued, not proved, and the proof takes
 the clock gate model as given and covers the functional mode only.
+
+Mutants 12: the derivative's draw after the shared request port moved
+---------------------------------------------------------------------
+
+The sign-off command draws its mutants from the synthesized design, so
+the move of the shared request port into ``mw_shared_sram`` (commit
+7d00116) changed the draw of the derivative. Runs signoff-17 and tp-5,
+both after that move, caught 90% of all mutants (27 of 30) and 95% of the control
+mutants (19 of 20), where Mutants 11 gives tp-3's draw. Four survived,
+and each is one of the changes settled in Mutants 11, as listed below.
+
+========  ==========================================  =============================================
+Mutant    Change                                      Outcome
+========  ==========================================  =============================================
+1         bit 12 of the input stream's data stuck     unread input bit, allowed by the sign-off
+          at 0                                        configuration
+14        bit 2 of the noise shift's reset value      mutant 12 of Mutants 11, proved by
+          inverted                                    ``make two-pass-mutant-12-proof``
+                                                      (proof12-tp-2)
+29        bit 10 of a gain word's read value stuck    mutant 28 of Mutants 11, proved equal by
+          at 0                                        ``make two-pass-mutant-proofs``
+96        a column counter bit inverted (control)     mutant 97 of Mutants 11, caught by the SRAM
+                                                      order check (fault column_bit)
+========  ==========================================  =============================================
+
+The SRAM 1 write bit of Mutants 11 (mutant 16) is not in this draw. Its
+argument and the proof rule's check of it stay, since they hold for the
+RTL whichever mutants are drawn.

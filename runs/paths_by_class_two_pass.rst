@@ -3,7 +3,7 @@ Classes 2: setup paths and hold cells of the two-pass derivative by class
 
 Run classes-2 timed the final layout of the two-pass derivative by class of
 path, with ``make two-pass-classes-signoff`` at commit 5336c2f. The layout
-is that of runs tp-3 to tp-5 (final DEF MD5 0d9e813d...), and the
+is that of runs tp-4 and tp-5 (final DEF MD5 0d9e813d...), and the
 parasitics are the extraction of sign-off run tp-5 (commit c145cb1), read
 one corner each (SS for setup, FF for hold), with the functional
 constraints read after them as sign-off reads them. The classes are those
@@ -98,6 +98,12 @@ returns 10.8 ps. The lines below are from the path report of the run
                   131.3    7.3  857.0 ^ g_pass[0].u_pass_store.g_odd.u_sram_odd.u_sram.u_macro/wd_in[111] (fakeram_256x128)
                          122.2 1063.2   clock network delay (propagated)
                                 126.2   slack (MET)
+
+The port classes are timed here with the functional constraints of the
+flow. Sign-off's own item for the outputs of run tp-5 reads +277.8 ps at
+``m_axis_tdata[9]``, where this report reads +251.1 ps for the same end.
+The gap of 26.7 ps was not traced, and the lower figure is the one given
+above.
 
 The register to SRAM input class keeps 126.2 ps, because the SRAM clock
 pins run ahead of the registers by the lead of specification section 9.1.
