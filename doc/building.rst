@@ -1,0 +1,177 @@
+=========================================
+Meltwater-IBP build, test and sign-off
+=========================================
+
+Every result of the project is built by make from committed files into
+``build/``, which should be a link to a folder with room (the layout
+databases of the three configurations take a few gigabytes). The
+configurations are release 1.1 (three passes, the committed sources),
+release 1.2 (the output range, an ECO on release 1.1 built from
+``eco/release_1_2.patch``) and the two-pass derivative of release 1.3
+(``two_pass/two_pass.patch`` on the release 1.2 copy). The tools are
+listed in the tools notes (``tools/README.rst``), with the step that each
+one runs. The sign-off command ``signoff`` is installed on the machine.
+
+1 Main targets
+==============
+
+The targets that build and judge the whole design are listed below.
+
+===================  ==========================================================
+Target               Result
+===================  ==========================================================
+``make``             the hand-off views of the three configurations, each with
+                     its GDS, routed netlist and parasitics
+``make test``        the test command (section 2), run by CI through
+                     ``.ci/run``
+``make signoff``     every configuration from synthesis to GDS and views, the
+                     whole sign-off run of each and every own check (section 3)
+===================  ==========================================================
+
+2 Test command
+==============
+
+``make test`` runs the steps below in order, prints one line a step and
+closes with the counts of passed and failed steps. It took 13 to 15
+minutes on 15 cores (runs ci-18 to ci-21).
+
+==========================  ===================================================================
+Configuration               Steps
+==========================  ===================================================================
+release 1.1                 the model's examples and the committed cases against the model;
+                            the sign-off command's lock, design and bench checks, mutation
+                            check and coverage; synthesis; the layout through detailed
+                            placement; equivalence of the placed netlist with the RTL; the
+                            early sign-off of the placed design; the SLVT and fanout check and
+                            the stage share check of the placed design; the layout to GDS with
+                            its ECO stage; the stage share check of the final layout; the
+                            clock tree figures; the views and the sign-off command's check
+                            that they equal the committed ones; the floorplan, SLVT and fanout
+                            checks of the final DEF; the four-state simulation; the test
+                            enable check; the SRAM order check of every bench run; the scan
+                            shift simulation of the final netlist through all eight chains;
+                            the latency check; the proof of mutant 95
+release 1.2                 the model and cases of the patched copy; the sign-off command's
+                            lock, design, bench and mutation checks of its configuration; the
+                            ECO stages to GDS; equivalence of the ECO netlist with the patched
+                            RTL; the tap, floorplan, stage share and scan shift checks of the
+                            ECO layout
+two-pass derivative         the model and cases of its copy; the lock, design, bench and
+                            mutation checks of its configuration; its layout through detailed
+                            placement; equivalence of its placed netlist with its RTL; its
+                            early sign-off; the floorplan and scan check of its placed design
+==========================  ===================================================================
+
+3 Sign-off target
+=================
+
+``make signoff`` rebuilds each configuration and reports every step, even
+after a failure. For release 1.1 it runs synthesis, the layout to GDS and
+the views, the equivalence of the final netlist with the RTL, the whole
+sign-off run (``signoff run signoff/meltwater.toml``, both modes at SS, TT
+and FF), the clock figures with the SRAM clock window, the report of paths
+and hold cells by class and the report of hold slack lost after the routed
+repair. For release 1.2 it applies the ECO, proves the ECO netlist equal
+to the patched RTL, runs ``signoff run signoff/meltwater_eco1.toml`` and
+every own check on the ECO layout. For the derivative it builds the layout
+to GDS and views, proves its netlist equal to its RTL, runs ``signoff run
+signoff/meltwater_two_pass.toml``, every own check on its layout and the
+proofs of its equal mutants. It took about 50 minutes on 15 cores.
+
+``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` after
+a change that moves the main figures. ``signoff run NAME.toml --release``
+applies the release bars to what is built.
+
+4 Other targets
+===============
+
+The targets of release 1.1, which also serve the copies of the other two
+configurations, are listed below.
+
+==========================================  ====================================================
+Target                                      Result
+==========================================  ====================================================
+``model``, ``cases``                        the model's check; ``tests/cases`` written again
+``bench``                                   the testbench runs
+``synth``                                   synthesis
+``flow-place``, ``flow-final``              the layout to detailed placement, to GDS
+``equivalence``                             the final netlist against the RTL
+``early``                                   the early sign-off of the placed design
+``views``, ``views-commit``                 the hand-off views; their copy into ``views/``
+``picture``                                 the picture of the routed layout
+``four-state``, ``sram-order``,             own checks of the RTL and the final netlist
+``scan-shift``, ``test-enable``,
+``check-latency``
+``check-floorplan``, ``check-cells``,       own checks of the layout
+``check-stage-share``,
+``check-stage-share-final``,
+``clock-figures``
+``report-classes``, ``report-hold-loss``    paths and hold cells by class; hold slack lost
+                                            after the routed repair
+``pin-order``                               the pin places of release 1.0 written again from
+                                            its tag
+``mutant-95``, ``mutant-95-proof``          the proof of mutant 95
+``signoff-front``, ``signoff-mutants``,     parts of the sign-off run, each into a folder of
+``signoff-coverage``, ``signoff-rebuilt``,  its own
+``signoff-run``
+==========================================  ====================================================
+
+The ECO of release 1.2 has its own targets, listed below.
+
+==========================================  ====================================================
+Target                                      Result
+==========================================  ====================================================
+``eco-source``                              the patched copy in ``build/eco1/src``
+``eco-synth``, ``eco-layout``,              synthesis of the patched copy, the ECO stages, the
+``eco-final``, ``eco-views``                GDS and the views
+``eco-equivalence``                         the ECO netlist against the patched RTL
+``eco-picture``, ``eco-tap-figures``        the picture of the ECO cells; the tap check
+``eco-check-floorplan``,                    own checks of the ECO layout
+``eco-check-cells-placed``,
+``eco-check-cells-final``,
+``eco-stage-share``,
+``eco-stage-share-final``,
+``eco-clock-figures``, ``eco-classes``,
+``eco-scan-shift``, ``eco-four-state``,
+``eco-test-enable``, ``eco-sram-order``,
+``eco-latency``, ``eco-model``
+``eco-signoff-front``,                      parts of its sign-off run and the whole run
+``eco-signoff-mutants``,
+``eco-signoff-run``
+==========================================  ====================================================
+
+The derivative's targets, in ``two_pass/two_pass.mk``, are listed below.
+
+==========================================  ====================================================
+Target                                      Result
+==========================================  ====================================================
+``two-pass-source``                         the patched copy in ``build/two_pass/src``
+``two-pass-synth``, ``two-pass-place``,     synthesis, the layout to detailed placement and
+``two-pass-final``, ``two-pass-views``      to GDS, the views
+``two-pass-equivalence``,                   the final and the placed netlist against its RTL
+``two-pass-equivalence-placed``
+``two-pass-picture``                        the picture of its routed layout
+``two-pass-check-floorplan``,               own checks of its layout
+``two-pass-check-floorplan-placed``,
+``two-pass-cells-placed``,
+``two-pass-cells-final``,
+``two-pass-stage-share``,
+``two-pass-stage-share-final``,
+``two-pass-clock-figures``,
+``two-pass-classes``,
+``two-pass-scan-shift``
+``two-pass-classes-signoff``                paths and hold cells by class on the extraction
+                                            of its last whole sign-off run
+``two-pass-model``,                         own checks of its RTL and model
+``two-pass-four-state``,
+``two-pass-test-enable``,
+``two-pass-sram-order``,
+``two-pass-latency``
+``two-pass-mutant-12-proof``,               the proofs of its equal mutants
+``two-pass-mutant-proofs``
+``two-pass-signoff-front``,                 parts of its sign-off run, its early sign-off and
+``two-pass-signoff-mutants``,               the whole run
+``two-pass-signoff-coverage``,
+``two-pass-early``,
+``two-pass-signoff-run``
+==========================================  ====================================================
