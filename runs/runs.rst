@@ -92,14 +92,17 @@ ci-17       c864b1a  test command        +42.9      0           +10.6  n/r      
 tp-1        957389c  GDS, sign-off       +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 tp-2        2809582  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 tp-3        a3df240  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
-ci-18       7dd559d  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
+ci-18       7dd559d  test command        +42.9      0           +10.6  n/r       0      33,218 routed   two_pass_1_3
 signoff-16  7dd559d  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 tp-4        7d00116  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
-ci-19       0093c44  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
+ci-19       0093c44  test command        +42.9      0           +10.6  n/r       0      33,218 routed   two_pass_1_3
 signoff-17  0093c44  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
-ci-20       49462c6  test command        +42.6      0           +11.8  n/r       0      24,266 routed   two_pass_1_3
+ci-20       49462c6  test command        +42.9      0           +10.6  n/r       0      33,218 routed   two_pass_1_3
 tp-5        c145cb1  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   two_pass_1_3
 classes-2   5336c2f  path classes        +50.9      0           +10.9  n/r       0      24,266 routed   paths_by_class_two_pass
+ci-21       79f3932  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_3
+signoff-18  79f3932  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   release_1_3
+rel-5       79f3932  release bars        +51.1      0           +10.9  n/r       0      24,266 routed   release_1_3
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -156,8 +159,7 @@ missing record, tp-2 on its planted faults, which found no case files in
 sign-off's copies of the project, and tp-3 gave SIGNOFF PASS. All three ran
 on one layout, and their figures are the sign-off command's. Run ci-18 is
 the test command on a fresh clone of 7dd559d with an empty home folder: 39
-of 39 steps in 13 min 55 s, its rows giving the flow's own figures of the
-derivative. Run signoff-16, ``make signoff SIGNOFF_FLAGS=--record`` on a
+of 39 steps in 13 min 55 s. Run signoff-16, ``make signoff SIGNOFF_FLAGS=--record`` on a
 fresh clone of 7dd559d beside the project, passed 58 of 58 steps in 48 min
 11 s with SIGNOFF PASS for all three configurations, left runs/signoff.csv
 unchanged, and rebuilt the final DEFs of releases 1.1 and 1.2 byte for byte
@@ -177,3 +179,15 @@ frozen outline as a goal (die area at most 21,171 um2): SIGNOFF PASS, 31
 passed, goals 3 of 3 with the die at 21,170 um2, in 6 min 59 s, with the
 figures of tp-3. Run classes-2 timed the same layout by class on tp-5's
 extraction, its slack 0.2 ps under sign-off's at the same endpoint.
+Runs ci-21 (39 of 39 steps in 15 min 12 s), signoff-18 (59 of 59 steps in
+48 min 46 s, the three configurations at SIGNOFF PASS, the final DEFs of
+all three byte for byte as before) and rel-5 (the derivative's release
+bars, SIGNOFF PASS with nothing open) checked fresh clones of 79f3932,
+release 1.3. Their rows give the derivative's figures.
+
+The test command builds the derivative through detailed placement only,
+so the rows of ci-18 to ci-21 give the flow's own figures of the release
+1.2 ECO layout, the last layout that it finishes, as read from the
+finish stage's summary in each clone. The rows of ci-18 to ci-20 first
+gave the derivative's final figures, which those runs did not build, and
+were corrected with this release.

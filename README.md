@@ -27,7 +27,7 @@ monitor, and the logic band below it. The derivative's layout is drawn in
 Each figure names its run in `runs/`, and the commit of each run is listed
 in `runs/runs.rst`. The three-pass figures are those of release 1.2 (run
 signoff-15 on c864b1a, the ECO layout), and the derivative's those of run
-tp-5 on c145cb1, both reproduced by run signoff-18 (below). Figures
+tp-5 on c145cb1, both reproduced by run signoff-18 on 79f3932 (Status). Figures
 through an SRAM are estimates, because the SRAM model is typical only.
 
 | Target | Limit | Three passes (1.2) | Two passes (1.3) | Runs |
@@ -71,8 +71,17 @@ netlist with its RTL, the hand-off views with the integration notes, the
 closure record by class, and `make signoff` from a clean checkout.
 `signoff lock` passes and `signoff/pending` is empty.
 
-Release 1.3 is recorded in `runs/release_1_3.rst`. Releases 1.0 (df435a6),
-1.1 (3498300) and 1.2 (c864b1a) stay tagged and buildable.
+Release 1.3 was built and checked on fresh clones of commit 79f3932:
+`make signoff SIGNOFF_FLAGS=--record` passed all 59 steps with **SIGNOFF
+PASS** for `meltwater`, `meltwater_eco1` and `meltwater_two_pass`, rebuilt
+the final DEFs of releases 1.1 and 1.2 byte for byte and the derivative's
+as before (run signoff-18, 48 min 46 s), left the record unchanged, and
+`signoff run signoff/meltwater_two_pass.toml --release` on that build gave
+**SIGNOFF PASS** with nothing open (run rel-5). The test command passed
+its 39 steps in 15 min 12 s (run ci-21). The tag `v1.3` stands on the
+commit that records these runs, which changes documents only. The record
+is `runs/release_1_3.rst`. Releases 1.0 (df435a6), 1.1 (3498300) and 1.2
+(c864b1a) stay tagged and buildable.
 
 Open:
 
