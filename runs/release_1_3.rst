@@ -12,7 +12,8 @@ frozen outline as a goal (die area at most 21,171 um2). The release was
 built and checked on fresh clones of commit 79f3932 with sign-off version
 1.6d, as listed below. The commits after it up to the tag ``v1.3`` change
 documents and records only (``git diff --stat 79f3932 v1.3`` lists
-``README.md``, ``doc/`` and ``runs/``), so the tagged commit builds the same
+``README.md``, ``doc/``, ``runs/`` and ``views/README.rst``, the views
+datasheet), so the tagged commit builds the same
 results.
 
 ==========  ============================================================  ==========  ================================================
