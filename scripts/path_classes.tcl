@@ -555,17 +555,21 @@ line ""
 # The D pins that hold cells serve, by the units at both ends of their
 # worst hold path at FF
 if {[dict exists $ends_by_class "D pin"]} {
-    set unit_pairs [dict create]
+    set served_pins {}
     foreach end [dict keys [dict get $ends_by_class "D pin"]] {
-        set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins [plain $end]] \
-                              -group_path_count 1] 0]
-        if {$path eq ""} {
-            dict incr unit_pairs "no timed path"
-            continue
-        }
+        lappend served_pins [get_pins [plain $end]]
+    }
+    set unit_pairs [dict create]
+    set timed 0
+    foreach path [find_timing_paths -path_delay min -corner fast -to $served_pins -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
         set start_unit [unit_of_pin [get_property $path startpoint]]
         set end_unit [unit_of_pin [get_property $path endpoint]]
         dict incr unit_pairs "$start_unit > $end_unit"
+        incr timed
+    }
+    if {$timed < [llength $served_pins]} {
+        dict set unit_pairs "no timed path" [expr {[llength $served_pins] - $timed}]
     }
     line "D pins served by hold cells, by the units of their worst hold path, FF"
     set shown 0
