@@ -104,6 +104,7 @@ ci-21       79f3932  test command        +42.9      0           +10.6  n/r      
 signoff-18  79f3932  whole sign-off      +51.1      0           +10.9  n/r       0      24,266 routed   release_1_3
 rel-5       79f3932  release bars        +51.1      0           +10.9  n/r       0      24,266 routed   release_1_3
 ci-22       c927ccd  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_3
+ci-23       5f44183  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_3
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -194,3 +195,6 @@ gave the derivative's final figures, which those runs did not build, and
 were corrected with this release.
 Run ci-22 is the test command on a fresh clone of c927ccd, where the tag
 ``v1.3`` stands: 39 of 39 steps in 13 min 37 s.
+Run ci-23 is the test command on a fresh clone of 5f44183, after the
+class report's D pin section moved to one path search (its report of the
+derivative byte-identical): 39 of 39 steps in 14 min 5 s.
