@@ -15,7 +15,8 @@ include scripts/checks.mk
 include tests/mutant95/mutant95_proof.mk
 include tests/mutant12/mutant12_proof.mk
 include eco/eco.mk
-# The copies that the ECO and the derivative build from leave this out.
+# The copies that the ECO and the derivative build from leave these out.
+-include spares/spares.mk
 -include two_pass/two_pass.mk
 
 SIGNOFF        ?= signoff

@@ -76,3 +76,30 @@ proc prefix_new_cells {names_before} {
     }
     return $renamed
 }
+
+# ======================================================================
+# Timing ends
+# ======================================================================
+
+# Unconstrained timing ends as the timer lists them, split into those
+# under the prefix given and the rest
+proc unconstrained_ends {prefix fix_prefix} {
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set listed {}
+    set other {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "Warning:*" $line]} {
+            continue
+        }
+        if {[string match $prefix* $line] && ![string match $fix_prefix* $line]} {
+            lappend listed $line
+        } else {
+            lappend other $line
+        }
+    }
+    if {[regexp {There are (\d+) unconstrained} $text - count] && $count != [llength $listed] + [llength $other]} {
+        error "the timer counts $count unconstrained ends and lists [expr {[llength $listed] + [llength $other]}]"
+    }
+    list $listed $other
+}

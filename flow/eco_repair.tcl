@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_repair.tcl   Hold and setup repair after the functional ECO
+# eco_repair.tcl   Hold and setup repair after an ECO or the spares
 # ----------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -74,12 +74,13 @@ if {$setup_ends + $hold_ends == 0} {
     set added [llength [prefix_new_cells $names_before]]
     set rerouted [unroute_changed $pins_before]
     global_connect
-    global_route -end_incremental -congestion_report_file $results_dir/5_5_congestion.rpt
+    global_route -end_incremental -congestion_report_file $results_dir/[file tail $stage_output]_congestion.rpt
     summary_line "repair cells added" $added
     summary_line "nets routed again" $rerouted
 
+    # The finish stage counts the router's violations from this report.
     set start [clock milliseconds]
-    detailed_route -output_drc $results_dir/5_5_route_drc.rpt -verbose 1
+    detailed_route -output_drc $results_dir/5_2_route_drc.rpt -verbose 1
     stage_time detailed_route $start
     check_placement -verbose
 
@@ -94,4 +95,4 @@ if {$setup_ends + $hold_ends == 0} {
     summary_line "hold ends below margin after" $hold_ends
 }
 
-timing_reports 5_5_eco_repair
+timing_reports [file tail $stage_output]

@@ -81,13 +81,18 @@ proc write_hold_ends {file limit} {
 }
 
 # Clock arrival at every register clock pin, by corner. The SRAMs and
-# the clock gates are left out.
+# the clock gates are left out, and so are spare flip-flops, whose gate
+# has its enable tied low and passes no clock in the timer.
 proc register_clock_arrivals {} {
     global sram_master
+    set spares [expr {[info exists ::env(SPARE_PREFIX)] ? "$::env(SPARE_PREFIX)*" : ""}]
     set arrivals {}
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         set master [get_property [$pin instance] ref_name]
         if {$master eq $sram_master || [string match ICG* $master]} {
+            continue
+        }
+        if {$spares ne "" && [string match $spares [get_full_name [$pin instance]]]} {
             continue
         }
         foreach corner {slow fast} {

@@ -48,6 +48,32 @@ proc layer_number {name} {
     return $number
 }
 
+# Spare cells go by name. Repair cells carry the spare prefix too but are
+# logic, so their own prefix is taken out first.
+set spare_name_prefix  [expr {[info exists ::env(CHECK_SPARE_PREFIX)] ? $::env(CHECK_SPARE_PREFIX) : ""}]
+set repair_name_prefix [expr {[info exists ::env(CHECK_SPARE_FIX_PREFIX)] ? $::env(CHECK_SPARE_FIX_PREFIX) : ""}]
+proc starts_with {prefix name} {
+    return [string equal -length [string length $prefix] $prefix $name]
+}
+proc is_spare {name} {
+    global spare_name_prefix repair_name_prefix
+    if {$spare_name_prefix eq "" || ![starts_with $spare_name_prefix $name]} {
+        return 0
+    }
+    return [expr {$repair_name_prefix eq "" || ![starts_with $repair_name_prefix $name]}]
+}
+proc tied_low {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ======================================================================
 # Outline and utilization
 # ======================================================================
@@ -298,8 +324,13 @@ proc loads_behind {net} {
 
 check scan-chains {
     set flops {}
+    set spare_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
+            if {[is_spare [$inst getName]]} {
+                incr spare_flops
+                continue
+            }
             dict set flops [$inst getName] 0
         }
     }
@@ -355,7 +386,16 @@ check scan-chains {
         lappend lengths [llength $order]
         dict set chains $chain $order
     }
-    set unchained [expr {[dict size $flops] - [dict size $traced]}]
+    set chained_spares 0
+    foreach name [dict keys $traced] {
+        if {[is_spare $name]} {
+            incr chained_spares
+        }
+    }
+    if {$chained_spares != 0} {
+        lappend problems "$chained_spares spare flip-flops on a chain"
+    }
+    set unchained [expr {[dict size $flops] - [dict size $traced] + $chained_spares}]
     if {$unchained != 0} {
         lappend problems "$unchained scan flip-flops in no chain"
     }
@@ -364,8 +404,9 @@ check scan-chains {
     if {$shortest == 0 || $longest > 1.1 * $shortest} {
         lappend problems "lengths $shortest to $longest differ by over 10 %"
     }
+    set spares [expr {$spare_name_prefix eq "" ? "" : ", $spare_flops spare flip-flops left out by prefix $spare_name_prefix"}]
     result scan-chains [expr {[llength $problems] == 0}] \
-        "[llength $lengths] chains of $shortest to $longest flip-flops, [llength $problems] problems [lrange $problems 0 2]"
+        "[llength $lengths] chains of $shortest to $longest flip-flops$spares, [llength $problems] problems [lrange $problems 0 2]"
 
     # The chain record must give the same order and inversions.
     if {[info exists ::env(CHECK_CHAINS)]} {
@@ -396,7 +437,7 @@ check scan-enable {
     set net [[$block findBTerm $scan_enable_port] getNet]
     foreach load [loads_behind $net] {
         lassign $load kind term inversions
-        if {$kind eq "pin" && [[$term getMTerm] getName] eq "SE"} {
+        if {$kind eq "pin" && [[$term getMTerm] getName] eq "SE" && ![is_spare [[$term getInst] getName]]} {
             incr enables
             if {$inversions % 2} {
                 incr inverted
@@ -404,14 +445,28 @@ check scan-enable {
         }
     }
     set expected 0
+    set tied 0
+    set untied {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] || [string match $clock_gate_pattern $master]} {
+            if {[is_spare [$inst getName]]} {
+                if {[tied_low [$inst findITerm SE]]} {
+                    incr tied
+                } else {
+                    lappend untied [$inst getName]
+                }
+                continue
+            }
             incr expected
         }
     }
-    result scan-enable [expr {$enables == $expected && $inverted == 0}] \
-        "$enables of $expected scan and gate enables on $scan_enable_port, $inverted inverted"
+    set detail "$enables of $expected scan and gate enables on $scan_enable_port, $inverted inverted"
+    if {$spare_name_prefix ne ""} {
+        append detail ", $tied spare enables tied, listed by prefix $spare_name_prefix," \
+            " [llength $untied] not tied low [lrange $untied 0 2]"
+    }
+    result scan-enable [expr {$enables == $expected && $inverted == 0 && [llength $untied] == 0}] $detail
 }
 
 # ======================================================================
@@ -467,6 +522,183 @@ check routing-layers {
     }
     result routing-layers [expr {[llength $problems] == 0}] \
         "signal $signal_layers, clock $clock_layers, [llength $problems] problems [lrange $problems 0 2]"
+}
+
+# ======================================================================
+# Spare cells
+# ======================================================================
+
+set group_masters {
+    ff0    SDFHx1_ASAP7_75t_L
+    ff1    SDFHx1_ASAP7_75t_L
+    gate   ICGx1_ASAP7_75t_L
+    nand0  NAND2x1_ASAP7_75t_L
+    nand1  NAND2x1_ASAP7_75t_L
+    nor0   NOR2x1_ASAP7_75t_L
+    nor1   NOR2x1_ASAP7_75t_L
+    aoi22  AOI22x1_ASAP7_75t_L
+    oai22  OAI22x1_ASAP7_75t_L
+    xor    XOR2x1_ASAP7_75t_L
+    inv0   INVx1_ASAP7_75t_L
+    inv1   INVx1_ASAP7_75t_L
+    buf    BUFx4_ASAP7_75t_L
+    dly0   BUFx2_ASAP7_75t_L
+    dly1   BUFx2_ASAP7_75t_L
+    tielo  TIELOx1_ASAP7_75t_L
+    tiehi  TIEHIx1_ASAP7_75t_L
+}
+set group_size [expr {[info exists ::env(CHECK_SPARE_GROUP_CELLS)] ? $::env(CHECK_SPARE_GROUP_CELLS) : 17}]
+set placed_states {PLACED LOCKED FIRM}
+set group_centres {}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+if {$spare_name_prefix ne ""} {
+    # A group is named after its grid cell (c05r1) and is complete with every
+    # cell of the list, each of its master and placed.
+    check spare-groups {
+        if {[dict size $group_masters] != $group_size} {
+            error "$group_size cells a group expected, the cell list has [dict size $group_masters]"
+        }
+        set groups {}
+        set unexpected {}
+        set spare_count 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![is_spare $name]} {
+                continue
+            }
+            incr spare_count
+            set suffix [string range $name [string length $spare_name_prefix] end]
+            if {![regexp {^(c[0-9]+r[0-9]+)_([a-z0-9]+)$} $suffix -> group cell] || ![dict exists $group_masters $cell]} {
+                lappend unexpected $name
+                continue
+            }
+            dict set groups $group $cell $inst
+        }
+        set problems {}
+        set complete 0
+        dict for {group members} $groups {
+            set faults {}
+            set sum_x 0.0
+            set sum_y 0.0
+            dict for {cell master} $group_masters {
+                if {![dict exists $members $cell]} {
+                    lappend faults "$cell absent"
+                    continue
+                }
+                set inst [dict get $members $cell]
+                if {[[$inst getMaster] getName] ne $master} {
+                    lappend faults "$cell is [[$inst getMaster] getName]"
+                }
+                if {[$inst getPlacementStatus] ni $placed_states} {
+                    lappend faults "$cell is [$inst getPlacementStatus]"
+                }
+                lassign [centre [$inst getBBox]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            if {[llength $faults] > 0} {
+                lappend problems "$group: [join $faults {, }]"
+                continue
+            }
+            incr complete
+            dict set group_centres $group [list [expr {$sum_x / $group_size}] [expr {$sum_y / $group_size}]]
+        }
+        set detail "$complete complete groups of $group_size cells, $spare_count spare cells"
+        append detail ", [llength $problems] incomplete groups, [llength $unexpected] unexpected names"
+        append detail " [lrange [concat $problems $unexpected] 0 2]"
+        result spare-groups [expr {$complete > 0 && [llength $problems] == 0 && [llength $unexpected] == 0}] $detail
+    }
+
+    # Manhattan distance from each placed logic cell to the centre of the
+    # nearest complete group
+    check spare-distance {
+        if {![info exists ::env(CHECK_SPARE_DISTANCE)]} {
+            error "CHECK_SPARE_DISTANCE is not set"
+        }
+        if {[dict size $group_centres] == 0} {
+            error "no complete spare group"
+        }
+        set limit $::env(CHECK_SPARE_DISTANCE)
+        set centres [dict values $group_centres]
+        set logic 0
+        set worst -1.0
+        set worst_cell ""
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            set master_name [$master getName]
+            if {[$master isBlock] || [string match FILLER* $master_name] || [string match TAPCELL* $master_name]
+                || [$inst getPlacementStatus] ni $placed_states || [is_spare [$inst getName]]} {
+                continue
+            }
+            incr logic
+            lassign [centre [$inst getBBox]] x y
+            set nearest Inf
+            foreach point $centres {
+                lassign $point group_x group_y
+                set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_cell [$inst getName]
+            }
+        }
+        set worst [microns $worst]
+        result spare-distance [expr {$worst <= $limit}] \
+            [format "%.1f um from %s to the nearest of %d groups, %d logic cells, limit %s um" \
+                $worst $worst_cell [llength $centres] $logic $limit]
+    }
+
+    # Keep-out box and SRAM channels are built again from the settings
+    # because blockages of an edited DEF may not survive. The blockages that
+    # the DEF does hold are checked as well.
+    check spare-blockage {
+        set halo [expr {round($macro_halo * $dbu)}]
+        set areas [list [list keep-out {*}$keepout]]
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            lappend areas [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend areas [list "halo of [$inst getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            }
+        }
+        foreach inst [ordered_srams $block] channel [sram_channels $sram_order] {
+            lassign $channel west east
+            set box [$inst getBBox]
+            set y0 [expr {[$box yMin] - $halo}]
+            set y1 [lindex $core_box 3]
+            lappend areas [list "channel of [$inst getName]" [expr {[$box xMin] - round($west * $dbu)}] $y0 [$box xMin] $y1]
+            lappend areas [list "channel of [$inst getName]" [$box xMax] $y0 [expr {[$box xMax] + round($east * $dbu)}] $y1]
+        }
+        set spare_count 0
+        set blocked {}
+        foreach inst [$block getInsts] {
+            if {![is_spare [$inst getName]]} {
+                continue
+            }
+            incr spare_count
+            set box [$inst getBBox]
+            foreach area $areas {
+                lassign $area what x0 y0 x1 y1
+                if {$x1 > $x0 && [overlaps [list $x0 $y0 $x1 $y1] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    lappend blocked "[$inst getName] in $what"
+                    break
+                }
+            }
+        }
+        result spare-blockage [expr {[llength $blocked] == 0}] \
+            "[llength $blocked] of $spare_count spare cells on a blockage, macro or halo [lrange $blocked 0 2]"
+    }
 }
 
 puts "[expr {$failures == 0 ? "Floorplan check passed" : "Floorplan check failed: $failures"}]"
