@@ -292,8 +292,8 @@ set spare_insts {}
 set gates {}
 set enables {}
 foreach {group places} $groups {
-    set tie_net(lo) [odb::dbNet_create $block "${spare_prefix}${group}_tielo"]
-    set tie_net(hi) [odb::dbNet_create $block "${spare_prefix}${group}_tiehi"]
+    set tie_net(lo) [odb::dbNet_create $block "${spare_prefix}${group}_low"]
+    set tie_net(hi) [odb::dbNet_create $block "${spare_prefix}${group}_high"]
     set cells {}
     foreach {name master_name tie} $spare_cells {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "${spare_prefix}${group}_$name"]

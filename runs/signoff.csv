@@ -27,6 +27,20 @@ meltwater_eco1,setup_slack_ns,0.048657
 meltwater_eco1,synth_cells,28361
 meltwater_eco1,timed_endpoints,49866
 meltwater_eco1,wire_length_um,301133
+meltwater_spares,bench_latency_margin_beats,41
+meltwater_spares,bench_quad_rate_pct,100
+meltwater_spares,cell_area_um2,6152.48
+meltwater_spares,core_area_um2,32439.2
+meltwater_spares,die_area_um2,34047.7
+meltwater_spares,excepted_endpoints,0
+meltwater_spares,exceptions,1
+meltwater_spares,hold_slack_ns,0.009804
+meltwater_spares,period_ns,0.941
+meltwater_spares,power_mw,55.4956
+meltwater_spares,setup_slack_ns,0.048663
+meltwater_spares,synth_cells,28361
+meltwater_spares,timed_endpoints,49866
+meltwater_spares,wire_length_um,302400
 meltwater_two_pass,bench_latency_margin_beats,46
 meltwater_two_pass,bench_quad_rate_pct,100
 meltwater_two_pass,cell_area_um2,4191.75

@@ -51,15 +51,16 @@ reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the inter
 # ======================================================================
 
 # spare_* are the spare groups, tied and with open outputs, whose two
-# flip-flops hang on a spare clock gate that taps the built tree.
-# spare_fix_* are cells that mend what the new wiring breaks. FILLER_*
-# are fill cells, removed before the spares are placed and placed again
-# after routing.
+# flip-flops hang on a spare clock gate that taps the built tree, and the
+# cells named spare_fix_* that mend what the new wiring breaks. Fill is
+# removed before the spares are placed and placed again after routing;
+# the check leaves fill out, and an except entry for it fails as one that
+# matches no change, so it has none.
 [frozen]
 start  = "build/eco1/flow/final.def"
 keep   = ["placement", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare_* are the added spare groups and spare_fix_* the repair cells of their wiring (both under spare_*); FILLER_* are fill cells, which leave before the spares are placed and fill the free sites again at the end"
+except = ["spare_*"]
+reason = "spare_* are the added spare groups and, under spare_fix_*, the repair cells of their wiring; no other cell of release 1.2 may change"
 
 [[goal]]
 figure = "cells_moved"

@@ -141,11 +141,13 @@ spare-clock-figures: spare-layout
 	@$(SPARE_MAKE) clock-figures
 	@$(MAKE) --no-print-directory spare-tap-figures
 
-# The shift testbench reads its chain record from the build folder it is
-# given, and runs in the ECO's copy of the sources.
+# The shift testbench reads its chain record from the build folder of the
+# tree it runs in, so it runs in the ECO's copy, whose record the spare
+# layout keeps.
 spare-scan-shift: spare-layout eco-source $(SPARE_FLOW)/scan_chains.txt
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) scan-shift BUILD_DIR=$(abspath $(SPARE_DIR)) \
-	    SCAN_SIM_NETLIST=$(abspath $(SPARE_FLOW)/final.v)
+	@mkdir -p $(ECO_SRC)/build/flow
+	cp $(SPARE_FLOW)/scan_chains.txt $(ECO_SRC)/build/flow/scan_chains.txt
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) scan-shift SCAN_SIM_NETLIST=$(abspath $(SPARE_FLOW)/final.v)
 
 # Unconstrained ends in the functional mode, spares listed by prefix. The
 # fault run frees the clock pin of a release 1.2 register and must fail.
@@ -167,3 +169,40 @@ spare-unconstrained-fault: spare-layout
 	    [ $$status -ne 0 ] && grep -q '^FAIL' $(SPARE_FLOW)/unconstrained_fault.log \
 	        && grep -q 'across_sum\[9\]' $(SPARE_FLOW)/unconstrained_fault.log \
 	        && echo "fault seen: the check fails on a register with its clock freed"
+
+# The floorplan check must fail on a whole group deleted (distance), a
+# cell of a group deleted and a spare in the keep-out.
+SPARE_FAULT_DIR := $(SPARE_DIR)/floorplan_faults
+
+.PHONY: spare-floorplan-faults
+spare-floorplan-faults: spare-layout $(SPARE_FLOW)/scan_chains.txt spares/faults/floorplan_faults.py
+	$(PYTHON) spares/faults/floorplan_faults.py --def $(SPARE_FLOW)/final.def --group c10r1 --cell spare_c05r1_xor \
+	    --moved spare_c01r1_nand0 --at "90396 75330" --out $(SPARE_FAULT_DIR)
+	@failed=0; \
+	for fault in group_deleted:spare-distance cell_deleted:spare-groups in_keepout:spare-blockage; do \
+	    name=$${fault%%:*}; check=$${fault##*:}; log=$(SPARE_FAULT_DIR)/$$name.log; \
+	    $(SPARE_MAKE) check-floorplan CHECK_DEF=$(SPARE_FAULT_DIR)/$$name.def CHECK_CHAINS=$(SPARE_FLOW)/scan_chains.txt \
+	        $(SPARE_CHECKS) > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL  $$check " $$log; then \
+	        echo "fault $$name: $$(grep "^FAIL  $$check " $$log | tr -s ' ')"; \
+	    else \
+	        echo "FAULT NOT SEEN: $$name (exit $$status, $$log)"; failed=1; \
+	    fi; \
+	done; exit $$failed
+
+# ======================================================================
+# Sign-off and picture
+# ======================================================================
+
+SPARE_SIGNOFF_CONFIG := signoff/meltwater_spares.toml
+
+.PHONY: spare-signoff-run spare-picture
+spare-signoff-run: spare-views
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/spares_full $(SIGNOFF_FLAGS)
+
+# The spare layout's placement with the spare groups marked
+SPARE_PICTURE := doc/images/spares_1_4.png
+
+spare-picture: spare-layout flow/eco_picture.py
+	$(PYTHON) flow/eco_picture.py --def $(SPARE_FLOW)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
+	    --prefix $(SPARE_PREFIX) --fill FILLER --fill TAPCELL --out $(SPARE_PICTURE)
