@@ -93,11 +93,11 @@ test:
 signoff:
 	scripts/run_tests.sh signoff
 
-# The hand-off views of the three configurations: release 1.1, the
-# release 1.2 ECO and the two-pass derivative, each with its GDS, netlist
-# and parasitics
+# The hand-off views of the four configurations: release 1.1, the
+# release 1.2 ECO, the release 1.4 spare revision and the two-pass
+# derivative, each with its GDS, netlist and parasitics
 .PHONY: all
-all: views eco-views two-pass-views
+all: views eco-views spare-views two-pass-views
 
 .PHONY: clean
 clean:
