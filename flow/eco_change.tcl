@@ -401,26 +401,7 @@ proc gate_arrival {gate corner} {
     mean $times
 }
 
-# Nets of the free register tree, reached from the clock port through
-# buffers alone. Nets behind a clock gate carry its enable, and the SRAM
-# branch holds the SRAM lead, so neither is tapped.
-set tree_nets {}
-set pending [list [[$block findBTerm $clock_pin] getNet]]
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-                && ![string match clkbuf_sram_* [$inst getName]]} {
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-                lappend tree_nets [$output getNet]
-            }
-        }
-    }
-}
+set tree_nets [free_tree_nets]
 summary_line "free register tree nets" [llength $tree_nets]
 
 proc sink_distance {net x y} {

@@ -103,3 +103,32 @@ proc unconstrained_ends {prefix fix_prefix} {
     }
     list $listed $other
 }
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Nets of the free register tree, reached from the clock port through
+# buffers alone. Nets behind a clock gate carry its enable and the SRAM
+# branch holds the SRAM lead, so neither is tapped.
+proc free_tree_nets {} {
+    global block clock_pin
+    set tree_nets {}
+    set pending [list [[$block findBTerm $clock_pin] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                    && ![string match clkbuf_sram_* [$inst getName]]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                    lappend tree_nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $tree_nets
+}

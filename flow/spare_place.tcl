@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] settings_spares.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] spare_procs.tcl]
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -336,88 +337,8 @@ summary_line "spare cells" [llength $spare_insts]
 # Clock taps
 # ======================================================================
 
-# Nets of the free register tree, reached from the clock port through
-# buffers alone. Nets behind a clock gate carry its enable and the SRAM
-# branch holds the SRAM lead, so neither is tapped.
-set tree_nets {}
-set pending [list [[$block findBTerm $clock_pin] getNet]]
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-                && ![string match clkbuf_sram_* [$inst getName]]} {
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-                lappend tree_nets [$output getNet]
-            }
-        }
-    }
-}
+set tree_nets [free_tree_nets]
 summary_line "free register tree nets" [llength $tree_nets]
-
-proc sink_distance {net x y} {
-    set best 1e18
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            set best [expr {min($best, abs([$box xCenter] - $x) + abs([$box yCenter] - $y))}]
-        }
-    }
-    return $best
-}
-
-# Data pins of the existing registers clocked from a net, through the
-# tree's buffers and gates
-proc ends_below {net} {
-    global spare_prefix
-    set ends {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match $spare_prefix* [$inst getName]]} {
-                continue
-            }
-            set master [$inst getMaster]
-            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                foreach data [$inst getITerms] {
-                    if {[$data isInputSignal] && [[$data getMTerm] getName] ni {CLK clk}} {
-                        lappend ends "[$inst getName]/[[$data getMTerm] getName]"
-                    }
-                }
-            } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
-                lappend pending [[$inst getFirstOutput] getNet]
-            }
-        }
-    }
-    return $ends
-}
-
-# Worst hold slack at FF and setup slack at SS over the given ends
-proc worst_ends {ends} {
-    set pins [get_pins -quiet $ends]
-    if {[llength $pins] == 0} {
-        return {1e6 1e6}
-    }
-    set result {}
-    foreach {delay corner} {min fast max slow} {
-        set worst 1e6
-        foreach path [find_timing_paths -path_delay $delay -corner $corner -to $pins \
-                          -group_path_count 1 -endpoint_path_count 1] {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
-        lappend result $worst
-    }
-    return $result
-}
 
 # Arrival at a gate's flip-flops, by corner
 proc gate_arrival {gate corner} {

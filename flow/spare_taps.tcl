@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] settings_spares.tcl]
+source [file join [file dirname [info script]] spare_procs.tcl]
 set block [ord::get_db_block]
 
 # A gate with its enable tied low passes no clock in the timer, so the
@@ -31,51 +32,6 @@ proc figure_line {text} {
 # ======================================================================
 # Existing ends on each tapped net
 # ======================================================================
-
-# Data pins of the registers clocked from a net through the tree, spares
-# and repair cells aside
-proc ends_below {net} {
-    global spare_prefix
-    set ends {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match $spare_prefix* [$inst getName]]} {
-                continue
-            }
-            set master [$inst getMaster]
-            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                foreach data [$inst getITerms] {
-                    if {[$data isInputSignal] && [[$data getMTerm] getName] ni {CLK clk}} {
-                        lappend ends "[$inst getName]/[[$data getMTerm] getName]"
-                    }
-                }
-            } elseif {[$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
-                lappend pending [[$inst getFirstOutput] getNet]
-            }
-        }
-    }
-    return $ends
-}
-
-proc worst_ends {ends} {
-    set result {}
-    foreach {delay corner} {min fast max slow} {
-        set worst 1e6
-        foreach path [find_timing_paths -path_delay $delay -corner $corner -to [get_pins $ends] \
-                          -group_path_count 1 -endpoint_path_count 1] {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
-        lappend result $worst
-    }
-    return $result
-}
 
 # The stage's tap record gives each group's net and the slack of that
 # net's ends on the release 1.2 extraction.

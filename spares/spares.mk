@@ -8,7 +8,7 @@ SPARE_DIR     := $(BUILD_DIR)/spares
 SPARE_FLOW    := $(SPARE_DIR)/flow
 SPARE_PREFIX  := spare_
 SPARE_FIX     := spare_fix_
-SPARE_COMMON  := $(ECO_COMMON) flow/settings_spares.tcl
+SPARE_COMMON  := $(ECO_COMMON) flow/settings_spares.tcl flow/spare_procs.tcl
 
 # ======================================================================
 # Stages on the release 1.2 database
