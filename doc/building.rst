@@ -4,11 +4,13 @@ Meltwater-IBP build, test and sign-off
 
 Every result of the project is built by make from committed files into
 ``build/``, which should be a link to a folder with room (the layout
-databases of the three configurations take a few gigabytes). The
+databases of the four configurations take a few gigabytes). The
 configurations are release 1.1 (three passes, the committed sources),
 release 1.2 (the output range, an ECO on release 1.1 built from
-``eco/release_1_2.patch``) and the two-pass derivative of release 1.3
-(``two_pass/two_pass.patch`` on the release 1.2 copy). The tools are
+``eco/release_1_2.patch``), the two-pass derivative of release 1.3
+(``two_pass/two_pass.patch`` on the release 1.2 copy) and the spare-cell
+revision of release 1.4 (stages on the final database of release 1.2,
+with the rules in ``spares/spares.mk``). The tools are
 listed in the tools notes (``tools/README.rst``), with the step that each
 one runs. The sign-off command ``signoff`` is installed on the machine.
 
@@ -20,7 +22,7 @@ The targets that build and judge the whole design are listed below.
 ===================  ==========================================================
 Target               Result
 ===================  ==========================================================
-``make``             the hand-off views of the three configurations, each with
+``make``             the hand-off views of the four configurations, each with
                      its GDS, routed netlist and parasitics
 ``make test``        the test command (section 2), run by CI through
                      ``.ci/run``
@@ -33,7 +35,8 @@ Target               Result
 
 ``make test`` runs the steps below in order, prints one line a step and
 closes with the counts of passed and failed steps. It took 13 to 15
-minutes on 15 cores (runs ci-18 to ci-21).
+minutes on 15 cores (runs ci-18 to ci-23) before the spare steps were
+added, which take about five minutes more.
 
 ==========================  ===================================================================
 Configuration               Steps
@@ -56,6 +59,9 @@ release 1.2                 the model and cases of the patched copy; the sign-of
                             ECO stages to GDS; equivalence of the ECO netlist with the patched
                             RTL; the tap, floorplan, stage share and scan shift checks of the
                             ECO layout
+release 1.4                 the spare stages on the release 1.2 database to GDS; the floorplan
+                            check of the spare layout and its three planted faults; the
+                            unconstrained-end check and its planted fault; the tap figures
 two-pass derivative         the model and cases of its copy; the lock, design, bench and
                             mutation checks of its configuration; its layout through detailed
                             placement; equivalence of its placed netlist with its RTL; its
@@ -73,10 +79,42 @@ and FF), the clock figures with the SRAM clock window, the report of paths
 and hold cells by class and the report of hold slack lost after the routed
 repair. For release 1.2 it applies the ECO, proves the ECO netlist equal
 to the patched RTL, runs ``signoff run signoff/meltwater_eco1.toml`` and
-every own check on the ECO layout. For the derivative it builds the layout
-to GDS and views, proves its netlist equal to its RTL, runs ``signoff run
+every own check on the ECO layout. For release 1.4 it runs the spare
+stages to GDS and views, proves the spare netlist equal to the release 1.2
+RTL, runs ``signoff run signoff/meltwater_spares.toml`` and every own check
+on the spare layout. For the derivative it builds the layout to GDS and
+views, proves its netlist equal to its RTL, runs ``signoff run
 signoff/meltwater_two_pass.toml``, every own check on its layout and the
-proofs of its equal mutants. It took about 50 minutes on 15 cores.
+proofs of its equal mutants. It took about 50 minutes on 15 cores before
+the spare steps were added (run signoff-18), and the spare sign-off run
+alone takes about 9 minutes.
+
+The release 1.4 steps of ``make signoff`` are listed below in order.
+
+==========================  ===================================================================
+Step                        Result
+==========================  ===================================================================
+spare-layout                the spare stages on the final database of release 1.2, fill and
+                            the GDS
+spare-views                 the views and their checks
+spare-equivalence           the final spare netlist against the release 1.2 RTL
+spare-sign-off              the whole sign-off run of ``meltwater_spares``
+spare-floorplan             the floorplan check with the spare groups, their distance and
+                            blockages, scan chains and enables by prefix
+spare-floorplan-faults      the same check on three damaged copies, each of which must fail
+spare-cells-placed,         the SLVT and fanout check of the placed and of the final layout
+spare-cells-final
+spare-stage-share,          the stage share check of the placed and of the final layout
+spare-share-final
+spare-clock-figures         the clock figures and the tap figures
+spare-unconstrained         the unconstrained-end check, spares listed by prefix
+spare-unconstrained-fault   the same check with a register's clock pin freed, which must fail
+spare-scan-shift            the scan shift simulation of the spare netlist with the chain list
+                            of release 1.2
+==========================  ===================================================================
+
+The revision changes no RTL, so the four-state, test enable, SRAM order
+and latency checks of release 1.2 stand for it and are not run again.
 
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` after
 a change that moves the main figures. ``signoff run NAME.toml --release``
@@ -109,7 +147,9 @@ Target                                      Result
 ``report-classes``, ``report-hold-loss``    paths and hold cells by class; hold slack lost
                                             after the routed repair
 ``pin-order``                               the pin places of release 1.0 written again from
-                                            its tag
+                                            its commit df435a6, which the target reads
+                                            by the tag ``v1.0``, so the tag must be
+                                            fetched into a fresh clone first
 ``mutant-95``, ``mutant-95-proof``          the proof of mutant 95
 ``signoff-front``, ``signoff-mutants``,     parts of the sign-off run, each into a folder of
 ``signoff-coverage``, ``signoff-rebuilt``,  its own
@@ -174,4 +214,32 @@ Target                                      Result
 ``two-pass-signoff-coverage``,
 ``two-pass-early``,
 ``two-pass-signoff-run``
+==========================================  ====================================================
+
+The spare revision's targets, in ``spares/spares.mk``, are listed below.
+They start from the final database of release 1.2 and build it first
+when needed.
+
+==========================================  ====================================================
+Target                                      Result
+==========================================  ====================================================
+``spare-place``                             the spare groups placed, tied and clocked, and their
+                                            wiring routed
+``spare-layout``, ``spare-final``           the repair and finish stages, and the GDS
+``spare-views``                             the views in ``build/spares/views``
+``spare-equivalence``                       the final spare netlist against the release 1.2 RTL
+``spare-picture``                           the picture of the spare groups on the layout
+``spare-tap-figures``                       the slack of the existing ends of every tapped net
+                                            and the spare flip-flops' clock arrival
+``spare-check-floorplan``,                  own checks of the spare layout
+``spare-check-cells-placed``,
+``spare-check-cells-final``,
+``spare-stage-share``,
+``spare-stage-share-final``,
+``spare-clock-figures``,
+``spare-unconstrained``,
+``spare-scan-shift``
+``spare-floorplan-faults``,                 the planted faults of the floorplan check and of
+``spare-unconstrained-fault``               the unconstrained-end check
+``spare-signoff-run``                       the whole sign-off run of the revision
 ==========================================  ====================================================

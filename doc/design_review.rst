@@ -8,8 +8,9 @@ recomputed its budgets and reported only faults they could show. A later
 review of the plan added four cases, and the specification changes the plan in
 five places, each with its own failing case. Section 4 holds the findings on
 the power and area recovery of release 1.1, section 5 those on the output
-range of release 1.2 and section 6 those on the two-pass derivative of
-release 1.3. The results are kept below.
+range of release 1.2, section 6 those on the two-pass derivative of
+release 1.3 and section 7 those on the spare cells of release 1.4. The
+results are kept below.
 
 Severity is high where the block would not work or would miss a requirement,
 and medium where the fault would cost rework. A cover is a testbench run,
@@ -494,3 +495,99 @@ and R28 by the RTL's check of that derivation.
        (specification, section 13.3).
      - the derivative's bench runs, which failed on the first schedule,
        and the SRAM order check on every run
+
+7 Review of the spare-cell revision
+===================================
+
+Release 1.4 places spare cells on the final layout of release 1.2, for
+later changes made in metal only (specification, section 14). The findings
+on that change are listed below with the test or run that covers each. R29
+to R31 were found on the plan, R32 in the layout's own reading of release
+1.2 and R33 in the first spare runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R29
+     - A later change makes a spare flip-flop a register bit and links it
+       into a scan chain by wiring, from the Q of a chain flip-flop to the
+       spare's SI and from the spare's Q to the next SI. The spare is
+       clocked by its own gate, so both links cross clock branches, the
+       case of R17 that left scan links at -12.5 ps at FF without hold
+       cells. A metal-only change cannot add a hold cell, and the group's
+       buffer and inverters are needed for drive and polarity.
+     - medium
+     - Every group holds two tied delay cells, the ``BUFx2`` of the hold
+       repair, which makes 17 cells a group (specification, section
+       14.2).
+     - the spare cells by kind in the revision's record, and the floorplan
+       check's group item, which fails on a group with a cell deleted
+   * - R30
+     - A spare gate taps a tree net above some leaf buffers, whose leaves
+       then arrive a few ps later. A hold end of release 1.2 captured on
+       that branch holds about 10 ps at FF and can fall below the margin.
+       A repair that resizes a cell of release 1.2 changes a kept cell,
+       while the revision keeps the base of release 1.2 as it was.
+     - medium
+     - The tap is scored on the hold and setup of the existing ends on the
+       tapped net as well as on the spare flip-flops. Repair adds only
+       buffers or delay cells named ``spare_fix_*``, at most 100 and only
+       where no better tap serves, and no cell of release 1.2 is moved,
+       resized or removed (specification, sections 14.4 and 14.6).
+     - the tap figures check, with the hold of every tapped net's ends
+       before and after; the frozen check of ``meltwater_spares`` with 0
+       cells moved and resized (run spare-3); hold at FF in both modes at
+       sign-off (run spare-2)
+   * - R31
+     - The plan's group table summed to 15 cells, not about 12, so 33
+       groups gave about 500 cells, not 400. Groups in the five pin
+       channels would add about 20 groups, 2.5% of the cells in all, and a
+       group at the top of a channel has no leaf near it, so its tap runs
+       about 70 um around the keep-out's blockage and adds about 14 fF to a
+       tree net.
+     - low
+     - 17 cells a group with R29, groups only where release 1.2 places
+       logic, 1% to 2.5% of the cells, and the distance measured from
+       placed logic cells (specification, section 14.3).
+     - the floorplan check's distance item, which fails with a group
+       deleted, and the spare count in the revision's record
+   * - R32
+     - The plan put groups in the logic band alone and expected the column
+       above the keep-out to hold no logic. Release 1.2 places about 3,200
+       logic cells there, between SRAMs 2 and 3, above and beside the
+       keep-out (3,170 in rows 3 to 6 of grid columns 3 to 5). With the 33
+       groups of the band alone, those cells lie up to about 100 um from a
+       group, against the limit of 22 um.
+     - medium
+     - A grid point is used wherever its grid cell holds logic of release
+       1.2. That gives 45 groups and 765 cells, 2.30% of the 33,218 cells
+       of release 1.2, still within 1% to 2.5%, and the points over the
+       SRAMs and the keep-out move into the column's rows (specification,
+       section 14.3).
+     - the floorplan check's distance item on the final layout (20.6 um),
+       and its group item (45 groups complete)
+   * - R33
+     - The first spare runs chose the taps on placement estimates with no
+       term for the wire to the net. The estimate prices the new wire low,
+       and a tap chosen that way added up to 11 fF of wire to a leaf net
+       and moved the clock of 100 registers by 10 ps at SS. With the wire
+       term, two hold ends on input ports still fell to 8.5 ps at FF on
+       the routed layout, under the margin of 10 ps. Their capture clock
+       lies under ``clknet_leaf_17_clk``, which the gates of c00r0 and
+       c01r0 tap, and came 4.4 ps later. The port budget's reference
+       register also changed, which moved the input launch 3.7 ps
+       earlier.
+     - medium
+     - The tap score counts 3 per um from the gate to the net's nearest
+       sink and 30 for each spare gate already on the net (specification,
+       section 14.4). The two ends are repaired with
+       ``spare_fix_hold6868`` and ``spare_fix_hold6869``.
+     - the tap figures check and the repair cells in the revision's
+       record; a search for a better tap of those gates on the routed
+       layout (listed miss)

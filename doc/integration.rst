@@ -493,3 +493,169 @@ Static IR drop, ``VDD``    0.82%                                         0.68%
 Scan chains                1,159 or 1,160 flip-flops,                    762 or 763 flip-flops, chains 3
                            chain 0 inverting                             and 7 inverting
 =========================  ============================================  ============================================================
+
+13 Spare-cell revision (release 1.4)
+====================================
+
+Release 1.4 is release 1.2 with spare cells placed across its logic, so
+that a later change of the metal layers alone can mend or extend the
+logic. It is a revision of all layers, and the metal-only change that uses
+the spares will be a release of its own. The function, ports, registers
+and latency are those of release 1.2, and every placed cell of release 1.2
+keeps its place and its master. The cells added are 765 spares in 45
+groups of 17 and two hold buffers on input paths whose capture clock the
+spare gates moved. The contents of a group, its ties and the grid of the
+groups are given in the Meltwater-IBP specification, section 14. The
+two-pass derivative has no spares.
+
+Sections 1 to 11 hold for the revision except where this section gives
+its own figures. Layout figures are read from the spare layout (run
+spare-1), and slack, power and IR drop from its sign-off run spare-2, both
+at commit cbd3677.
+
+13.1 Views
+----------
+
+The footprint does not change. The outline, pins, obstructions, pin order
+and latency are those of release 1.2, so the chip's floorplan, its
+connections to the block and its stream timing in beats stay as they are.
+The chip takes a new GDS, netlist, SPEF, Liberty pair and SDC. The views
+are compared with those of release 1.2 below.
+
+=================  ============================================================
+View               Release 1.4 against release 1.2
+=================  ============================================================
+GDS                new, with the spare cells and their wiring
+LEF                byte-equal
+Liberty, SS        new, written from the spare layout
+Liberty, FF        new, written from the spare layout
+Netlist            new, 33,993 instances (767 more)
+SPEF               new
+SDC                new, with another port reference register (section 13.2)
+                   and every other line equal
+Pin order          byte-equal
+Latency            byte-equal, 4,903 beats
+=================  ============================================================
+
+The Meltwater hand-off views, section 7, give the files and their checks.
+
+13.2 Clock and port timing
+--------------------------
+
+The clock gate of each spare group taps a leaf net of the register tree,
+45 gates on 30 leaf nets, and its enable and test enable are tied low.
+The gates pass no clock in either mode, so the 90 spare flip-flops hold
+still. The added clock pins load the tapped leaves. The figures below are
+measured from the ``clk`` pin on the final layout with its own extraction
+(``make spare-clock-figures``), in ps, beside those of release 1.2 from
+section 1.
+
+=============================================  ==========  ==========  ==========  ==========
+Figure                                         SS, 1.4     FF, 1.4     SS, 1.2     FF, 1.2
+=============================================  ==========  ==========  ==========  ==========
+Insertion delay, minimum                       253.1       143.2       253.1       143.2
+Insertion delay, mean                          268.2       154.6       267.5       154.2
+Insertion delay, maximum                       277.9       160.6       274.7       160.6
+Register spread (maximum less minimum)         24.8        17.4        21.6        17.4
+Worst setup skew of a timed pair               153.7       80.5        148.4       80.5
+Worst hold skew of a timed pair                -148.0      -79.4       -148.0      -79.4
+SRAM clock pins against the register mean      -113.0 to   -58.3 to    -112.3 to   -57.9 to
+                                               -102.0      -47.0       -101.3      -46.6
+Spare flip-flops, once their gate is enabled   256.5 to    147.2 to    none        none
+                                               274.0       157.9
+=============================================  ==========  ==========  ==========  ==========
+
+The latest register at SS comes 3.2 ps later than in release 1.2, and the
+mean moved by 0.7 ps. The SRAM clock pins keep their arrival and stay
+inside the window of the Meltwater-IBP specification, section 9.1. The
+spare flip-flops would be clocked inside the register spread at both
+corners.
+
+The port budgets of section 2 hold with the same external delays,
+uncertainties, driving cell and load. The delays count from the clock pin
+of ``g_pass[1].u_correction_pass.gains[239]``, the register nearest the
+mean at SS on this layout, so the chip clocks the neighbouring registers
+at 268.2 ps at SS. This register is the only change in the SDC.
+
+13.3 Timing and power
+---------------------
+
+The sign-off figures of the revision are listed below beside those of
+release 1.2 (run signoff-15). The Liberty figures are those of the views'
+own checks. Power and IR drop rest on the SRAM estimate of section 4.
+
+=============================================  ======================  ======================
+Figure                                         Release 1.4             Release 1.2
+=============================================  ======================  ======================
+Setup slack at SS, both modes                  +48.7 ps                +48.7 ps
+Hold slack at FF, both modes                   +9.8 ps                 +10.5 ps
+Liberty minimum period, SS and FF              898.11 and 521.83 ps    898.12 and 521.76 ps
+``clk`` to ``m_axis_tvalid``, SS, late         459.03 ps               458.97 ps
+``clk`` to ``m_axis_tvalid``, FF, late         248.10 ps               248.07 ps
+Standard-cell area                             6,152.5 um\ :sup:`2`    6,052.0 um\ :sup:`2`
+Power in the workload, TT                      55.50 mW                55.37 mW
+Logic power (all less the SRAMs)               18.62 mW                18.49 mW
+Static IR drop, ``VDD``                        0.82% (5.72 mV)         0.82%
+Static IR drop, ``VSS``                        0.67% (4.7 mV)          0.67%
+=============================================  ======================  ======================
+
+The worst hold end at FF is a scan input in the configuration unit
+(``u_config.gains[698]``), 0.7 ps below release 1.2. The 9.8 ps still
+cover the 4 to 6 ps by which flat timing at the top can read the block's
+hold worse than the block alone (section 5). The IR drop is unchanged, so
+the chip's grid keeps the allowance of section 4.
+
+13.4 Scan
+---------
+
+The eight chains of release 1.2 are unchanged, and the chain list of the
+revision equals that of release 1.2. The spare flip-flops are on no
+chain, and their scan input and scan enable are tied low, as is the test
+enable of every spare gate, so ``scan_en`` opens no spare gate. The scan
+shift simulation of the revision's final netlist shifted 2,226 bits
+through all eight chains with none wrong.
+
+13.5 Using the spares
+---------------------
+
+The spare cells and their tie and clock nets carry the names given in
+the Meltwater-IBP specification, section 14.2, such as
+``spare_c04r1_nand0`` and the tie net ``spare_c04r1_low``. Every spare
+output but the gated clock of the two flip-flops is open. Every placed
+logic cell lies within 20.6 um (Manhattan) of the centre of a group.
+
+A metal-only change may touch the layers listed below and no other.
+
+===========================================  ==========================================
+Layers                                       In a metal-only change
+===========================================  ==========================================
+M1 to M7 and the vias between them           signal wiring may change
+M8, M9 and their vias                        unchanged (power grid)
+Pins                                         unchanged
+Base layers (wells, diffusion, gate, cuts    unchanged
+below M1, threshold implants)
+===========================================  ==========================================
+
+The change uses only the cells of the spare groups, the tie cells
+included, and adds no cell, because every free site holds fill. It
+connects the spares by wiring in the steps below.
+
+#. A spare input is taken off its tie by cutting the input's branch of
+   the group's tie net and joining the input to the new net. The tie cell
+   keeps its other loads, and inputs that the new logic leaves unused
+   stay tied.
+#. A spare output is wired to its loads.
+#. A spare flip-flop is clocked by its group's gate. The gate's enable is
+   cut from ``spare_<group>_low`` and driven by the new enable logic. Its
+   test enable is cut from the same net and joined to ``scan_en``, so that
+   the gate opens in the scan mode as every other gate does (section 11).
+#. A spare flip-flop joins a scan chain by wiring. Its scan input is cut
+   from the tie and joined to the output of the chain's previous
+   flip-flop, its output to the next flip-flop's scan input, and its scan
+   enable to ``scan_en``. Where the link crosses from one clock branch to another, the group's
+   delay cells (``dly0``, ``dly1``) are put in the link for hold
+   (finding R29 of the Meltwater-IBP design review, section 7). The chain
+   list is then written again.
+
+The metal-only change is signed off as a release of its own, with new
+views.

@@ -1334,3 +1334,276 @@ and 4 moved into a wrapper of its own,     of the two requesters written four ti
 ``mw_shared_sram`` (the macros become      the netlist has the same cells and the
 ``...u_sram.u_macro``)                     layout the same figures (run tp-4)
 =========================================  ==========================================
+
+14 Release 1.4: spare cells
+===========================
+
+Release 1.4 is release 1.2 with spare cells placed across its logic, so
+that later changes of function can be made in metal only. It is a revision
+of all layers. The function, ports, pin order, outline, LEF and latency are
+those of release 1.2, and every placed cell of release 1.2 keeps its place
+and master. A metal-only change that uses the spares is a release of its
+own. The two-pass derivative gets no spares.
+
+14.1 Method
+-----------
+
+The revision is a scripted stage on the final database of release 1.2,
+which make rebuilds from committed files, in the manner of the ECO of
+section 12.2. The stages run in the order below.
+
+#. Fill is removed, and every cell of release 1.2 is locked.
+#. The spare groups are placed into free sites around their grid points
+   (section 14.3), and their inputs are tied within the group.
+#. Each spare clock gate taps the free register tree (section 14.4).
+#. The changed nets are routed incrementally.
+#. What the new wiring breaks is repaired with added cells only (section
+   14.6).
+#. Fill is inserted again, and the DEF, netlist, parasitics, GDS and views
+   are written.
+
+The revision changes no RTL, so the freeze of section 11.1 stands, and
+synthesis and the reference of the equivalence check stay those of release
+1.2. The revision has a sign-off configuration of its own
+(``meltwater_spares``) with the same limits as release 1.2. Its frozen check
+compares the layout with the final DEF of release 1.2 and keeps the
+placement, the logic, the clock tree, the pins, the pin order and the
+outline, with the prefix ``spare_`` excepted. The prefix also covers the
+repair cells (``spare_fix_*``). Fill has no entry, because the frozen check
+leaves fill out and refuses an except entry that matches no change.
+
+14.2 Spare groups
+-----------------
+
+A group can make, by wiring alone, one register bit with a load enable and
+a synchronous clear, its decode from up to four signals, a compare or
+parity bit and a two-to-one select. Its 17 cells are listed below.
+
+============  ===========  =====================================================
+Cell          Master       Use
+============  ===========  =====================================================
+ff0, ff1      SDFHx1       register bits, scan flip-flops like the design's
+                           registers (section 7.3)
+gate          ICGx1        load enable of ff0 and ff1, the cell of
+                           ``mw_clock_gate`` (section 7.1)
+nand0, nand1  NAND2x1      decode
+nor0, nor1    NOR2x1       decode
+aoi22         AOI22x1      select, set and clear terms
+oai22         OAI22x1      select, set and clear terms
+xor           XOR2x1       compare, parity, polarity
+inv0, inv1    INVx1        polarity
+buf           BUFx4        drive
+dly0, dly1    BUFx2        hold on a new path or on a scan link across clock
+                           branches
+tielo         TIELOx1      low tie of the group
+tiehi         TIEHIx1      high tie of the group
+============  ===========  =====================================================
+
+Every spare cell is LVT (``_ASAP7_75t_L``), the flavour of 91.3% of the
+logic cells of release 1.2 and of every flip-flop, clock gate and hold cell
+in it. SLVT cells are kept for timing repair and count against the SLVT
+share of section 9. The delay cells are the ``BUFx2`` of the hold repair,
+which makes 1,184 of the 1,640 hold cells of release 1.2 (the others are
+``BUFx4``), because the kit's delay cells are barred from the flow. A group
+stands in one row, 8.262 um wide, and takes 2.23 um\ :sup:`2`.
+
+Each instance is named ``spare_<group>_<cell>``, where the group is named
+after its grid column and row (``spare_c04r1_nand0``). The tie nets of a
+group are ``spare_<group>_low`` and ``spare_<group>_high``, and the clock
+net of its flip-flops is ``spare_<group>_gclk``. The names of the tie nets
+differ from those of the tie cells, because the sign-off's netlist reader
+refuses a net and an instance of one name.
+
+The inputs of both NAND2 cells and of the OAI22 are tied to the group's
+TIEHI. Every other input is tied to its TIELO, the D, SI and SE pins of the
+flip-flops and the ENA and SE pins of the gate included. TIELO therefore
+drives 23 pins and TIEHI 8, and every output rests at a known level. All
+outputs are left open, except the gate's GCLK, which clocks both
+flip-flops. With its enable low the gate passes no clock, so the spare
+flip-flops draw no clock power, while the gate itself is a sink of the
+built and signed-off tree.
+
+14.3 Grid and placement
+-----------------------
+
+The groups stand on a grid of about 20 um over the core. The core of
+221.67 x 146.34 um gives 11 columns and 7 rows, with a pitch of 20.15 x
+20.91 um, and each grid point lies at the centre of its grid cell. A point
+is used when its grid cell holds at least one placed cell of release 1.2,
+taps aside. That holds for 45 of the 77 points. They are the 33 points of
+rows 0 to 2, in the logic band south of the SRAM row, and 12 points of
+columns 3 to 5 in rows 3 to 6, in the column between SRAMs 2 and 3 that
+holds the keep-out. Release 1.2 places 3,170 logic cells in that column,
+above and beside the keep-out (finding R32 of the Meltwater-IBP design
+review, section 7), so groups stand there as well. The layout holds 765
+spare cells, 2.30% of the 33,218 cells of release 1.2, and 100.4
+um\ :sup:`2`.
+
+Each group is placed as one cluster into the free sites nearest its grid
+point, widest cell first, with every cell within 3 um of Manhattan distance
+from the point. Only row sites are used. The keep-out with its halo, the
+pin channels and the macro halos hold no rows, and the stage also refuses
+any place that overlaps a blockage or a macro grown by its 2 um halo. Where
+the sites near a point do not hold the group, the point moves outward in
+rings of 0.54 um, up to 40 um, to the nearest place that does. Legalizing
+then moves no spare cell. The points that moved, all of them over SRAMs or
+the keep-out, are listed below.
+
+=====  ================  ================  ========
+Group  Grid point (um)   Placed at (um)    Moved
+=====  ================  ================  ========
+c03r3  72.69, 75.33      76.47, 75.33      3.78 um
+c04r3  92.84, 75.33      101.48, 75.33     8.64 um
+c05r3  113.00, 75.33     103.81, 78.03     11.88 um
+c03r4  72.69, 96.24      75.39, 96.24      2.70 um
+c05r4  113.00, 96.24     105.44, 96.24     7.56 um
+c03r5  72.69, 117.14     75.39, 117.14     2.70 um
+c05r5  113.00, 117.14    104.36, 117.14    8.64 um
+c03r6  72.69, 138.05     78.09, 138.05     5.40 um
+c05r6  113.00, 138.05    102.19, 138.05    10.80 um
+=====  ================  ================  ========
+
+No placed logic cell may lie more than 22 um of Manhattan distance from
+the centre of a complete group. Logic cells here are the standard cells
+other than fill, taps, SRAMs and spare cells, with the repair cells
+counted. A cell inside a used grid cell lies at most half a pitch in each
+axis from its point, 10.08 + 10.45 = 20.5 um, and the limit leaves 1.5 um
+for group centres that lie off their points. The floorplan check measures
+the distance on the final layout, and it is 20.6 um there, at
+``u_input_store.capture_even[92]`` (run spare-1).
+
+14.4 Clock taps
+---------------
+
+The CLK pin of each spare gate taps one net of the free register tree,
+which holds the nets reached from ``clk`` through buffers alone. Nets behind
+a clock gate and the SRAM branch of section 9.1 are not tapped. The 24
+tree nets whose nearest sink lies nearest the gate are tried on placement
+estimates, and the net of lowest score is taken. The terms of the score
+are listed below.
+
+===========================================================  ===============
+Term                                                         Weight
+===========================================================  ===============
+spare flip-flop arrival outside the register spread of       100 per ps
+release 1.2, at SS and at FF
+spare flip-flop arrival off the register mean, at SS and FF  0.5 per ps
+existing ends on the net below 10 ps of hold at FF           100 per ps
+existing ends on the net below 40 ps of setup at SS          100 per ps
+hold lost by the existing ends on the net                    20 per ps
+distance from the gate to the net's nearest sink             3 per um
+each spare gate already on the net                           30
+===========================================================  ===============
+
+The distance term is needed because the placement estimate prices the new
+wire low (finding R33 of the Meltwater-IBP design review, section 7). The
+enables are tied only after the choice, because a gate whose enable is
+tied low passes no clock in the timer. On the final layout every spare
+flip-flop must lie inside the register spread at SS and at FF, and no
+existing end of a tapped net may hold less than 10 ps at FF.
+
+14.5 Exceptions
+---------------
+
+The spares need the exceptions listed below. The sign-off configuration
+needs no entry for them beyond the frozen except list.
+
+==================================  ===============================  ==============================
+Exception                           Reason                           Check that lists it
+==================================  ===============================  ==============================
+spare flip-flops on no scan chain,  a spare carries no function      floorplan check, scan chains,
+SI and SE tied low                  until a change links it by       by the prefix ``spare_``
+                                    wiring
+spare gates with ENA and SE tied    the spare flip-flops stay        floorplan check, scan enable,
+low                                 unclocked in both modes          by the prefix ``spare_``
+spare flip-flops' D tied, with no   the timer carries the tie        unconstrained-end check, which
+timing path                         constants, so the spare data     lists the prefix and fails on
+                                    pins are no timing ends          any other end
+==================================  ===============================  ==============================
+
+14.6 Repair
+-----------
+
+After routing, hold below 10 ps at FF and setup below 40 ps at SS are
+repaired on extracted parasitics. The repair only adds buffers or delay
+cells, named ``spare_fix_*``, at most 100 in all, and only where no better
+tap serves. No cell of release 1.2 is moved, resized or removed. The frozen
+logic check allows added buffers, and the sign-off goals bar any moved or
+resized cell.
+
+14.7 Verification
+-----------------
+
+The checks that run on the spare layout are listed below. The rules of
+section 11 hold where no other is given.
+
+==========================  ====================================================  ======================
+Check                       Rule                                                  Layout
+==========================  ====================================================  ======================
+Floorplan and scan targets  as section 11, the spare flip-flops and enables       final DEF
+                            listed by prefix, the chains equal to the record of
+                            release 1.2, every group complete, the distance of
+                            section 14.3, no spare cell on a blockage, macro or
+                            halo
+Floorplan faults            a group deleted, a cell of a group deleted and a      final DEF with the
+                            spare cell moved into the keep-out each fail          fault
+SLVT share, register        as section 11                                         placed and final DEF
+fanout
+Stage share                 as section 11                                         placed design and
+                                                                                  final layout
+Clock figures               the SRAM window of section 9.1                        final layout with
+                                                                                  extraction
+Tap figures                 the rule of section 14.4, with the hold and setup     final layout with
+                            of every tapped net's ends before and after           extraction
+Unconstrained ends          none outside the spare prefix, and a register with    final layout with
+                            its clock pin freed fails                             extraction
+Scan shift                  as section 11, with the chain record of release 1.2   final netlist
+Equivalence                 the spare netlist equals the RTL of release 1.2       final netlist
+==========================  ====================================================  ======================
+
+The four-state, test enable, SRAM order and latency checks run on the RTL
+and the testbench. The revision changes neither, so the runs of these
+checks for release 1.2 stand for it.
+
+14.8 Later metal-only change
+----------------------------
+
+A later change may alter the metal and via layers only, that is the signal
+wiring on M1 to M7 and its vias. The base layers, the power grid and the
+pins stay as they are. The change uses only the spare cells, their tie
+cells included. It joins spare inputs and outputs by wiring, and to use a
+tied input it cuts that input from the group's tie net and joins it to the
+new net. The gate's ENA is cut from TIELO and driven by the new enable
+logic. A spare flip-flop joins a scan chain by wiring, with the group's
+delay cells for hold on a link across clock branches (finding R29 of the
+Meltwater-IBP design review, section 7).
+
+14.9 Targets
+------------
+
+The targets of the spare layout are listed below.
+
+=============================================  ====================================================
+Item                                           Target
+=============================================  ====================================================
+Cells of release 1.2 moved, resized, removed   0, fill aside
+Spare cells                                    1% to 2.5% of the cells, none in the keep-out or a
+                                               halo
+Repair cells                                   at most 100, added buffers or delay cells named
+                                               ``spare_fix_*``
+Distance from a logic cell to a group          at most 22 um (section 14.3)
+Spare flip-flops and tapped nets               the rule of section 14.4
+Setup at SS, hold at FF, both modes            as section 12.3
+Hold cells                                     at most 2,000 (section 9.2)
+Standard-cell area                             at most 6,480 um\ :sup:`2`, spares counted
+Logic power                                    at most 22.5 mW
+Final netlist                                  equal to the RTL of release 1.2
+Latency, throughput                            as section 12.3
+Outline, pin order, LEF                        equal to release 1.2
+Locked limits, own checks, stage share rule    every one met
+Sign-off                                       SIGNOFF PASS of ``meltwater``, ``meltwater_eco1``,
+                                               ``meltwater_spares`` and ``meltwater_two_pass``
+=============================================  ====================================================
+
+The views other than the LEF, the pin order and the latency are renewed
+from the spare layout.

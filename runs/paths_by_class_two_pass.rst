@@ -102,8 +102,35 @@ returns 10.8 ps. The lines below are from the path report of the run
 The port classes are timed here with the functional constraints of the
 flow. Sign-off's own item for the outputs of run tp-5 reads +277.8 ps at
 ``m_axis_tdata[9]``, where this report reads +251.1 ps for the same end.
-The gap of 26.7 ps was not traced, and the lower figure is the one given
-above.
+Run trace-1 traced the gap of 26.7 ps on the inputs of classes-2 (commit
+8ae883e). Both timers read the same layout, constraints, extraction,
+derates, uncertainty, output delay and port load, and the launch side of
+the path is the same in both, with the data at the port at 459.3 ps. The
+port budget's clock is that of a reference register near the register
+mean. Sign-off's timer times that register's clock on the launch's own
+side, late, and removes no pessimism. The layout tool's timer times it as
+a capture clock, early, and returns the reconvergence pessimism. The
+required time of each is built up below (ps).
+
+===================================  ================  ====================
+Term                                 Sign-off's timer  Layout tool's timer
+===================================  ================  ====================
+Reference register's clock           246.1 (late)      208.6 (early)
+Reconvergence pessimism returned     0.0               10.8
+Uncertainty                          -30.0             -30.0
+Output delay                         -420.0            -420.0
+Period                               941.0             941.0
+Required time                        737.1             710.4
+Data arrival                         459.3             459.3
+Slack                                277.8             251.1
+===================================  ================  ====================
+
+About 0.4 ps of the 26.7 ps comes from the timers taking a different
+reference register. Output hold at FF shows the same cause, +30.0 ps in
+this report and +45.5 ps in sign-off's item at ``m_axis_tdata[31]``. The
+class report is therefore the more pessimistic reading of the same
+constraint, and the script was not changed. The lower figure is the one
+given above.
 
 The register to SRAM input class keeps 126.2 ps, because the SRAM clock
 pins run ahead of the registers by the lead of specification section 9.1.

@@ -4,10 +4,12 @@ Release 1.0
 1. Release
 ----------
 
-Release 1.0 of Meltwater-IBP is commit df435a6, tagged ``v1.0``. Its
-layout is that of route 3 (commit a47e2d9). The builds of signoff-7 to
-signoff-9 and of ci-6 to ci-8 each wrote a final DEF with the same
-checksum (MD5 a239e368188b276588de48af7df39227).
+Release 1.0 of Meltwater-IBP is commit df435a6. The tag ``v1.0`` points
+at it as a convenience only, since a fresh clone holds no tags, and the
+commit names the release. Its layout is that of route 3 (commit
+a47e2d9). The builds of signoff-7 to signoff-9 and of ci-6 to ci-8 each
+wrote a final DEF with the same checksum (MD5
+a239e368188b276588de48af7df39227).
 The RTL is frozen at commit d6d4c18 with the outline. The release was
 checked on fresh clones of df435a6 with sign-off version 1.6d, as listed
 below.
@@ -157,4 +159,4 @@ byte-identical) and the three copies of the clock arrival reader of the
 layout scripts (21b0ad1, final DEF with the same checksum and every
 stage summary and clock report unchanged). The test command on a fresh
 clone of 21b0ad1 (run ci-10) passed its 22 steps in 435 s. These commits
-come after the tag, so release 1.0 stays df435a6.
+come after df435a6, which stays release 1.0.

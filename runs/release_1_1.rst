@@ -4,10 +4,12 @@ Release 1.1
 1. Release
 ----------
 
-Release 1.1 of Meltwater-IBP is commit 3498300, tagged ``v1.1``. Its
-layout is that of flow-11 (commit b10a1db, with the hold loss listing of
-3a3d6fc). The builds of signoff-11, signoff-12 and ci-11 each wrote a
-final DEF with the same checksum (MD5 46232c52f26a536c8d6b4d730baa0fbb).
+Release 1.1 of Meltwater-IBP is commit 3498300. The tag ``v1.1`` points
+at it as a convenience only, since a fresh clone holds no tags, and the
+commit names the release. Its layout is that of flow-11 (commit
+b10a1db, with the hold loss listing of 3a3d6fc). The builds of signoff-11,
+signoff-12 and ci-11 each wrote a final DEF with the same checksum (MD5
+46232c52f26a536c8d6b4d730baa0fbb).
 The release was checked on fresh clones of 3498300 with sign-off version
 1.6d, as listed below.
 

@@ -4,9 +4,10 @@ Release 1.2
 1. Release
 ----------
 
-Release 1.2 of Meltwater-IBP is commit c864b1a, tagged ``v1.2``. It adds
-the output bounds at 0x00D and 0x00E as an ECO on the final database of
-release 1.1, whose own build from the same commit wrote the final DEF of
+Release 1.2 of Meltwater-IBP is commit c864b1a. The tag ``v1.2`` points
+at it as a convenience only, since a fresh clone holds no tags, and the
+commit names the release. It adds the output bounds at 0x00D and
+0x00E as an ECO on the final database of release 1.1, whose own build from the same commit wrote the final DEF of
 release 1.1 again (MD5 46232c52f26a536c8d6b4d730baa0fbb). The ECO layout
 is that of eco-9 (ECO DEF MD5 e2340a86bb9bcf712e4ae4cde4ec8c03). The
 release was checked on fresh clones of c864b1a with sign-off version
@@ -27,14 +28,14 @@ signoff-15. Run signoff-15 also wrote the record again with
 ``--record``, and the clone was clean after it, so the committed record
 stands.
 
-The tag first stood on commit 216d7da, where signoff-14 (39 of 39 steps,
-2,222 s), rel-3 (659 s) and ci-15 (698 s) passed in the same way and
+The release and its tag first stood on commit 216d7da, where signoff-14
+(39 of 39 steps, 2,222 s), rel-3 (659 s) and ci-15 (698 s) passed in the same way and
 ci-16 passed on fd99799. A read of the change afterwards found that the
 ECO's repair stage wrote the 2,259 tap and end cap cells as PLACED where
 release 1.1 has them FIXED (the ECO record, section 3). Commit 1bb7b78
 mends it and c864b1a shares the ECO stages' procedures; the ECO DEF
 changed only in those cells' status (MD5 441fd764 to e2340a86), and the
-tag was moved to c864b1a after the runs above.
+release moved to c864b1a, with its tag, after the runs above.
 
 2. Clean-checkout sign-off
 --------------------------
@@ -120,9 +121,9 @@ flip-flops lie inside the register spread of release 1.1 at SS (266.6 to
 273.4 ps) and FF (152.4 to 156.7 ps). The figures of release 1.1 equal
 those of its release record, run signoff-12.
 
-The earlier releases stay buildable from their tags: ``make flow-final``
-on fresh clones checked out at ``v1.0`` and ``v1.1`` wrote their final
-DEFs again with MD5 a239e368188b276588de48af7df39227 (release 1.0) and
+The earlier releases stay buildable from their commits: ``make
+flow-final`` on fresh clones checked out at df435a6 and 3498300 (the tags
+``v1.0`` and ``v1.1``) wrote their final DEFs again with MD5 a239e368188b276588de48af7df39227 (release 1.0) and
 46232c52f26a536c8d6b4d730baa0fbb (release 1.1), as their release records
 give.
 

@@ -4,17 +4,18 @@ Release 1.3
 1. Release
 ----------
 
-Release 1.3 of Meltwater-IBP adds the two-pass derivative (Meltwater-IBP
+Release 1.3 of Meltwater-IBP is commit c927ccd. The tag ``v1.3`` points
+at it as a convenience only, since a fresh clone holds no tags, and the
+commit names the release. It adds the two-pass derivative (Meltwater-IBP
 specification, section 13), a second macro with two correction passes and
 five SRAMs, beside the three-pass block of releases 1.1 and 1.2, whose
 sources stay as they were. The derivative's locked limits now hold its
 frozen outline as a goal (die area at most 21,171 um2). The release was
 built and checked on fresh clones of commit 79f3932 with sign-off version
-1.6d, as listed below. The commits after it up to the tag ``v1.3`` change
-documents and records only (``git diff --stat 79f3932 v1.3`` lists
+1.6d, as listed below. The commits after it up to c927ccd change
+documents and records only (``git diff --stat 79f3932 c927ccd`` lists
 ``README.md``, ``doc/``, ``runs/`` and ``views/README.rst``, the views
-datasheet), so the tagged commit builds the same
-results.
+datasheet), so the release commit builds the same results.
 
 ==========  ============================================================  ==========  ================================================
 Run         Command                                                       Wall time   Verdict
@@ -160,8 +161,10 @@ drop, straps, scan and its differences from the three-pass block.
   because the unreset register can drive a 1 at the pin before its first
   load. It is not in the present draw.
 - The class report's output port slack (+251.1 ps) and sign-off's own
-  output item (+277.8 ps) differ by 26.7 ps at the same end; the gap was
-  not traced.
+  output item (+277.8 ps) differ by 26.7 ps at the same end. The gap was
+  traced after the release (run trace-1, record of classes-2): the two
+  timers time the port budget's reference clock on different sides, and
+  the class report gives the more pessimistic reading.
 - ``make`` with no target was not run on its own from a clean checkout; the
   same targets ran inside signoff-18.
 - Release 1.2's open items stand: the output arc grew by 22.9 ps, the

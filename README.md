@@ -8,19 +8,25 @@ is interpolated by programmable 4-tap half-phase filters and then corrected
 by iterative back-projection passes, whose gain follows a per-pixel noise
 estimate. Rows are kept in 256 x 128 single-port SRAMs.
 
-Two configurations are released, with the same ports, beats and registers:
+Two configurations are released, with the same ports, beats and
+registers. The spare-cell revision of the three-pass block is built and
+not released yet. Each release is named by its commit. The tags `v1.0` to
+`v1.3` point at these commits as a convenience only, because a fresh
+clone holds no tags.
 
 | Configuration | Passes | SRAMs | Outline | Release, commit | Sign-off |
 |---|---|---|---|---|---|
-| Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1), c864b1a, `v1.2` | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
-| Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3, `v1.3` | `signoff/meltwater_two_pass.toml` |
+| Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1) at c864b1a, after 1.1 at 3498300 and 1.0 at df435a6 | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
+| Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
+| Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2), not released yet | `signoff/meltwater_spares.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
 The picture shows the routed three-pass block of release 1.2: the SRAM row
 along the north edge, split around the keep-out of the process and voltage
 monitor, and the logic band below it. The derivative's layout is drawn in
-`doc/images/routed_two_pass.png`.
+`doc/images/routed_two_pass.png`, and the spare groups of release 1.4 on
+the three-pass layout in `doc/images/spares_1_4.png`.
 
 ## Targets and results
 
@@ -62,9 +68,38 @@ through an SRAM are estimates, because the SRAM model is typical only.
 | Own checks catch their planted faults | every fault | 5 of 5 | 3 of 3 | signoff-15, tp-5 |
 | ECO: cells of 1.1 moved; cells added | 0; at most 800 | 0; 435 | not an ECO | signoff-15 |
 
+The spare revision (release 1.4) keeps the RTL, the bench figures and the
+footprint of release 1.2. Its figures that differ from those of release
+1.2, and its own targets, are listed below. They come from runs spare-1
+(the spare layout and its own checks), spare-2 (whole sign-off) and
+spare-3 (frozen check and goals), all at commit cbd3677. The four-state,
+test enable, SRAM order and latency checks run on the RTL and the bench,
+so the runs of release 1.2 stand for the revision.
+
+| Target | Limit | Three passes (1.2) | Spare revision (1.4) | Runs |
+|---|---|---|---|---|
+| Cells after routing | at most 100,000 | 33,218 | 33,985 (765 spares, 2 repair cells) | spare-2 |
+| Cells of 1.2 moved, resized, removed | 0 | not a revision of 1.2 | 0, 0, 0 | spare-2, spare-3 |
+| Spare cells, share of the cells of 1.2 | 1% to 2.5% | none | 765 in 45 groups, 2.30% | spare-1 |
+| Repair cells | at most 100 | none | 2 | spare-1 |
+| Distance from a logic cell to a spare group | at most 22 um | none | 20.6 um | spare-1 |
+| Spare flip-flops inside the register spread at SS and FF | all | none | 90 of 90 | spare-1 (tap figures) |
+| Utilization | 55% planned at the floorplan | 53.5% routed | 53.8% routed | spare-2 |
+| Standard-cell area | at most 6,480 um2 | 6,052.0 um2 | 6,152.5 um2 | spare-2 |
+| Hold slack at FF, both modes, extracted | at least 0 | +10.5 ps | +9.8 ps | spare-2 |
+| Logic power in the workload (all less SRAMs) | at most 22.5 mW | 18.5 mW (55.37 mW in all) | 18.6 mW (55.50 mW in all) | spare-2 |
+| SRAM clock pins against the register mean, SS and FF | window of specification 9.1 | -112.3 to -101.3, -57.9 to -46.6 ps | -113.0 to -102.0, -58.3 to -47.0 ps | spare-1 (clock figures) |
+| SLVT share; register fanout | at most 32%; 32 loads | 8.7%; 23 | 8.5%; 23 | spare-1 (cell check) |
+| Own checks catch their planted faults | every fault | 5 of 5 | 4 of 4 (floorplan 3, unconstrained ends 1) | spare-1 |
+
+Setup slack (+48.7 ps), IR drop (0.82%), stage share, DRC and LVS, the
+equivalence of the final netlist with the RTL of release 1.2, the
+committed views (6 of 6 equal) and the scan shift (2,226 bits) equal
+those of release 1.2.
+
 ## Status
 
-Closed for both configurations: the specification and its review, the
+Closed for both released configurations: the specification and its review, the
 bit-exact model and cases, the RTL with its coverage and mutation checks,
 the layout from the floorplan to GDS, the equivalence of each final
 netlist with its RTL, the hand-off views with the integration notes, the
@@ -78,10 +113,20 @@ the final DEFs of releases 1.1 and 1.2 byte for byte and the derivative's
 as before (run signoff-18, 48 min 46 s), left the record unchanged, and
 `signoff run signoff/meltwater_two_pass.toml --release` on that build gave
 **SIGNOFF PASS** with nothing open (run rel-5). The test command passed
-its 39 steps in 15 min 12 s (run ci-21). The tag `v1.3` stands on the
-commit that records these runs, which changes documents only. The record
-is `runs/release_1_3.rst`. Releases 1.0 (df435a6), 1.1 (3498300) and 1.2
-(c864b1a) stay tagged and buildable.
+its 39 steps in 15 min 12 s (run ci-21). Release 1.3 is commit c927ccd,
+which records these runs and changes documents only after 79f3932. The
+record is `runs/release_1_3.rst`. Releases 1.0 (df435a6), 1.1 (3498300)
+and 1.2 (c864b1a) stay buildable from their commits.
+
+Release 1.4, the spare-cell revision, is not released yet and has no
+release commit. Its layout (run spare-1) and its whole sign-off (run
+spare-2) ran at cbd3677. Run spare-2 passed 29 checks and failed only the
+frozen check, on an except entry for fill that matched no change. The
+entry was removed, and run spare-3 passed the frozen check and the goals
+on moved and resized cells. Its verdict line still reads FAIL, because a
+partial run measures none of the three other goals. The record is
+`runs/spares_1_4.rst`. The release runs on a fresh clone are still to be
+made.
 
 Open:
 
@@ -101,6 +146,10 @@ Open:
   line in the budget; the output arc grew by 22.9 ps in release 1.2; the
   test enable check reads back the words of 111 of the 322 clock gates,
   the others being covered by the scan shift of the routed netlist only.
+- Spare revision: the clock tap of spare group c01r0 moved the capture
+  clock of two input paths, whose hold two repair cells mend. A better
+  tap was not searched after routing. No single whole sign-off run has
+  passed it yet.
 
 ## Using the repository
 
@@ -110,10 +159,11 @@ named in `tools/README.rst`, OpenROAD, Yosys, Verilator, KLayout and
 Python 3, with the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link
 to a folder with room.
 
-- `make` builds the hand-off views of the three configurations.
+- `make` builds the hand-off views of the four configurations.
 - `make test` is the test command; CI runs it through `.ci/run`.
-- `make signoff` rebuilds and signs off every configuration, about 50
-  minutes on 15 cores.
+- `make signoff` rebuilds and signs off every configuration. It took
+  about 50 minutes on 15 cores before the spare revision's steps were
+  added.
 
 The steps of the test command and every other target are listed in
 `doc/building.rst`.
@@ -121,9 +171,9 @@ The steps of the test command and every other target are listed in
 ## Documents
 
 - `doc/specification.rst`: the specification, with the derivative in
-  section 13.
+  section 13 and the spare cells in section 14.
 - `doc/interface.rst`: ports, beats, commands and registers.
-- `doc/integration.rst`: integration notes for both configurations.
+- `doc/integration.rst`: integration notes for every configuration.
 - `doc/design_review.rst`: the review of the plan and its changes.
 - `doc/building.rst`: build, test and sign-off targets.
 - `views/README.rst`: the hand-off views, their conditions and checks.
