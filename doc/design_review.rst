@@ -575,8 +575,7 @@ to R31 were found on the plan, R32 in the layout's own reading of release
    * - R33
      - The first spare runs chose the taps on placement estimates with no
        term for the wire to the net. The estimate prices the new wire low,
-       and a tap chosen that way added up to 11 fF of wire to a leaf net
-       and moved the clock of 100 registers by 10 ps at SS. With the wire
+       and a tap chosen that way added up to 11 fF of wire to a leaf net. On clknet_leaf_91_clk, 8 fF of new wire moved the clock of the registers below that net, u_config.gains[422] among them, by 10.6 ps at SS (274.7 to 285.3 ps). With the wire
        term, two hold ends on input ports still fell to 8.5 ps at FF on
        the routed layout, under the margin of 10 ps. Their capture clock
        lies under ``clknet_leaf_17_clk``, which the gates of c00r0 and

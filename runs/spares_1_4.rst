@@ -167,8 +167,7 @@ flip-flops' arrival against the release 1.2 registers is listed below.
 
 These figures were taken on the layout of ad1e8d1 and taken again on that
 of spare-1, with equal results. A first tap choice without the wire term
-added up to 11 fF of wire to one leaf net and moved the clock of 100
-registers by 10 ps at SS. The choice now counts 3 per um from the gate to
+added up to 11 fF of wire to one leaf net. On clknet_leaf_91_clk, 8 fF of new wire moved the clock of the registers below that net, u_config.gains[422] among them, by 10.6 ps at SS (274.7 to 285.3 ps). The choice now counts 3 per um from the gate to
 the net's nearest sink (finding R33 of the design review).
 
 4 Repair
