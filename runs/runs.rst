@@ -105,6 +105,11 @@ signoff-18  79f3932  whole sign-off      +51.1      0           +10.9  n/r      
 rel-5       79f3932  release bars        +51.1      0           +10.9  n/r       0      24,266 routed   release_1_3
 ci-22       c927ccd  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_3
 ci-23       5f44183  test command        +42.9      0           +10.6  n/r       0      33,218 routed   release_1_3
+trace-1     8ae883e  port path trace     n/a        n/a         n/a    n/a       n/a    24,266 routed   paths_by_class_two_pass
+spare-1     cbd3677  GDS, spare stages   +42.9      0           +10.2  n/r       0      33,985 routed   spares_1_4
+spare-2     cbd3677  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   spares_1_4
+spare-3     cbd3677  frozen and goals    n/a        n/a         n/a    n/a       n/a    33,985 routed   spares_1_4
+ci-24       4947c20  test command        +42.9      0           +10.2  n/r       0      33,985 routed   spares_1_4
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -198,3 +203,16 @@ Run ci-22 is the test command on a fresh clone of c927ccd, where the tag
 Run ci-23 is the test command on a fresh clone of 5f44183, after the
 class report's D pin section moved to one path search (its report of the
 derivative byte-identical): 39 of 39 steps in 14 min 5 s.
+Run trace-1 traced the 26.7 ps between the class report's worst output
+port path and sign-off's output item on the inputs of classes-2: the two
+timers take the port budget's reference register on different sides of
+the clock (runs/paths_by_class_two_pass.rst); the script was not changed.
+Runs spare-1 to spare-3 are the first full pass of the spare revision of
+release 1.4 (runs/spares_1_4.rst). Spare-2's only failure was an except
+entry for fill in the frozen table, which matched no change; spare-3 ran
+the frozen check and its goals after the entry was removed. The row of
+spare-1 gives the finish stage's figures, with scan enable free.
+Run ci-24 is the test command on a fresh clone of 4947c20, with the spare
+stages to GDS, the floorplan check and its faults, the unconstrained-end
+check and its fault and the tap figures: 45 of 45 steps in 21 min 52 s,
+while a sign-off build ran beside it on the same cores.
