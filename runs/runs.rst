@@ -110,6 +110,9 @@ spare-1     cbd3677  GDS, spare stages   +42.9      0           +10.2  n/r      
 spare-2     cbd3677  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   spares_1_4
 spare-3     cbd3677  frozen and goals    n/a        n/a         n/a    n/a       n/a    33,985 routed   spares_1_4
 ci-24       4947c20  test command        +42.9      0           +10.2  n/r       0      33,985 routed   spares_1_4
+signoff-19  eea8e8e  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   release_1_4
+rel-6       eea8e8e  release bars        +48.7      0           +9.8   n/r       0      33,985 routed   release_1_4
+make-1      eea8e8e  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_4
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -216,3 +219,10 @@ Run ci-24 is the test command on a fresh clone of 4947c20, with the spare
 stages to GDS, the floorplan check and its faults, the unconstrained-end
 check and its fault and the tap figures: 45 of 45 steps in 21 min 52 s,
 while a sign-off build ran beside it on the same cores.
+Runs signoff-19 (73 of 73 steps in 73 min 29 s, the four configurations
+at SIGNOFF PASS, the final DEFs of releases 1.1, 1.2 and 1.3 byte for byte
+and the spare revision's as in spare-1), rel-6 (the spare revision's
+release bars, SIGNOFF PASS with nothing open) and make-1 (``make`` alone,
+10 min 33 s, every committed view equal to its build) checked fresh clones
+of eea8e8e, release 1.4's code. Their rows give the spare revision's
+figures.

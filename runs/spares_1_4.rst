@@ -326,15 +326,15 @@ clock pin of ``u_interpolator.across_sum``  unconstrained ends FAIL, 4 ends outs
 8 Not checked, or open
 ----------------------
 
-- The whole sign-off was not run again after the fill entry was removed,
-  so SIGNOFF PASS of ``meltwater_spares`` is still to be seen. Run spare-3
-  ran the frozen check and the goals only, and its goals step reported the
-  three goals whose figures it does not measure (quad rate, latency
-  margin, die area) as errors.
-- The floorplan, cell, stage share, clock, unconstrained-end and fault
-  checks and the equivalence ran on the layout of ad1e8d1, before the tie
-  nets were renamed. Only the tap figures were taken again on the layout of
-  spare-1. Spare-2 proved its netlist equal and found no unconstrained end.
+- Spare-3 ran the frozen check and the goals only, and its goals step
+  reported the three goals whose figures it does not measure (quad rate,
+  latency margin, die area) as errors, so its verdict line reads FAIL.
+  The whole sign-off of the release build (run signoff-19, release 1.4
+  record) then gave SIGNOFF PASS with all five goals met.
+- The own checks of spare-1 ran on the layout of ad1e8d1, before the tie
+  nets were renamed; the tap figures were taken again on the layout of
+  cbd3677. Signoff-19 ran every own check again on the release build,
+  whose final DEF has the MD5 of spare-1 (850ef724), and each passed.
 - The unconstrained-end check lists 0 spare ends, because the timer carries
   the tie constants and the spare data pins are no timing ends. Its listing
   by prefix has therefore not been exercised.

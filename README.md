@@ -8,17 +8,17 @@ is interpolated by programmable 4-tap half-phase filters and then corrected
 by iterative back-projection passes, whose gain follows a per-pixel noise
 estimate. Rows are kept in 256 x 128 single-port SRAMs.
 
-Two configurations are released, with the same ports, beats and
-registers. The spare-cell revision of the three-pass block is built and
-not released yet. Each release is named by its commit. The tags `v1.0` to
-`v1.3` point at these commits as a convenience only, because a fresh
+Three configurations are released, with the same ports, beats and
+registers: the three-pass block, its spare-cell revision and the two-pass
+derivative. Each release is named by its commit. The tags `v1.0` to
+`v1.4` point at these commits as a convenience only, because a fresh
 clone holds no tags.
 
 | Configuration | Passes | SRAMs | Outline | Release, commit | Sign-off |
 |---|---|---|---|---|---|
 | Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1) at c864b1a, after 1.1 at 3498300 and 1.0 at df435a6 | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
-| Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2), not released yet | `signoff/meltwater_spares.toml` |
+| Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2), the commit of its release record `runs/release_1_4.rst` | `signoff/meltwater_spares.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -72,7 +72,8 @@ The spare revision (release 1.4) keeps the RTL, the bench figures and the
 footprint of release 1.2. Its figures that differ from those of release
 1.2, and its own targets, are listed below. They come from runs spare-1
 (the spare layout and its own checks), spare-2 (whole sign-off) and
-spare-3 (frozen check and goals), all at commit cbd3677. The four-state,
+spare-3 (frozen check and goals), all at commit cbd3677, and signoff-19
+(the release build at eea8e8e) gave each of them again. The four-state,
 test enable, SRAM order and latency checks run on the RTL and the bench,
 so the runs of release 1.2 stand for the revision.
 
@@ -99,7 +100,7 @@ those of release 1.2.
 
 ## Status
 
-Closed for both released configurations: the specification and its review, the
+Closed for the released configurations: the specification and its review, the
 bit-exact model and cases, the RTL with its coverage and mutation checks,
 the layout from the floorplan to GDS, the equivalence of each final
 netlist with its RTL, the hand-off views with the integration notes, the
@@ -118,15 +119,19 @@ which records these runs and changes documents only after 79f3932. The
 record is `runs/release_1_3.rst`. Releases 1.0 (df435a6), 1.1 (3498300)
 and 1.2 (c864b1a) stay buildable from their commits.
 
-Release 1.4, the spare-cell revision, is not released yet and has no
-release commit. Its layout (run spare-1) and its whole sign-off (run
-spare-2) ran at cbd3677. Run spare-2 passed 29 checks and failed only the
-frozen check, on an except entry for fill that matched no change. The
-entry was removed, and run spare-3 passed the frozen check and the goals
-on moved and resized cells. Its verdict line still reads FAIL, because a
-partial run measures none of the three other goals. The record is
-`runs/spares_1_4.rst`. The release runs on a fresh clone are still to be
-made.
+Release 1.4, the spare-cell revision, was built and checked on fresh
+clones of commit eea8e8e: `make signoff SIGNOFF_FLAGS=--record` passed
+all 73 steps with **SIGNOFF PASS** for `meltwater`, `meltwater_eco1`,
+`meltwater_spares` and `meltwater_two_pass`, rebuilt the final DEFs of
+releases 1.1, 1.2 and 1.3 byte for byte, gave the spare revision's DEF
+the sum of its first runs and left the record unchanged (run signoff-19,
+73 min 29 s); `signoff run signoff/meltwater_spares.toml --release` gave
+**SIGNOFF PASS** with nothing open (run rel-6); `make` alone built every
+view with each committed one byte-equal (run make-1, 10 min 33 s); the
+test command passed its 45 steps on 4947c20, whose code is that of
+eea8e8e (run ci-24, 21 min 52 s beside a sign-off build). The record is
+`runs/release_1_4.rst`, and the revision's own record
+`runs/spares_1_4.rst`.
 
 Open:
 
@@ -146,10 +151,9 @@ Open:
   line in the budget; the output arc grew by 22.9 ps in release 1.2; the
   test enable check reads back the words of 111 of the 322 clock gates,
   the others being covered by the scan shift of the routed netlist only.
-- Spare revision: the clock tap of spare group c01r0 moved the capture
-  clock of two input paths, whose hold two repair cells mend. A better
-  tap was not searched after routing. No single whole sign-off run has
-  passed it yet.
+- Spare revision: the clock taps of spare groups c00r0 and c01r0 delayed
+  the capture clock of two input paths, whose hold two repair cells mend.
+  A better tap was not searched after routing.
 
 ## Using the repository
 
@@ -161,9 +165,8 @@ to a folder with room.
 
 - `make` builds the hand-off views of the four configurations.
 - `make test` is the test command; CI runs it through `.ci/run`.
-- `make signoff` rebuilds and signs off every configuration. It took
-  about 50 minutes on 15 cores before the spare revision's steps were
-  added.
+- `make signoff` rebuilds and signs off every configuration, about 75
+  minutes on 15 cores.
 
 The steps of the test command and every other target are listed in
 `doc/building.rst`.
