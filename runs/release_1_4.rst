@@ -4,8 +4,8 @@ Release 1.4
 1. Release
 ----------
 
-Release 1.4 of Meltwater-IBP is the commit that carries this record, named
-in the README's configuration table. The tag ``v1.4`` points at it as a
+Release 1.4 of Meltwater-IBP is commit e26cfd8, which first carried this
+record. The tag ``v1.4`` points at it as a
 convenience only, since a fresh clone holds no tags. It adds the spare-cell
 revision of the three-pass block (Meltwater-IBP specification, section
 14): release 1.2 with 45 groups of 17 tied spare cells placed across its
@@ -24,6 +24,7 @@ signoff-19  ``make signoff SIGNOFF_FLAGS=--record``                             
 rel-6       ``signoff run signoff/meltwater_spares.toml --release``              670 s       SIGNOFF PASS, nothing open
 make-1      ``make`` with no target                                              633 s       every view built, committed views byte-equal
 ci-24       ``.ci/run`` with an empty home folder, on 4947c20                    1,312 s     45 of 45 steps pass
+ci-25       ``.ci/run`` with an empty home folder, on e26cfd8                    1,331 s     45 of 45 steps pass
 ==========  ===================================================================  ==========  ================================================
 
 Runs signoff-19 and rel-6 ran in one clone placed beside the project, so
@@ -32,7 +33,8 @@ link under ``/var/cache``. Run make-1 ran in a second clone beside it, at
 the same time as signoff-19. Run signoff-19 wrote the record again with
 ``--record``, and the clone was clean after it, so the committed record
 stands. Run ci-24 ran on a fresh clone of 4947c20, which differs from
-eea8e8e in documents and records only. A first attempt at signoff-19 stopped in the derivative's steps
+eea8e8e in documents and records only, and run ci-25 on the release
+commit itself, alone on the machine. A first attempt at signoff-19 stopped in the derivative's steps
 when the machine's disk filled with the build folders of earlier clones;
 the folders were removed and the run was made again from a fresh clone.
 

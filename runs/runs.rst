@@ -113,6 +113,7 @@ ci-24       4947c20  test command        +42.9      0           +10.2  n/r      
 signoff-19  eea8e8e  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   release_1_4
 rel-6       eea8e8e  release bars        +48.7      0           +9.8   n/r       0      33,985 routed   release_1_4
 make-1      eea8e8e  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_4
+ci-25       e26cfd8  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_4
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -226,3 +227,7 @@ release bars, SIGNOFF PASS with nothing open) and make-1 (``make`` alone,
 10 min 33 s, every committed view equal to its build) checked fresh clones
 of eea8e8e, release 1.4's code. Their rows give the spare revision's
 figures.
+Run ci-25 is the test command on a fresh clone of e26cfd8, release 1.4,
+with an empty home folder and nothing else running: 45 of 45 steps in 22
+min 11 s, of which the spare stages took 247 s and the floorplan faults
+144 s.

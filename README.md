@@ -18,7 +18,7 @@ clone holds no tags.
 |---|---|---|---|---|---|
 | Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1) at c864b1a, after 1.1 at 3498300 and 1.0 at df435a6 | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
-| Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2), the commit of its release record `runs/release_1_4.rst` | `signoff/meltwater_spares.toml` |
+| Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2) at e26cfd8 | `signoff/meltwater_spares.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -129,9 +129,11 @@ the sum of its first runs and left the record unchanged (run signoff-19,
 **SIGNOFF PASS** with nothing open (run rel-6); `make` alone built every
 view with each committed one byte-equal (run make-1, 10 min 33 s); the
 test command passed its 45 steps on 4947c20, whose code is that of
-eea8e8e (run ci-24, 21 min 52 s beside a sign-off build). The record is
-`runs/release_1_4.rst`, and the revision's own record
-`runs/spares_1_4.rst`.
+eea8e8e (run ci-24, 21 min 52 s beside a sign-off build). Release 1.4 is
+commit e26cfd8, which records these runs and changes documents only after
+eea8e8e; the test command passed its 45 steps on it in 22 min 11 s (run
+ci-25). The record is `runs/release_1_4.rst`, and the revision's own
+record `runs/spares_1_4.rst`.
 
 Open:
 
