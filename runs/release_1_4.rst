@@ -130,7 +130,7 @@ change will use the spares.
 - The four-state, test enable, SRAM order and latency checks run on the RTL
   and the testbench, which the revision does not change; the runs of
   release 1.2 in signoff-19 stand for it.
-- The frozen table has no entry for fill, which the issue asked for: the
+- The frozen table has no entry for fill, though the plan listed one: the
   sign-off command leaves fill out of the check and refuses an except entry
   that matches no change.
 - ``make pin-order``, which writes the committed pin order file from the
