@@ -17,6 +17,7 @@ include tests/mutant12/mutant12_proof.mk
 include eco/eco.mk
 # The copies that the ECO and the derivative build from leave these out.
 -include spares/spares.mk
+-include eco2/eco2.mk
 -include two_pass/two_pass.mk
 
 SIGNOFF        ?= signoff

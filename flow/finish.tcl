@@ -11,9 +11,12 @@ run_hook finish
 # Fill
 # ======================================================================
 
+# A metal-only change keeps the fill of its start.
 set cells_before [cell_count]
-filler_placement $fill_cells
-global_connect
+if {![info exists ::env(METAL_ONLY)]} {
+    filler_placement $fill_cells
+    global_connect
+}
 summary_line "fill cells" [expr {[cell_count] - $cells_before}]
 check_placement -verbose
 foreach net [list $power_net $ground_net] {
