@@ -42,7 +42,7 @@ eco2-source: $(ECO2_DESIGN)
 
 # Rules of the copy, with its build folder under the project's and the
 # change's last database taken as built
-ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_SRC) BUILD_DIR=$(ECO2_ROOT) FLOW_RESULTS=$(ECO2_ROOT)/flow \
+ECO2_MAKE = env SPARE_PREFIX=$(SPARE_PREFIX) $(MAKE) --no-print-directory -C $(ECO2_SRC) BUILD_DIR=$(ECO2_ROOT) FLOW_RESULTS=$(ECO2_ROOT)/flow \
     -o $(ECO2_ROOT)/flow/6_finish.odb -o $(ECO2_ROOT)/flow/final.def -o $(ECO2_ROOT)/flow/final.spef \
     -o $(ECO2_ROOT)/flow/final.v
 
@@ -146,6 +146,7 @@ eco2-equivalence: eco2-layout eco2-synth
 # The change places nothing, so the placed figures are those of release
 # 1.4 and the checks read the final layout.
 ECO2_CHECKS := CHECK_SPARE_PREFIX=$(SPARE_PREFIX) CHECK_SPARE_FIX_PREFIX=$(SPARE_FIX) CHECK_SPARE_GROUP_CELLS=17 \
+               CHECK_SPARE_USED=$(ECO2_FLOW)/metal_names.txt \
                CHECK_SPARE_DISTANCE=$$(sed -n 's/^set spare_distance_limit *//p' flow/settings_spares.tcl)
 ECO2_LAYOUT_MAKE = env SPARE_PREFIX=$(SPARE_PREFIX) $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO2_FLOW) \
     BUILD_DIR=$(ECO2_DIR) -o $(ECO2_FLOW)/6_finish.odb -o $(ECO2_FLOW)/final.def -o $(ECO2_FLOW)/final.spef \
@@ -213,3 +214,25 @@ ECO2_PICTURE := doc/images/flag_1_5.png
 eco2-picture: eco2-layout eco2/flag_picture.py
 	$(PYTHON) eco2/flag_picture.py --def $(ECO2_FLOW)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
 	    --cells $(ECO2_FLOW)/metal_cells.txt --prefix $(SPARE_PREFIX) --out $(ECO2_PICTURE)
+
+# ======================================================================
+# Slack figures
+# ======================================================================
+
+# The change's own ends and the quad ends of the output word, on the
+# release 1.5 layout and, for the quad ends, on release 1.4's
+ECO2_FIGURES = env $(FLOW_ENV) SPARE_PREFIX=$(SPARE_PREFIX) SCAN_ENABLE_FREE=1 FIGURES_NAMES=$(ECO2_FLOW)/metal_names.txt \
+    FIGURES_LINKS=$(ECO2_FLOW)/metal_scan_links.txt
+
+.PHONY: eco2-figures
+eco2-figures: eco2-layout
+	$(ECO2_FIGURES) FLOW_RESULTS=$(ECO2_FLOW) FLOW_INPUT=$(ECO2_FLOW)/6_finish.odb FIGURES_SPEF=$(ECO2_FLOW)/final.spef \
+	    FLOW_OUTPUT=$(ECO2_FLOW)/figures FIGURES_OUTPUT=$(ECO2_FLOW)/metal_figures.txt \
+	    $(LAYOUT_TOOL) -no_init -exit flow/metal_figures.tcl > $(ECO2_FLOW)/metal_figures.log 2>&1 \
+	    || { tail -5 $(ECO2_FLOW)/metal_figures.log; exit 1; }
+	$(ECO2_FIGURES) FIGURES_NAMES=none FLOW_RESULTS=$(ECO2_FLOW) FLOW_INPUT=$(SPARE_FLOW)/6_finish.odb \
+	    FIGURES_SPEF=$(SPARE_FLOW)/final.spef FLOW_OUTPUT=$(ECO2_FLOW)/figures_before \
+	    FIGURES_OUTPUT=$(ECO2_FLOW)/metal_figures_before.txt \
+	    $(LAYOUT_TOOL) -no_init -exit flow/metal_figures.tcl > $(ECO2_FLOW)/metal_figures_before.log 2>&1 \
+	    || { tail -5 $(ECO2_FLOW)/metal_figures_before.log; exit 1; }
+	@cat $(ECO2_FLOW)/metal_figures_before.txt $(ECO2_FLOW)/metal_figures.txt

@@ -62,6 +62,22 @@ proc is_spare {name} {
     }
     return [expr {$repair_name_prefix eq "" || ![starts_with $repair_name_prefix $name]}]
 }
+# A metal-only change lists the spare flip-flops and gates it uses, which
+# then stand in the chains and on scan_en as every other register does.
+set used_spares {}
+if {[info exists ::env(CHECK_SPARE_USED)]} {
+    set used_file [open $::env(CHECK_SPARE_USED)]
+    while {[gets $used_file line] >= 0} {
+        if {[string trim $line] ne "" && ![string match #* $line]} {
+            dict set used_spares [lindex $line 0] 1
+        }
+    }
+    close $used_file
+}
+proc is_idle_spare {name} {
+    global used_spares
+    expr {[is_spare $name] && ![dict exists $used_spares $name]}
+}
 proc tied_low {iterm} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         return 0
@@ -327,7 +343,7 @@ check scan-chains {
     set spare_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
-            if {[is_spare [$inst getName]]} {
+            if {[is_idle_spare [$inst getName]]} {
                 incr spare_flops
                 continue
             }
@@ -388,7 +404,7 @@ check scan-chains {
     }
     set chained_spares 0
     foreach name [dict keys $traced] {
-        if {[is_spare $name]} {
+        if {[is_idle_spare $name]} {
             incr chained_spares
         }
     }
@@ -405,6 +421,9 @@ check scan-chains {
         lappend problems "lengths $shortest to $longest differ by over 10 %"
     }
     set spares [expr {$spare_name_prefix eq "" ? "" : ", $spare_flops spare flip-flops left out by prefix $spare_name_prefix"}]
+    if {[dict size $used_spares] > 0} {
+        append spares ", [dict size $used_spares] used spare cells taken as registers and gates"
+    }
     result scan-chains [expr {[llength $problems] == 0}] \
         "[llength $lengths] chains of $shortest to $longest flip-flops$spares, [llength $problems] problems [lrange $problems 0 2]"
 
@@ -437,7 +456,7 @@ check scan-enable {
     set net [[$block findBTerm $scan_enable_port] getNet]
     foreach load [loads_behind $net] {
         lassign $load kind term inversions
-        if {$kind eq "pin" && [[$term getMTerm] getName] eq "SE" && ![is_spare [[$term getInst] getName]]} {
+        if {$kind eq "pin" && [[$term getMTerm] getName] eq "SE" && ![is_idle_spare [[$term getInst] getName]]} {
             incr enables
             if {$inversions % 2} {
                 incr inverted
@@ -450,7 +469,7 @@ check scan-enable {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] || [string match $clock_gate_pattern $master]} {
-            if {[is_spare [$inst getName]]} {
+            if {[is_idle_spare [$inst getName]]} {
                 if {[tied_low [$inst findITerm SE]]} {
                     incr tied
                 } else {
