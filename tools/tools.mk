@@ -100,6 +100,12 @@ EQUIV_NETLIST ?= $(BUILD_DIR)/flow/place.v
 EQUIV_NAME    ?= $(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_WORK     = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/eqcheck/$(EQUIV_NAME)
 EQUIV_WALL_S  ?= 3600
+
+# The synthesis stages guide the pairing of registers. A netlist whose
+# logic came from another synthesis run, as a metal-only change on an
+# earlier release, is checked without them (EQUIV_HINTS=0), because
+# eqcheck then finds no relation between the registers and gives no answer.
+EQUIV_HINTS   ?= 1
 comma         := ,
 space         := $(subst ,, )
 
@@ -118,7 +124,7 @@ eqcheck: $(SYNTH_REF) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_WORK)
 	mkdir -p $(EQUIV_WORK)/in
 	cp $(SYNTH_REF) $(SYNTH_REF).boxes $(EQUIV_WORK)/in/
-	cp -r $(SYNTH_STAGES) $(EQUIV_WORK)/in/stages
+	$(if $(filter 1,$(EQUIV_HINTS)),cp -r $(SYNTH_STAGES) $(EQUIV_WORK)/in/stages)
 	$(EQUIV_DROP_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_WORK)/in/netlist.v
 	@grep -q 'output.*scan_out' $(EQUIV_WORK)/in/netlist.v && { echo "eqcheck: scan_out is still an output"; exit 1; } || true
 	@{ \
@@ -134,7 +140,7 @@ eqcheck: $(SYNTH_REF) $(SYNTH_NETLIST)
 	    echo "coarse_cells: true"; \
 	    echo "clock: ['clk']"; \
 	    echo "constants: {scan_en: 0}"; \
-	    echo "hints: ['in/stages']"; \
+	    $(if $(filter 1,$(EQUIV_HINTS)),echo "hints: ['in/stages']";) \
 	    echo "threads: 8"; \
 	    echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	    echo "report_json: 'report.json'"; \
