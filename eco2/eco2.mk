@@ -130,14 +130,16 @@ eco2-views: eco2-final $(ECO2_DIR)/views.stamp
 # The routed netlist against the patched RTL. Registers and clock gates
 # are paired by name: the release 1.2 cells lose the ECO's prefix, as for
 # release 1.2, and the used spare cells take their RTL names, which the
-# stage lists.
+# stage lists. The logic comes from the synthesis runs of releases 1.1
+# and 1.2, not from that of the patched RTL, so the check runs without the
+# patched synthesis's stages.
 ECO2_EQUIV_NETLIST := $(ECO2_DIR)/equiv/final.v
 
 eco2-equivalence: eco2-layout eco2-synth
 	@mkdir -p $(dir $(ECO2_EQUIV_NETLIST))
 	$(PYTHON) eco2/rtl_names.py --netlist $(ECO2_FLOW)/final.v --names $(ECO2_FLOW)/metal_names.txt \
 	    --synth $(ECO2_SYNTH) --prefix $(ECO_PREFIX) > $(ECO2_EQUIV_NETLIST)
-	@$(ECO2_MAKE) equivalence EQUIV_NETLIST=$(ECO2_ROOT)/equiv/final.v
+	@$(ECO2_MAKE) equivalence EQUIV_NETLIST=$(ECO2_ROOT)/equiv/final.v EQUIV_HINTS=0
 
 # ======================================================================
 # Own checks on the changed layout

@@ -271,13 +271,32 @@ def main():
     design = Design(arguments.netlist, arguments.lib)
     plan = Plan()
 
-    # Stimulus: the flags address, reads and writes, and hi = 1023 often
-    # enough for their decodes to be told apart
+    # Stimulus: the flags address, hi = 1023, and samples at the edges of
+    # both compares and at saturation often enough for each case to be
+    # told apart
     chooser = random.Random(SEED)
     design.set_word(POINTER, [ADDRESS_FLAGS if chooser.random() < 0.5 else chooser.randrange(512)
                               for _ in range(PATTERNS)], 9)
-    design.set_word(UPPER, [1023 if chooser.random() < 0.5 else chooser.randrange(1024)
-                            for _ in range(PATTERNS)], 10)
+    uppers = [1023 if chooser.random() < 0.5 else chooser.randrange(1024) for _ in range(PATTERNS)]
+    limits = [chooser.randrange(2048) for _ in range(PATTERNS)]
+    design.set_word(UPPER, uppers, 10)
+    design.set_word(LOWER_LIMIT, limits, 11)
+    quads = []
+    for upper, limit in zip(uppers, limits):
+        quad = 0
+        for lane in range(4):
+            case = chooser.randrange(4)
+            if case == 0:
+                sample = chooser.randrange(4096)
+            elif case == 1:
+                sample = 2 * (limit + chooser.randrange(-1, 2)) + chooser.randrange(2)
+            elif case == 2:
+                sample = 2 * (2 * upper + 1 + chooser.randrange(-1, 2)) + chooser.randrange(2)
+            else:
+                sample = 4094 + chooser.randrange(2)
+            quad |= (sample % 4096) << (12 * lane)
+        quads.append(quad)
+    design.set_word(QUAD, quads, 48)
 
     advance = design.bit(ADVANCE)
     command = design.bit(COMMAND)
