@@ -147,9 +147,8 @@ Target                                      Result
 ``report-classes``, ``report-hold-loss``    paths and hold cells by class; hold slack lost
                                             after the routed repair
 ``pin-order``                               the pin places of release 1.0 written again from
-                                            its commit df435a6, which the target reads
-                                            by the tag ``v1.0``, so the tag must be
-                                            fetched into a fresh clone first
+                                            the pin view of its commit df435a6, which a
+                                            fresh clone holds
 ``mutant-95``, ``mutant-95-proof``          the proof of mutant 95
 ``signoff-front``, ``signoff-mutants``,     parts of the sign-off run, each into a folder of
 ``signoff-coverage``, ``signoff-rebuilt``,  its own

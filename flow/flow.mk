@@ -156,11 +156,14 @@ flow-times:
 # compared with the order of the stitching stage.
 CHECK_CHAINS ?= $(if $(filter 1_% 2_% 3_%,$(notdir $(CHECK_DEF))),$(R)/scan_chains_placed.txt,$(R)/scan_chains.txt)
 
-# The pin places of release 1.0, taken from its tagged pin view
+# The pin places of release 1.0, taken from the pin view of its commit,
+# which every clone holds
+RELEASE_1_0 := df435a6
+
 .PHONY: pin-order
 pin-order:
-	{ echo "# Pin order of release 1.0, written by 'make pin-order' from the pin view at tag v1.0; do not edit"; \
-	  git show v1.0:views/meltwater_pins.txt; } > flow/pin_order.txt
+	{ echo "# Pin order of release 1.0, written by 'make pin-order' from the pin view of commit $(RELEASE_1_0); do not edit"; \
+	  git show $(RELEASE_1_0):views/meltwater_pins.txt; } > flow/pin_order.txt
 
 check-floorplan: $(CHECK_DEF)
 	env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
