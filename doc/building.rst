@@ -10,7 +10,10 @@ release 1.2 (the output range, an ECO on release 1.1 built from
 ``eco/release_1_2.patch``), the two-pass derivative of release 1.3
 (``two_pass/two_pass.patch`` on the release 1.2 copy) and the spare-cell
 revision of release 1.4 (stages on the final database of release 1.2,
-with the rules in ``spares/spares.mk``). The tools are
+with the rules in ``spares/spares.mk``) and the metal-only change of
+release 1.5 (``eco/release_1_5.patch`` on the release 1.2 copy, and stages
+on the final database of release 1.4 with the rules in ``eco2/eco2.mk``).
+The tools are
 listed in the tools notes (``tools/README.rst``), with the step that each
 one runs. The sign-off command ``signoff`` is installed on the machine.
 
@@ -22,7 +25,7 @@ The targets that build and judge the whole design are listed below.
 ===================  ==========================================================
 Target               Result
 ===================  ==========================================================
-``make``             the hand-off views of the four configurations, each with
+``make``             the hand-off views of the five configurations, each with
                      its GDS, routed netlist and parasitics
 ``make test``        the test command (section 2), run by CI through
                      ``.ci/run``
@@ -36,7 +39,10 @@ Target               Result
 ``make test`` runs the steps below in order, prints one line a step and
 closes with the counts of passed and failed steps. It took 13 to 15
 minutes on 15 cores (runs ci-18 to ci-23) before the spare steps were
-added, which take about five minutes more.
+added, and 22 minutes with them (ci-25). For release 1.5 the mutation
+check of the release 1.2 copy and the planted faults of the spare
+floorplan check moved to ``make signoff``, which runs them, to leave room
+for the release 1.5 steps.
 
 ==========================  ===================================================================
 Configuration               Steps
@@ -55,13 +61,17 @@ release 1.1                 the model's examples and the committed cases against
                             shift simulation of the final netlist through all eight chains;
                             the latency check; the proof of mutant 95
 release 1.2                 the model and cases of the patched copy; the sign-off command's
-                            lock, design, bench and mutation checks of its configuration; the
-                            ECO stages to GDS; equivalence of the ECO netlist with the patched
-                            RTL; the tap, floorplan, stage share and scan shift checks of the
-                            ECO layout
+                            lock, design and bench checks of its configuration; the ECO stages
+                            to GDS; equivalence of the ECO netlist with the patched RTL; the
+                            tap, floorplan, stage share and scan shift checks of the ECO layout
 release 1.4                 the spare stages on the release 1.2 database to GDS; the floorplan
-                            check of the spare layout and its three planted faults; the
-                            unconstrained-end check and its planted fault; the tap figures
+                            check of the spare layout; the unconstrained-end check and its
+                            planted fault; the tap figures
+release 1.5                 the model and cases of its patched copy; the sign-off command's
+                            lock, design, bench and mutation checks of its configuration; the
+                            tap plan and the metal-only stage with its finish stage; the
+                            floorplan check and the scan shift simulation of the changed
+                            layout
 two-pass derivative         the model and cases of its copy; the lock, design, bench and
                             mutation checks of its configuration; its layout through detailed
                             placement; equivalence of its placed netlist with its RTL; its
@@ -78,11 +88,16 @@ sign-off run (``signoff run signoff/meltwater.toml``, both modes at SS, TT
 and FF), the clock figures with the SRAM clock window, the report of paths
 and hold cells by class and the report of hold slack lost after the routed
 repair. For release 1.2 it applies the ECO, proves the ECO netlist equal
-to the patched RTL, runs ``signoff run signoff/meltwater_eco1.toml`` and
-every own check on the ECO layout. For release 1.4 it runs the spare
+to the patched RTL, runs ``signoff run signoff/meltwater_eco1.toml``, the
+mutation check of its configuration and every own check on the ECO
+layout. For release 1.4 it runs the spare
 stages to GDS and views, proves the spare netlist equal to the release 1.2
 RTL, runs ``signoff run signoff/meltwater_spares.toml`` and every own check
-on the spare layout. For the derivative it builds the layout to GDS and
+on the spare layout. For release 1.5 it runs the tap plan, the metal-only
+stage and the finish stage to GDS and views, proves the final netlist
+equal to the patched RTL, runs ``signoff run signoff/meltwater_eco2.toml``
+and every own check on the changed layout and on the patched RTL. For the
+derivative it builds the layout to GDS and
 views, proves its netlist equal to its RTL, runs ``signoff run
 signoff/meltwater_two_pass.toml``, every own check on its layout and the
 proofs of its equal mutants. It took about 50 minutes on 15 cores before
@@ -115,6 +130,37 @@ spare-scan-shift            the scan shift simulation of the spare netlist with 
 
 The revision changes no RTL, so the four-state, test enable, SRAM order
 and latency checks of release 1.2 stand for it and are not run again.
+
+The release 1.5 steps of ``make signoff`` are listed below in order.
+
+==========================  ===================================================================
+Step                        Result
+==========================  ===================================================================
+eco2-synthesis              synthesis of the patched copy, the equivalence reference
+eco2-layout                 the tap plan, the metal-only stage and the finish stage, and the
+                            GDS
+eco2-views                  the views and their checks
+eco2-equivalence            the final netlist, with the used spare cells named after their
+                            RTL registers, against the patched RTL
+eco2-sign-off               the whole sign-off run of ``meltwater_eco2``
+eco2-model                  the model's examples and the cases of the patched copy
+eco2-floorplan              the floorplan check with the change's chain record and its used
+                            spare cells taken as registers and gates
+eco2-cells-final            the SLVT and fanout check of the final layout
+eco2-share-final            the stage share check of the final layout
+eco2-clock-figures          the clock figures of the final layout
+eco2-figures                the slack of the change's ends and of the quad ends, before and
+                            after the change
+eco2-unconstrained          the unconstrained-end check, idle spares listed by prefix
+eco2-four-state,            the four-state, test enable, SRAM order and latency checks of the
+eco2-test-enable,           patched RTL
+eco2-sram-order,
+eco2-latency
+eco2-scan-shift             the scan shift simulation of the final netlist with the change's
+                            chain record
+==========================  ===================================================================
+
+The change places nothing, so no check of a placed layout is run for it.
 
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` after
 a change that moves the main figures. ``signoff run NAME.toml --release``
@@ -241,4 +287,34 @@ Target                                      Result
 ``spare-floorplan-faults``,                 the planted faults of the floorplan check and of
 ``spare-unconstrained-fault``               the unconstrained-end check
 ``spare-signoff-run``                       the whole sign-off run of the revision
+==========================================  ====================================================
+
+The targets of release 1.5, in ``eco2/eco2.mk``, are listed below. They
+start from the final database of release 1.4 and build it first when
+needed.
+
+==========================================  ====================================================
+Target                                      Result
+==========================================  ====================================================
+``eco2-source``, ``eco2-synth``             the patched copy with its cases, and its synthesis
+``eco2-plan``                               the tapped nets and the new cells
+                                            (``build/eco2/flow/metal.plan``)
+``eco2-change``, ``eco2-layout``,           the metal-only stage, the finish stage, and the GDS
+``eco2-final``
+``eco2-views``                              the views in ``build/eco2/views``
+``eco2-equivalence``                        the final netlist against the patched RTL
+``eco2-figures``                            the slack of the change's ends and the quad ends
+``eco2-picture``                            the picture of the used spare cells and their nets
+``eco2-check-floorplan``,                   own checks of the changed layout and the patched
+``eco2-check-cells``,                       RTL
+``eco2-stage-share-final``,
+``eco2-clock-figures``,
+``eco2-unconstrained``,
+``eco2-scan-shift``, ``eco2-model``,
+``eco2-four-state``, ``eco2-test-enable``,
+``eco2-sram-order``, ``eco2-latency``
+``eco2-signoff-front``,                     parts of its sign-off run and the whole run
+``eco2-signoff-mutants``,
+``eco2-signoff-coverage``,
+``eco2-signoff-run``
 ==========================================  ====================================================

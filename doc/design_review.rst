@@ -9,8 +9,8 @@ review of the plan added four cases, and the specification changes the plan in
 five places, each with its own failing case. Section 4 holds the findings on
 the power and area recovery of release 1.1, section 5 those on the output
 range of release 1.2, section 6 those on the two-pass derivative of
-release 1.3 and section 7 those on the spare cells of release 1.4. The
-results are kept below.
+release 1.3, section 7 those on the spare cells of release 1.4 and section
+8 those on the range flag of release 1.5. The results are kept below.
 
 Severity is high where the block would not work or would miss a requirement,
 and medium where the fault would cost rework. A cover is a testbench run,
@@ -590,3 +590,84 @@ to R31 were found on the plan, R32 in the layout's own reading of release
      - the tap figures check and the repair cells in the revision's
        record; a search for a better tap of those gates on the routed
        layout (listed miss)
+
+8 Review of the range flag
+==========================
+
+Release 1.5 adds flag 6 (``range_clamped``) as a change of the metal and
+via layers of release 1.4, made with its spare cells (specification,
+section 15). The findings on that change are listed below with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R34
+     - The upper comparison runs on bits 11:1 of the estimate against
+       2 hi + 1, which is 2047 at hi = 1023, the reset value. Estimates 4094
+       and 4095 reach it, while they saturate to 1023 and leave unchanged.
+       A flag set from the comparison alone would be set by every saturated
+       sample at the reset bounds, where flag 6 must stay 0.
+     - high
+     - The set takes the upper comparison only where the decode of
+       hi = 1023 from the output stage's active bounds is low
+       (specification, section 15.1).
+     - test=range, with spikes that give estimates 4094 and 4095 at the
+       reset bounds and then at hi = 1022, every status beat compared
+   * - R35
+     - With pending bits that load on an advance alone, a clear or a reset
+       right after a clamped quad leaves its set in the pending bit. The
+       next advance moves it into the held flag, and flag 6 returns with
+       no clamped quad after the clear or the reset.
+     - high
+     - The pending bits load on every advance, clear and reset, with the
+       set qualified by advance as their data, so a load outside an advance
+       empties them.
+     - test=range, with a clear in an input gap right after a clamped
+       quad, and test=range_short, with resets in such a gap, each with
+       reads before and after the next quad
+   * - R36
+     - The plan qualified the set with ``m_axis_tvalid``. In the cycle of a
+       quad's compares that marks the beat before it, so a clamped quad
+       right after an idle cycle set nothing, and the estimates of a flush
+       row, 0 and under lo, could set the flag. The plan also tapped nets
+       that have no name in the RTL, so nothing tied the wiring to the
+       patched RTL.
+     - medium
+     - The set is qualified with ``advance[6]`` and ``row[FRAME_ROW]``. The
+       plan traces every tapped net from named registers and ports of the
+       release 1.4 netlist and checks its logic by simulation before the
+       layout stage (specification, section 15.2).
+     - test=range, with a clamped quad right after an idle cycle and flush
+       rows whose estimates lie under lo, and the sign-off equivalence
+       check of the final netlist
+   * - R37
+     - Status bit 38 is 0 in every status beat of release 1.4, so it has
+       no status cone for the flag to enter. A spare OR gate in front of
+       the output registers would lengthen the quad paths of the output
+       rounding stage, which uses 810.5 ps of the period and keeps 92.3 ps
+       at SS in lane 0.
+     - medium
+     - The pins of the hold terms of bits 38 and 6 are moved, so that the
+       flag enters in cycles without an advance and the quad data paths
+       keep their gates (specification, section 15.3).
+     - the moved pins in the change's record, and the quad ends' setup
+       slack before and after the change (lane 2 from 243.8 to 241.7 ps,
+       the others within 0.8 ps)
+   * - R38
+     - Linking the used flip-flops into the chains breaks the chain record
+       of release 1.2 that the floorplan check and the scan shift keep,
+       and a used flip-flop left off the chains is a register that full
+       scan cannot reach.
+     - low
+     - Release 1.5 has its own chain record, written by the change stage,
+       and its own scan shift run. Every used flip-flop is linked into a
+       chain.
+     - the floorplan check's chain items with the record of release 1.5,
+       and the scan shift simulation of the release 1.5 final netlist

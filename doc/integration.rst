@@ -659,3 +659,171 @@ connects the spares by wiring in the steps below.
 
 The metal-only change is signed off as a release of its own, with new
 views.
+
+14 Range flag revision (release 1.5)
+====================================
+
+Release 1.5 is release 1.4 with flag 6 of the sticky flags
+(``range_clamped``), which tells the host that the output range changed a
+sample of a quad. Only the metal and via layers differ from release 1.4.
+The base layers, the place and master of every cell, the power grid and
+the pins are those of release 1.4, and the change uses 55 of its spare
+cells and moves 9 pins of existing cells (Meltwater-IBP specification,
+section 15). Ports, registers other than the flags, and latency are those
+of release 1.4. The two-pass derivative has no flag 6.
+
+Sections 1 to 11 and 13 hold for the revision except where this section
+gives its own figures. Layout figures are read from the finish stage of
+run flag-1, and the view figures from the views' own checks on that
+layout.
+
+14.1 Views
+----------
+
+The footprint does not change, so the chip's floorplan, its connections to
+the block and its stream timing in beats stay as they are. The chip takes
+a new GDS, netlist, SPEF, Liberty pair and SDC. The views are compared
+with those of release 1.4 below.
+
+=================  ============================================================
+View               Release 1.5 against release 1.4
+=================  ============================================================
+GDS                new, metal and via layers changed
+LEF                byte-equal
+Liberty, SS        new, written from the changed layout
+Liberty, FF        new, written from the changed layout
+Netlist            new, the same 33,993 instances with changed connections
+SPEF               new
+SDC                new, with another port reference register and every other
+                   line equal
+Pin order          byte-equal
+Latency            byte-equal, 4,903 beats
+=================  ============================================================
+
+The port budgets of section 2 hold with the same external delays,
+uncertainties, driving cell and load. The five flip-flops of the flag are
+clocked now, which moves the mean clock arrival, so the delays count from
+the clock pin of ``u_input_store.capture_even[61]``, the register nearest
+the mean at SS on this layout (268.5 ps). This register is the only change
+in the SDC. The Meltwater hand-off views, section 8, give the files and
+their checks.
+
+14.2 Flag 6
+-----------
+
+Flag 6 is set by every quad that leaves with a sample changed by the
+bounds lo and hi, and by nothing else. With the reset bounds it stays 0,
+and every beat equals that of release 1.4. A host reads it in bit 6 of the
+value at 0x00B or in bit 38 of any status beat, and clears it by writing 1
+to bit 6 at 0x00B, as below.
+
+==================  ==============================================================
+``s_axis_tdata``    Command
+==================  ==============================================================
+0x000B              set pointer to 0x00B
+0x8000              read, flag 6 in bit 6 of the value and in bit 38
+0x4040              write 1 to bit 6, which clears flag 6 and leaves the others
+==================  ==============================================================
+
+The write increments the pointer, so a second read needs the pointer set
+again. The recovery of section 9 clears flags 0 to 5 with 0x403F, which
+leaves flag 6 set. To clear all seven flags the host writes 0x407F instead,
+and release 1.4 ignores bit 6 of that write. A read shows flag 6 set when
+a clamped quad was presented on ``m_axis`` before its status beat and after
+the last clear or reset, as the Meltwater-IBP interface, section 4.5,
+gives.
+
+14.3 Timing
+-----------
+
+The figures of the finish stage of run flag-1 are listed below beside
+those of the finish stage of release 1.4. The Liberty figures are those of
+the views' own checks. No cell changed, so the standard-cell area is that
+of release 1.4.
+
+=============================================  ======================  ======================
+Figure                                         Release 1.5             Release 1.4
+=============================================  ======================  ======================
+Setup slack at SS, finish stage                +42.9 ps                +42.9 ps
+Hold slack at FF, finish stage                 +10.2 ps                +10.2 ps
+Hold slack at SS, finish stage                 +28.4 ps                +28.4 ps
+Insertion delay, mean, SS and FF               268.5 and 154.7 ps      268.2 and 154.6 ps
+Insertion delay, minimum to maximum, SS        253.6 to 278.3 ps       253.1 to 277.9 ps
+Insertion delay, minimum to maximum, FF        143.3 to 160.7 ps       143.2 to 160.6 ps
+Register spread, SS and FF                     24.7 and 17.4 ps        24.8 and 17.4 ps
+SRAM clock pins against the mean, SS           -113.2 to -102.2 ps     -113.0 to -102.0 ps
+SRAM clock pins against the mean, FF           -58.4 to -47.1 ps       -58.3 to -47.0 ps
+Liberty minimum period, SS and FF              898.11 and 521.94 ps    898.11 and 521.83 ps
+``clk`` to ``m_axis_tvalid``, SS, late         459.88 ps               459.03 ps
+``clk`` to ``m_axis_tvalid``, FF, late         248.53 ps               248.10 ps
+Standard-cell area                             6,152.5 um\ :sup:`2`    6,152.5 um\ :sup:`2`
+=============================================  ======================  ======================
+
+The SRAM clock pins stay inside the window of the Meltwater-IBP
+specification, section 9.1, at both corners. Every new and changed end
+keeps at least 66.7 ps of setup at SS and 17.2 ps of hold at FF, and the
+quad paths into the output registers keep their slack within 2.1 ps.
+The sign-off run of the revision (so-eco2-2) gave +48.7 ps of setup at SS
+and +9.8 ps of hold at FF, as release 1.4, 55.52 mW in the workload
+(55.50 mW in release 1.4) and a static IR drop of 0.82% on ``VDD`` and
+0.67% on ``VSS``.
+
+14.4 Scan
+---------
+
+The five flip-flops of the flag join chains 5, 6 and 7 by wiring, and
+their gates open with ``scan_en`` like every other gate. The chain lengths
+are listed below, with the chains whose ``scan_out`` gives the complement
+of the bit shifted in, as the chain record of each release states.
+
+=======  ===========  ===========  ====================  ====================
+Chain    Release 1.4  Release 1.5  Inverted, 1.4         Inverted, 1.5
+=======  ===========  ===========  ====================  ====================
+0        1,159        1,159        yes                   yes
+1        1,170        1,170        no                    no
+2        1,170        1,170        no                    no
+3        1,180        1,180        no                    no
+4        1,160        1,160        no                    no
+5        1,191        1,193        yes                   yes
+6        1,160        1,162        no                    no
+7        1,160        1,161        no                    yes
+Total    9,350        9,355
+=======  ===========  ===========  ====================  ====================
+
+The spare flip-flop joined to chain 7 passes the complement of its scan
+input on, so ``scan_out[7]`` now gives the complement of the bit shifted
+in, and the test controller must expect it. The scan shift simulation of
+the release 1.5 final netlist compared 2,237 bits over the eight chains,
+with none wrong.
+
+14.5 Spares left
+----------------
+
+Of the 675 spare cells that a change can use (765 less the 90 tie cells),
+release 1.5 uses 55 in 12 of the 45 groups, so 620 are left. They are
+listed below by kind.
+
+===================  =====  ====  ====
+Kind                 1.4    Used  Left
+===================  =====  ====  ====
+flip-flop            90     5     85
+clock gate           45     5     40
+NAND2                90     7     83
+NOR2                 90     11    79
+AOI22                45     6     39
+OAI22                45     4     41
+XOR2                 45     0     45
+inverter             90     3     87
+buffer               45     0     45
+delay cell           90     14    76
+Total                675    55    620
+===================  =====  ====  ====
+
+The four OAI22 cells serve as NOR2 gates. The 33 groups that the change
+did not touch are complete, each with two flip-flops behind a free gate.
+In the five groups whose flip-flop the change uses, the other flip-flop
+shares the gate and its enable, so it can only serve a register that
+loads with flag 6. A later change therefore has 80 flip-flops for
+registers of its own enables, 40 gates for them, and 76 delay cells for
+hold on its scan links. The groups c07r1 and c08r1 keep 5 and 4 cells, so
+new logic near them may have to come from groups farther off.

@@ -151,12 +151,14 @@ Bits      Content
 15:12     0
 24:16     pointer
 31:25     0
-37:32     sticky flags (section 4.3)
-47:38     0
+38:32     sticky flags (section 4.3), flag 6 in bit 38 from release 1.5
+47:39     0
 63:48     frame count
 ========  =====================================================================
 
-Every field holds its value after all earlier beats, in beat order.
+Every field holds its value after all earlier beats, in beat order. Bit 38
+is 0 in releases 1.1 to 1.4. Flag 6 follows the output slots rather than the
+input beats (section 4.5).
 
 4 Configuration
 ===============
@@ -198,7 +200,7 @@ Address            Register                    Bits     Reset               Note
 0x008              noise shift                 2:0      2
 0x009              stripe height               11:0     2160                below ``PASSES`` + 3 refused
 0x00A              stripes per frame           3:0      4                   0 in bits 3:0 refused
-0x00B              sticky flags                5:0      0                   write 1 to clear, read gives the flags
+0x00B              sticky flags                6:0      0                   write 1 to clear, read gives the flags
 0x00C              frame count, bits 11:0      none     0                   read only, a write is refused
 0x00D              output lower bound lo       9:0      0                   bits 11:10 ignored, read as 0
 0x00E              output upper bound hi       9:0      1023                bits 11:10 ignored, read as 0
@@ -238,10 +240,74 @@ Bit    Flag             Set by
 3      start_missing    a pixel beat at column 0 while no frame is in progress
 4      mixed_row        a flush beat in a frame row, or a pixel or start beat in a flush row
 5      config_refused   a refused write or a reserved command
+6      range_clamped    a clamped quad presented on ``m_axis`` (release 1.5)
 =====  ===============  =====================================================================
 
 A command and a position beat never share a cycle. A flag set and cleared by
 the same command ends cleared, and a flag set by a later beat is set again.
+
+A clamped quad is a quad of a frame row, presented with ``m_axis_tvalid``
+high, in which the output range changed at least one sample. A sample is
+changed where y < lo or y > hi, with y the estimate rounded and saturated to
+1023 (section 4.2). Quads within the range, status beats and the empty slots
+of flush rows never set flag 6. Estimates of 4094 and 4095 saturate to 1023
+and are not changed at hi = 1023, so they do not set it. With the reset
+bounds no sample is changed, flag 6 stays 0 and every beat equals that of
+release 1.4.
+
+A write to 0x00B with bit 6 at 1 clears flag 6, and one with bit 6 at 0
+leaves it as it is. Bit 6 of the value read at 0x00B and bit 38 of the same
+status beat always agree.
+
+4.4 Register map by release
+---------------------------
+
+The register map of each release is listed below.
+
+=======  ======================================================================
+Release  Register map
+=======  ======================================================================
+1.1      section 4.2 without the output bounds, a write to 0x00D or 0x00E
+         refused, flags in bits 5:0
+1.2      output bounds at 0x00D and 0x00E added
+1.3      two-pass derivative, gain tables at 0x100 to 0x13F (section 6)
+1.4      as release 1.2
+1.5      flag 6 (range_clamped) added in bit 6 of 0x00B and bit 38 of the
+         status word
+=======  ======================================================================
+
+Releases 1.1 to 1.4 read 0 in bit 6 of 0x00B and in bit 38 of every status
+beat, and ignore a write of bit 6. A host that clears every flag of release
+1.4 with 0x3F at 0x00B leaves flag 6 set in release 1.5, and 0x7F clears all
+seven flags in every release.
+
+4.5 Order of flag 6
+-------------------
+
+Flag 6 is set by quads as they leave, so its order is that of the output
+slots. An accepted position beat is an advance. The output slot of a quad is
+the advance of beat p + L, at which the quad of position p leaves (section
+3.1). A configuration beat never shares a cycle with an advance, so a read, a
+clear and a quad never share a slot. The cycles of each event are listed
+below, with cycle a the cycle in which the beat is accepted.
+
+==================  ==========================  ==========================================
+Event               Beat accepted in cycle a    Seen on ``m_axis``
+==================  ==========================  ==========================================
+quad of position p  beat p + L                  the quad in cycle a + 2
+read                the read command            its status beat in cycle a + 2
+clear of flag 6     write to 0x00B, bit 6 = 1   flag 6 cleared in the status beat of every
+                                                later read, until a later quad sets it
+==================  ==========================  ==========================================
+
+A status beat shows flag 6 set exactly when a clamped quad had its slot at
+an advance after the last clear or reset and before the read command. On
+``m_axis`` these are the clamped quads presented before the status beat and
+after the empty slot of the clear. A clear removes the sets of every quad
+whose slot came before the write beat, and a clamped quad at a later advance
+sets flag 6 again. The cases of a clamped
+quad in the slot next to a read or a clear are listed in section 5. Reset
+clears flag 6 with the other flags.
 
 5 Requests that meet
 ====================
@@ -286,6 +352,19 @@ below.
    * - A read command beside quads
      - The status beat takes the free output slot of the command's cycle.
        Quads keep their positions and never meet status beats.
+   * - A clamped quad at the last advance before a read (release 1.5)
+     - The read shows flag 6 set, in bit 38 and, at 0x00B, in bit 6 of the
+       value.
+   * - A clamped quad at the first advance after a read (release 1.5)
+     - The read shows flag 6 as it was before the quad, 0 unless an earlier
+       quad set it. The next read shows it set.
+   * - A clamped quad at the last advance before a clear of flag 6
+       (release 1.5)
+     - Flag 6 is cleared, and the next read shows 0 unless a later quad set
+       it again.
+   * - A clamped quad at the first advance after a clear of flag 6
+       (release 1.5)
+     - Flag 6 is set again, and the next read shows it set.
    * - A configuration beat inside a row
      - It takes no position, and the row and its quads are unchanged.
    * - Flush beats
@@ -335,7 +414,8 @@ below.
 Release 1.3 adds a derivative with ``PASSES`` = 2 and five SRAMs
 (Meltwater-IBP specification, section 13). Its ports, beats, quads, status
 beats, flags and the outcomes of section 5 are those above with
-``PASSES`` = 2. The differences from the three-pass block are listed below.
+``PASSES`` = 2, without flag 6 of release 1.5. The differences from the
+three-pass block are listed below.
 
 ====================================  ==================  ==================
 Item                                  Three passes        Two passes
@@ -348,6 +428,9 @@ Flush (``PASSES`` + 3 rows)           5,856 beats         4,880 beats
 Latency L                             4,903 beats         3,922 beats
 Cut after this many rows or fewer     5                   4
 takes the new frame's bounds
+Flag 6 (range_clamped)                from release 1.5    none, bit 6 of
+                                                          0x00B and bit 38
+                                                          read 0
 Outline and pin places                release 1.0         the derivative's
                                                           own
 ====================================  ==================  ==================

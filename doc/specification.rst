@@ -1607,3 +1607,355 @@ Sign-off                                       SIGNOFF PASS of ``meltwater``, ``
 
 The views other than the LEF, the pin order and the latency are renewed
 from the spare layout.
+
+15 Release 1.5: range flag in metal only
+========================================
+
+Release 1.5 adds flag 6 of the sticky flags (``range_clamped``), which is
+set when the output range changes a sample of a quad that leaves the block.
+It is a change of the metal and via layers of release 1.4, made with the
+spare cells of section 14, and no cell is added, removed, moved or resized.
+The flag, its bits and its order against reads and clears are specified in
+the Meltwater-IBP interface, sections 4.3 to 4.5. The ports, pin order,
+outline, LEF and latency are those of release 1.4. The two-pass derivative
+has no flag 6.
+
+15.1 Function and registers
+---------------------------
+
+Flag 6 is kept in the output stream beside the clamp of section 4.5. The
+configuration unit decodes its clear and reads it into bit 6 of the value
+at 0x00B and bit 38 of the status word. The five registers of the change
+are listed below with the spare flip-flops that make them. The register
+and gate names are those of ``u_output_stream`` in the patched RTL, and
+each gate is the gate of its flip-flop's group (``spare_c08r1_gate`` for
+``spare_c08r1_ff0``).
+
+=======================  ===============================  ====================  =====
+Register                 Clock gate                       Spare flip-flop       Chain
+=======================  ===============================  ====================  =====
+``range_pending[0]``     ``g_pending[0].u_pending_gate``  ``spare_c08r1_ff0``   6
+``range_pending[1]``     ``g_pending[1].u_pending_gate``  ``spare_c08r0_ff1``   6
+``range_pending[2]``     ``g_pending[2].u_pending_gate``  ``spare_c09r1_ff0``   7
+``range_pending[3]``     ``g_pending[3].u_pending_gate``  ``spare_c06r1_ff0``   5
+``range_flag_held``      ``u_flag_gate``                  ``spare_c07r1_ff1``   5
+=======================  ===============================  ====================  =====
+
+The registers load as given below, where ``advance`` is the output
+stage's copy of the advance enable (``advance[6]``), ``row[FRAME_ROW]``
+marks a frame row at the output stage, ``x`` is the estimate of lane k,
+and ``lower_limit`` and ``upper`` are the active threshold and hi of
+section 4.5.
+
+* ``range_pending[k]`` takes ``row[FRAME_ROW] & advance & ((x[11:1] <
+  lower_limit) | ((x[11:1] >= {upper, 1'b1}) & ~upper_max))``, with
+  ``upper_max = &upper``.
+* ``range_flag_held`` takes ``range_flag & ~flag_clear & ~reset``.
+* ``range_flag = range_flag_held | (|range_pending)`` is the flag that the
+  reads see.
+* ``flag_clear = write_command & hit_flags & value[6]`` comes from
+  ``mw_config``, a write at 0x00B with bit 6 set.
+* All five load when ``flag_enable = advance | flag_clear | reset`` is
+  high, with ``reset`` the output stream's reset.
+
+The upper comparison alone fires at hi = 1023 for estimates 4094 and 4095,
+which saturate to 1023 and leave unchanged. Its term is therefore blocked
+by the decode of hi = 1023 from the active copy that the comparisons use
+(finding R34 of the Meltwater-IBP design review, section 8).
+
+The comparisons of a quad run in the cycle of its advance, and the quad and
+the pending bits load at the end of that cycle. The pending bits thus hold
+the quad's set while it leaves, and the next advance moves the set into
+the held flag. Because ``range_flag`` takes the pending bits as well, a
+read in the cycle after the quad's advance already sees the set. Every
+load outside an advance writes 0 into the pending bits, so a clear or a
+reset empties them as it clears the held flag, and no set from before it
+can return (R35).
+
+The pending bits are needed for timing. The output rounding stage with the
+clamp uses 810.5 ps of the 941 ps period, so 60.5 ps remain to the setup
+target of +40 ps after the 30 ps uncertainty. An OR of the eight compare
+terms of the four lanes into one flag bit, built of x1 spare gates with
+their wire, does not fit in that room. With one pending bit a lane, the two
+terms of a lane meet in one AOI22 and one NOR2 ahead of its flip-flop, and
+the OR of the pending bits runs in the next cycle, where the D input of
+the held flag keeps 191.4 ps of setup slack (section 15.3).
+
+Each flip-flop has a clock gate of its own (``mw_clock_gate``), enabled by
+``flag_enable``, with ``scan_en`` as test enable. A spare group gives one
+gate for its two flip-flops, and the five flip-flops that the change uses
+lie in five groups. The RTL has the same five gates, so that the final
+netlist pairs with it gate by gate and register by register. Every used
+flip-flop is linked into a scan chain, and its gate's test enable and its
+own scan enable are joined to the scan enable tree, so the five registers
+shift in the scan mode like all others (section 7.3).
+
+15.2 Method
+-----------
+
+A metal-only change may alter the signal wiring on M1 to M7 and its vias,
+and nothing else (section 14.8). The base layers, the power grid, the pins
+and the place, orientation and master of every cell of release 1.4 stay as
+they are, fill and spare cells included. No cell can be added, because
+every free site holds fill. Within these limits the change wires spare
+cells, cuts their used inputs from the group's ties, and moves pins of
+existing cells from one net to another, which is wiring as well.
+
+The change to the RTL, the reference model and the case generator is one
+patch, which make applies to a copy of the release 1.2 sources, as in
+section 12.2. The released sources stay frozen. The synthesis of the copy
+is the reference of the equivalence check and of sign-off, but the layout
+is not made from it. A plan taken from the final netlist of release 1.4
+names the cells and the wiring, and a stage of the layout tool applies it
+to the final database of release 1.4.
+
+The plan is written by a flow script. It finds every net that the new logic
+needs by tracing from named registers and ports of the release 1.4
+netlist, through repeater trees and inverters, and by function within the
+cones of the output register bits, so that every tap stands for a signal of
+the RTL (R36). Before the layout stage runs, it checks its logic by
+bit-parallel simulation of 4,096 random states against the functions of
+section 15.1, and it checks that the new data of bits 38 and 6 equals the
+old one in every beat except a status beat, which carries the flag. The
+tapped nets are listed below.
+
+==================================  =====  =============================================================
+Role                                Nets   Source in the release 1.4 netlist
+==================================  =====  =============================================================
+advance                             6      ``u_input_stream.advance[6]`` and its repeaters
+advance, inverted                   7      complement of ``u_input_stream.advance[6]``
+frame row, inverted                 1      complement of ``u_output_stream.u_position.row[0]``
+                                           (``row[FRAME_ROW]``)
+reset                               2      ``reset_unit[5]``, the output stream's reset copy
+command bit 6, inverted             1      complement of ``u_input_stream.data[6]``
+scan enable                         454    the ``scan_en`` buffer tree, the nearest net taken
+hi bits 0 to 9, inverted            15     complements of ``eco1_u_output_stream.upper[9:0]``, one to
+                                           four nets a bit
+lane 0 below                        2      ``eco1__13507_`` (``x[11:1] < lower_limit``, without
+                                           advance), paired with advance
+lanes 1 to 3 advance and below      3      ``eco1__14219_``, ``eco1__14298_``, ``eco1__14377_``
+lanes 0 to 3 advance and above,     8      ``net6855``, ``net6857``, ``net6861``, ``net6860`` and their
+not below                                  drivers
+output word held                    5      hold select in the cone of ``m_axis_tdata[38]``, no advance
+                                           and no read
+output word loaded                  3      complement of the hold select
+pointer not at 0x00B                1      ``_12802_``
+no write at 0x00B                   1      ``_13744_``
+held status bit 38                  1      ``net4371``, output of ``m_axis_tdata[38]``
+held read bit 6                     1      ``net4400``, output of ``m_axis_tdata[6]``
+==================================  =====  =============================================================
+
+The lane selects are terms of the clamp's select decode, in the cones of
+each lane's ten data bits. Where a role has several nets, the net nearest
+the cell that joins it is taken.
+
+Each cell of the plan takes the free spare cell that can make its function
+and lies nearest its anchor, which is the driver of the input named in the
+plan or, for a flip-flop, the driver of its D input. A NOR2 can also be
+made on an OAI22 with B1 and B2 tied high, a NAND2 on an OAI22 with A2 and
+B2 tied low, and an inverter on an XOR or NAND2 with one input tied high.
+Such a substitute counts as 4 um farther than a cell of the kind itself. A
+flip-flop takes a group whose gate is free, and the other flip-flop of
+that group is then kept out of the choice, because it shares the gate. The
+cells used are listed below.
+
+=======================  =====  ================================================
+Function                 Cells  Made on
+=======================  =====  ================================================
+NOR2                     15     11 NOR2 cells, 4 OAI22 cells with B1 and B2 high
+NAND2                    7      NAND2 cells
+AOI22                    6      AOI22 cells
+Inverter                 3      INV cells
+Flip-flop                5      SDFHx1 cells
+Clock gate               5      the gates of the five groups
+Hold delay               14     BUFx2 delay cells
+Total                    55
+=======================  =====  ================================================
+
+The anchors lie 0.3 to 28.1 um from the cells chosen. The cells stand in
+12 of the 45 groups: c03r0, c03r1, c05r1, c06r0, c06r1, c07r0, c07r1,
+c08r0, c08r1, c08r2, c09r1 and c10r1.
+
+Nine pins of existing cells are moved. They are listed below.
+
+=============================================================  ====  ==================  =====================
+Cell                                                           Pin   Net before          Net after
+=============================================================  ====  ==================  =====================
+``_33878_``, AO32, hold term of ``m_axis_tdata[38]``           B1    ``net4371``         ``flag_word38``
+``_33878_``                                                    B2    ``net1284`` (hold)  ``net49`` (advance
+                                                                                         inverted)
+``_33703_``, OAI21, hold term of ``m_axis_tdata[6]``           A1    ``_00023_``         ``flag_word6_n``
+``_33703_``                                                    A2    ``net1522``         ``net182`` (advance)
+``g_pass[1].u_correction_pass.quad_out[37]``                   SI    ``_02499_``         ``flag_pending0_n``
+``g_pass[2].u_correction_pass.quad_out[9]``                    SI    ``_00087_``         ``flag_pending1_n``
+``g_pass[2].u_correction_pass.product_low[2][15]``             SI    ``net5765``         ``flag_pending2_n``
+``g_pass[2].u_correction_pass.gains[121]``                     SI    ``_01413_``         ``flag_pending3_n``
+``g_pass[2].u_correction_pass.gains[252]``                     SI    ``_01539_``         ``flag_held_n``
+=============================================================  ====  ==================  =====================
+
+The status bits take the flag through one AOI22 each, which gives the held
+bit while the word is held and the flag otherwise, and for bit 6 the flag
+only while the pointer is at 0x00B. The moved pins then make the hold term
+of each bit the AND of that word and no advance, so that a status beat
+carries the flag, a held word keeps its bit, and the quad data paths keep
+their gates (section 15.3).
+
+Each new flip-flop joins the chain behind the nearest chain flip-flop. It
+takes that flip-flop's scan output, and the scan input that followed takes
+its own output. Both links cross clock branches, because the spare is
+clocked by its own gate (R29). Hold on the new ends is mended with the
+groups' delay cells alone, since no cell can be added. A new data or scan
+input, and an existing scan input that a new flip-flop now feeds, takes up
+to two delay cells in series, from the nearest group with free ones, while
+its hold slack at FF on placement estimates lies below 25 ps. The five new
+scan inputs took 9 delay cells, from -0.8 to 20.4 ps up to 23.6 to 36.4 ps,
+and the five existing scan inputs took 5, from 3.6 to 22.1 ps up to 25.7
+to 53.6 ps. One new scan input stayed at 23.6 ps with two delay cells, and
+no data input needed one. The final figures are those of section 15.3.
+
+The stage writes the chain record of release 1.5 once the links are made.
+It then checks that no cell of release 1.4 was added, moved or resized and
+that no end outside the spares is unconstrained, and routes the changed
+nets incrementally. The finish stage writes the DEF, netlist, parasitics,
+GDS and views. The sign-off configuration of the change
+(``meltwater_eco2``) has the project's limits. Its frozen check compares
+the layout with the final DEF of release 1.4 and keeps the base layers,
+the clock tree, the pins, the pin order and the outline, and its goals
+allow no cell added, removed, moved or resized.
+
+15.3 Timing
+-----------
+
+Status bit 38 is 0 in every status beat of release 1.4, so synthesis left
+it no status cone, and the flag had no gate on bit 38 to enter. A spare OR
+gate in front of the output registers would lie in the quad paths of the
+output rounding stage, whose lane 0, with bit 6, keeps 92.3 ps at SS. The
+flag therefore enters on the hold side of both bits (R37). The hold term
+is active only in cycles without an advance, which carry a status beat or
+a held word, so the flag's paths join the output registers beside the
+quad paths and not in them.
+
+The setup and hold slack of the new and changed ends on the final layout
+of the finish stage, with its extraction, are listed below.
+
+=====================================================  ==================  ==================
+End                                                    Setup at SS (ps)    Hold at FF (ps)
+=====================================================  ==================  ==================
+D of the four pending bits                             +86.1 to +197.3     +49.1 to +63.9
+D of the held flag                                     +191.4              +118.9
+scan inputs of the five new flip-flops                 +703.9 to +736.2    +26.7 to +41.1
+enables of the five gates                              +172.6 to +178.7    +101.7 to +108.3
+scan inputs behind the new flip-flops                  +695.7 to +745.8    +17.2 to +40.2
+D of ``m_axis_tdata[6]``                               +66.7               +61.6
+D of ``m_axis_tdata[38]``                              +87.8               +63.7
+=====================================================  ==================  ==================
+
+The quad ends from the quad registers of the last pass to the output
+registers are listed below, in ps of setup slack at SS.
+
+=======  ===========  ===========
+Lane     Release 1.4  Release 1.5
+=======  ===========  ===========
+0        +92.3        +92.3
+1        +196.0       +196.0
+2        +243.8       +241.7
+3        +155.4       +156.2
+=======  ===========  ===========
+
+On the same layout the worst setup slack at SS stays +42.9 ps and the
+worst hold slack at FF +10.2 ps, as in release 1.4, and hold at SS is
++28.4 ps. The register spread is 24.7 ps at SS and 17.4 ps at FF, around
+means of 268.5 and 154.7 ps. The five used flip-flops are clocked now, so the register
+nearest the mean at SS, from which the port budgets count, changes.
+
+15.4 Verification
+-----------------
+
+The range runs of the testbench carry the cases of flag 6, which the
+patched generator writes from the patched model. They are listed below.
+
+==============================================================  ================
+Case                                                            Run
+==============================================================  ================
+frames of six rows, each probed in its first output slot by a   test=range
+read, a clear of flag 6 and a read
+spikes that give estimates 4094 and 4095, at the reset bounds   test=range
+and then with hi of 1022
+frames clamped below, above, on both sides and with lo one      test=range
+above hi
+samples at 4 hi + 1 and 4 lo - 2, which keep their value, and   test=range
+at 4 hi + 2 and 4 lo - 3, which change by one
+isolated changed quads at each advance from the third before    test=range
+a read or a clear to the fourth after it
+a changed quad right after an idle cycle, a clear in an input   test=range
+gap right after a changed quad, and a write of 0x00B with bit
+6 at 0 while the flag is set
+flush rows whose estimates lie under lo                         test=range
+flag 6 set before three resets, with no traffic, in             test=range_short
+mid-traffic and in an input gap right after the changed quad,
+each followed by reads of the reset pointer and the flags
+reads before and after the first quad of a frame and around     test=range_short
+its one changed quad
+==============================================================  ================
+
+The generator also checks the model's output against the purpose of each
+part, for example that each spike changes exactly one quad, and stops when
+it does not. Every status beat of these runs is compared with the model,
+bit 38 and bit 6 of the value included.
+
+The checks that run on the changed layout are listed below. The rules of
+sections 11 and 14.7 hold where no other is given.
+
+==========================  ====================================================  ======================
+Check                       Rule                                                  Layout
+==========================  ====================================================  ======================
+Plan logic                  the planned cells give the set, enable, flag and      plan on the release
+                            status functions in 4,096 random states, and bits     1.4 netlist
+                            38 and 6 keep their data outside status beats
+Floorplan and scan targets  as section 14.7, with the chain record of release     final DEF
+                            1.5
+Cell figures, stage share   as section 11                                         final DEF, final
+                                                                                  layout
+Clock figures               the SRAM window of section 9.1                        final layout with
+                                                                                  extraction
+Slack figures               the ends of section 15.3, and the quad ends before    final layouts of 1.4
+                            and after the change                                  and 1.5 with
+                                                                                  extraction
+Unconstrained ends          none outside the unused spares                        final layout with
+                                                                                  extraction
+Scan shift                  as section 11, with the chain record of release 1.5   final netlist
+Equivalence                 the final netlist equals the patched RTL, with the    final netlist
+                            used spare cells under their RTL names
+==========================  ====================================================  ======================
+
+The four-state, test enable, SRAM order and latency checks run on the
+patched RTL and the testbench. The change places nothing, so the checks of
+placed figures read the final layout.
+
+15.5 Targets
+------------
+
+The targets of the change are listed below.
+
+=============================================  ====================================================
+Item                                           Target
+=============================================  ====================================================
+Cells of release 1.4 added, removed, moved,    0, fill and spare cells included
+resized
+Layers changed                                 M1 to M7 and their vias only
+Spare cells used                               55 of the 675 free cells, 41 for logic, registers
+                                               and gates and 14 delay cells
+Spare cells left                               620, of which 5 flip-flops only with the enable
+                                               of flag 6
+Used flip-flops                                each on a scan chain, with its gate's test enable
+                                               on ``scan_en``
+Hold repair                                    the groups' delay cells only
+Final netlist                                  equal to the patched RTL
+Outline, pin order, LEF, latency               equal to release 1.4
+Every other target of section 14.9             met as in release 1.4
+Sign-off                                       SIGNOFF PASS of ``meltwater_eco2``, beside the
+                                               configurations of section 14.9
+=============================================  ====================================================
+
+The Liberty pair, the SDC, the netlist, the parasitics and the GDS are
+renewed from the changed layout.

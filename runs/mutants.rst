@@ -462,3 +462,18 @@ Mutant    Change                                      Outcome
 The SRAM 1 write bit of Mutants 11 (mutant 16) is not in this draw. Its
 argument and the proof rule's check of it stay, since they hold for the
 RTL whichever mutants are drawn.
+
+Mutants 13: the mutation check of release 1.5
+---------------------------------------------
+
+The sign-off run of release 1.5 (so-eco2-2 on e3e451d) drew its mutants
+from the RTL of the release 1.5 patch and caught 27 of 30 of all mutants
+and 18 of 20 control mutants, which passes. Its survivors are the five of
+Mutants 9 under the same numbers (2, 13, 26, 93 and 99), with the same
+findings, and no mutant of the draw lies in the flag logic. The flag logic
+was tested by hand instead: six faults planted in scratch copies of its
+RTL (the hi = 1023 block removed, reads without the pending bits, a clear
+that does nothing, a clear that leaves the pending bits, flush rows that
+set the flag, and ``<=`` in the lower compare) were each caught by at
+least one range run. These copies are not kept in the project, and the
+sign-off fault check does not plant them.

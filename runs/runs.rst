@@ -114,6 +114,14 @@ signoff-19  eea8e8e  whole sign-off      +48.7      0           +9.8   n/r      
 rel-6       eea8e8e  release bars        +48.7      0           +9.8   n/r       0      33,985 routed   release_1_4
 make-1      eea8e8e  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_4
 ci-25       e26cfd8  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_4
+flag-1      20102f0  GDS, metal stage    +42.9      0           +10.2  n/r       0      33,985 routed   flag_1_5
+front-1     20102f0  bench checks        n/a        n/a         n/a    n/a       n/a    n/a             flag_1_5
+eq-1        20102f0  equivalence         n/a        n/a         n/a    n/a       n/a    33,985 routed   flag_1_5
+eq-2        20102f0  sign-off equiv      n/a        n/a         n/a    n/a       n/a    33,985 routed   flag_1_5
+so-eco2-1   20102f0  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   flag_1_5
+checks-1    5e9350e  own checks          n/a        n/a         n/a    n/a       n/a    33,985 routed   flag_1_5
+eq-3        02b2517  equivalence         n/a        n/a         n/a    n/a       n/a    33,985 routed   flag_1_5
+so-eco2-2   e3e451d  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   flag_1_5
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -231,3 +239,11 @@ Run ci-25 is the test command on a fresh clone of e26cfd8, release 1.4,
 with an empty home folder and nothing else running: 45 of 45 steps in 22
 min 11 s, of which the spare stages took 247 s and the floorplan faults
 144 s.
+Runs flag-1 to so-eco2-2 are the first full pass of the metal-only change
+of release 1.5 (runs/flag_1_5.rst). Flag-1's row gives the finish stage's
+figures; its floorplan check failed on the used spare cells until the
+check took them as registers (checks-1). Eq-1 gave no answer with the
+patched synthesis's stages as hints, and eq-3 proved the same netlist
+equal without them. So-eco2-1 failed its gate-level bench because its
+patched copy was extracted again while it ran; so-eco2-2, with nothing
+else running in the tree, passed.

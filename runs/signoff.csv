@@ -27,6 +27,20 @@ meltwater_eco1,setup_slack_ns,0.048657
 meltwater_eco1,synth_cells,28361
 meltwater_eco1,timed_endpoints,49866
 meltwater_eco1,wire_length_um,301133
+meltwater_eco2,bench_latency_margin_beats,41
+meltwater_eco2,bench_quad_rate_pct,100
+meltwater_eco2,cell_area_um2,6152.48
+meltwater_eco2,core_area_um2,32439.2
+meltwater_eco2,die_area_um2,34047.7
+meltwater_eco2,excepted_endpoints,0
+meltwater_eco2,exceptions,1
+meltwater_eco2,hold_slack_ns,0.009821
+meltwater_eco2,period_ns,0.941
+meltwater_eco2,power_mw,55.5207
+meltwater_eco2,setup_slack_ns,0.048663
+meltwater_eco2,synth_cells,28354
+meltwater_eco2,timed_endpoints,49906
+meltwater_eco2,wire_length_um,304118
 meltwater_spares,bench_latency_margin_beats,41
 meltwater_spares,bench_quad_rate_pct,100
 meltwater_spares,cell_area_um2,6152.48

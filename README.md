@@ -8,17 +8,18 @@ is interpolated by programmable 4-tap half-phase filters and then corrected
 by iterative back-projection passes, whose gain follows a per-pixel noise
 estimate. Rows are kept in 256 x 128 single-port SRAMs.
 
-Three configurations are released, with the same ports, beats and
-registers: the three-pass block, its spare-cell revision and the two-pass
-derivative. Each release is named by its commit. The tags `v1.0` to
-`v1.4` point at these commits as a convenience only, because a fresh
-clone holds no tags.
+Four configurations are released, with the same ports and beats: the
+three-pass block, its spare-cell revision, the range flag revision made
+in metal only on the spare revision, and the two-pass derivative. Each
+release is named by its commit. The tags `v1.0` to `v1.4` point at these
+commits as a convenience only, because a fresh clone holds no tags.
 
 | Configuration | Passes | SRAMs | Outline | Release, commit | Sign-off |
 |---|---|---|---|---|---|
 | Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1) at c864b1a, after 1.1 at 3498300 and 1.0 at df435a6 | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
 | Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2) at e26cfd8 | `signoff/meltwater_spares.toml` |
+| Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4) at RELEASE_1_5 | `signoff/meltwater_eco2.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -26,7 +27,8 @@ The picture shows the routed three-pass block of release 1.2: the SRAM row
 along the north edge, split around the keep-out of the process and voltage
 monitor, and the logic band below it. The derivative's layout is drawn in
 `doc/images/routed_two_pass.png`, and the spare groups of release 1.4 on
-the three-pass layout in `doc/images/spares_1_4.png`.
+the three-pass layout in `doc/images/spares_1_4.png`, and the spare cells
+that release 1.5 wires in `doc/images/flag_1_5.png`.
 
 ## Targets and results
 
@@ -98,6 +100,32 @@ equivalence of the final netlist with the RTL of release 1.2, the
 committed views (6 of 6 equal) and the scan shift (2,226 bits) equal
 those of release 1.2.
 
+Release 1.5 adds flag 6 (`range_clamped`) to the spare revision by wiring
+its spare cells: only metal and via layers change. Its figures that
+differ from those of release 1.4, and its own targets, are listed below.
+They come from runs flag-1 (the change and its own checks), checks-1,
+eq-3 and so-eco2-2 (whole sign-off) on the commits named in
+`runs/runs.rst`, and signoff-20 (the release build) gave each of them
+again.
+
+| Target | Limit | Spare revision (1.4) | Range flag (1.5) | Runs |
+|---|---|---|---|---|
+| Cells of 1.4 added, removed, moved, resized | 0 | not a change of 1.4 | 0, 0, 0, 0 | so-eco2-2 |
+| Spare cells used; existing pins moved; nets routed again | recorded | none | 55 of 675 in 12 groups; 9; 116 | flag-1 |
+| Bench runs on the RTL, flag cases in the range runs | all pass, at most 12 | 12 of 12 | 12 of 12 | so-eco2-2 |
+| Mutants caught, all and control | 85%, 70% | 90%, 90% | 90%, 90% | so-eco2-2 |
+| Coverage of lines and branches | at least 90% | 100%, 100% | 100% (595 lines), 100% | so-eco2-2 |
+| Setup slack at SS, both modes, extracted | at least +40 ps | +48.7 ps | +48.7 ps | so-eco2-2 |
+| Hold slack at FF, both modes, extracted | at least 0 | +9.8 ps | +9.8 ps | so-eco2-2 |
+| New ends: setup at SS, hold at FF (finish stage) | +40 ps, 0 | none | +66.7 ps, +17.2 ps at the least | flag-1 (figures) |
+| Quad paths into the output word, setup at SS, by lane | not shortened | +92.3, +196.0, +243.8, +155.4 ps | +92.3, +196.0, +241.7, +156.2 ps | flag-1 (figures) |
+| Used spare flip-flops on a chain | all | none | 5 of 5 | checks-1 (floorplan check) |
+| Scan shift through every chain of the final netlist | every bit | 2,226 bits | 2,237 bits | checks-1 |
+| Equivalence of the final netlist with its RTL | proved | proved (1.2 RTL) | proved (patched RTL) | eq-3, so-eco2-2 |
+| Logic power in the workload (all less SRAMs) | at most 22.5 mW | 18.6 mW (55.50 mW in all) | 18.6 mW (55.52 mW in all) | so-eco2-2 |
+| Static IR drop per rail | at most 3% | 0.82% | 0.82%, 0.67% | so-eco2-2 |
+| Committed views equal to a rebuild | equal | 6 of 6 | 6 of 6 | so-eco2-2 |
+
 ## Status
 
 Closed for the released configurations: the specification and its review, the
@@ -165,7 +193,7 @@ named in `tools/README.rst`, OpenROAD, Yosys, Verilator, KLayout and
 Python 3, with the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link
 to a folder with room.
 
-- `make` builds the hand-off views of the four configurations.
+- `make` builds the hand-off views of the five configurations.
 - `make test` is the test command; CI runs it through `.ci/run`.
 - `make signoff` rebuilds and signs off every configuration, about 75
   minutes on 15 cores.
@@ -176,7 +204,8 @@ The steps of the test command and every other target are listed in
 ## Documents
 
 - `doc/specification.rst`: the specification, with the derivative in
-  section 13 and the spare cells in section 14.
+  section 13, the spare cells in section 14 and the range flag in section
+  15.
 - `doc/interface.rst`: ports, beats, commands and registers.
 - `doc/integration.rst`: integration notes for every configuration.
 - `doc/design_review.rst`: the review of the plan and its changes.
