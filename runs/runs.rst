@@ -122,6 +122,11 @@ so-eco2-1   20102f0  whole sign-off      +48.7      0           +9.8   n/r      
 checks-1    5e9350e  own checks          n/a        n/a         n/a    n/a       n/a    33,985 routed   flag_1_5
 eq-3        02b2517  equivalence         n/a        n/a         n/a    n/a       n/a    33,985 routed   flag_1_5
 so-eco2-2   e3e451d  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   flag_1_5
+ci-26       f4d6918  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
+pin-1       f4d6918  pin order file      n/a        n/a         n/a    n/a       n/a    n/a             release_1_5
+signoff-20  f4d6918  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   release_1_5
+rel-7       f4d6918  release bars        +48.7      0           +9.8   n/r       0      33,985 routed   release_1_5
+make-2      f4d6918  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_5
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -247,3 +252,11 @@ patched synthesis's stages as hints, and eq-3 proved the same netlist
 equal without them. So-eco2-1 failed its gate-level bench because its
 patched copy was extracted again while it ran; so-eco2-2, with nothing
 else running in the tree, passed.
+Runs ci-26 (49 of 49 steps in 24 min 40 s, beside a sign-off build),
+pin-1 (``make pin-order`` in a clone with its tags deleted: the pin order
+file unchanged), signoff-20 (91 of 91 steps in 84 min 12 s, the five
+configurations at SIGNOFF PASS, the final DEFs of releases 1.1 to 1.4 byte
+for byte and release 1.5's as in flag-1), rel-7 (release 1.5's release
+bars) and make-2 (``make`` alone, 11 min 20 s, every committed view equal
+to its build) checked fresh clones of f4d6918, release 1.5's code. The rows
+of ci-26 and signoff-20 give the release 1.5 layout's figures.

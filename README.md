@@ -19,7 +19,7 @@ commits as a convenience only, because a fresh clone holds no tags.
 | Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1) at c864b1a, after 1.1 at 3498300 and 1.0 at df435a6 | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
 | Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2) at e26cfd8 | `signoff/meltwater_spares.toml` |
-| Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4) at RELEASE_1_5 | `signoff/meltwater_eco2.toml` |
+| Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4), the commit that first carries `runs/release_1_5.rst` | `signoff/meltwater_eco2.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -163,6 +163,21 @@ eea8e8e; the test command passed its 45 steps on it in 22 min 11 s (run
 ci-25). The record is `runs/release_1_4.rst`, and the revision's own
 record `runs/spares_1_4.rst`.
 
+Release 1.5, the range flag in metal only, was built and checked on
+fresh clones of commit f4d6918: `make signoff SIGNOFF_FLAGS=--record`
+passed all 91 steps with **SIGNOFF PASS** for `meltwater`,
+`meltwater_eco1`, `meltwater_spares`, `meltwater_eco2` and
+`meltwater_two_pass`, rebuilt the final DEFs of releases 1.1 to 1.4 byte
+for byte, gave release 1.5's DEF the sum of its first runs (100af367) and
+left the record unchanged (run signoff-20, 84 min 12 s);
+`signoff run signoff/meltwater_eco2.toml --release` gave **SIGNOFF PASS**
+with nothing open (run rel-7); `make` alone built every view with each committed one byte-equal
+(run make-2, 11 min 20 s); the test command passed its 49 steps (run
+ci-26, 24 min 40 s beside the sign-off build). Release 1.5 is the commit that
+first carries its record, which changes documents and records only after
+f4d6918. The record is `runs/release_1_5.rst`, and the change's own
+record `runs/flag_1_5.rst`.
+
 Open:
 
 - The platform has no layout for the SRAM, so it is an empty cell in the
@@ -184,6 +199,9 @@ Open:
 - Spare revision: the clock taps of spare groups c00r0 and c01r0 delayed
   the capture clock of two input paths, whose hold two repair cells mend.
   A better tap was not searched after routing.
+- Range flag revision: no mutant of the sign-off draw lies in the flag
+  logic, whose faults were planted by hand in scratch copies only; the
+  test command takes about 25 minutes, above the 20-minute aim.
 
 ## Using the repository
 
@@ -195,7 +213,7 @@ to a folder with room.
 
 - `make` builds the hand-off views of the five configurations.
 - `make test` is the test command; CI runs it through `.ci/run`.
-- `make signoff` rebuilds and signs off every configuration, about 75
+- `make signoff` rebuilds and signs off every configuration, about 85
   minutes on 15 cores.
 
 The steps of the test command and every other target are listed in
