@@ -4,8 +4,9 @@ Release 1.5
 1. Release
 ----------
 
-Release 1.5 of Meltwater-IBP is the commit that first carries this
-record. It adds flag 6 (``range_clamped``) to the spare revision of
+Release 1.5 of Meltwater-IBP is commit 241e8fb, which first carried this
+record. The tag ``v1.5`` points at it as a convenience only, since a fresh
+clone may hold no tags. It adds flag 6 (``range_clamped``) to the spare revision of
 release 1.4 as a change of the metal and via layers alone (Meltwater-IBP
 specification, section 15): every placed cell of release 1.4, fill and
 spares included, keeps its master, place and orientation, and the flag is
@@ -22,13 +23,15 @@ signoff-20  ``make signoff SIGNOFF_FLAGS=--record``                             
 rel-7       ``signoff run signoff/meltwater_eco2.toml --release``                517 s       SIGNOFF PASS, nothing open
 make-2      ``make`` with no target                                              680 s       every view built, committed views byte-equal
 ci-26       ``.ci/run`` with an empty home folder                                1,480 s     49 of 49 steps pass
+ci-27       ``.ci/run`` with an empty home folder, on 241e8fb                    1,302 s     49 of 49 steps pass
 pin-1       ``make pin-order`` in a clone with its tags deleted                  1 s         exit 0, pin order file unchanged
 ==========  ===================================================================  ==========  ================================================
 
 Runs signoff-20 and rel-7 ran in one clone placed beside the project, so
 that the lock check could reach the locked files, with the build folder a
 link under ``/var/cache``. Runs ci-26 and make-2 ran in clones of their
-own at the same time as signoff-20. Run signoff-20 wrote the record again
+own at the same time as signoff-20, and run ci-27 on a fresh clone of the
+release commit itself, alone on the machine. Run signoff-20 wrote the record again
 with ``--record``, and the clone was clean after it, so the committed
 record stands.
 
@@ -121,8 +124,8 @@ what the flag is, which views change and how many spares remain.
   1.4, not the spares that remain for a later change.
 - The change's picture draws each connection as a straight line, not its
   routed wire.
-- The test command grew to 24 min 40 s (ci-26, beside a sign-off build),
-  above the aim of 20 minutes. The mutation check of the release 1.2 copy
+- The test command grew to 21 min 42 s alone (ci-27) and 24 min 40 s
+  beside a sign-off build (ci-26), above the aim of 20 minutes. The mutation check of the release 1.2 copy
   and the planted faults of the spare floorplan check moved to
   ``make signoff`` to make room.
 - The scan chain record walk and the routing tail of the change stage

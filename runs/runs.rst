@@ -127,6 +127,7 @@ pin-1       f4d6918  pin order file      n/a        n/a         n/a    n/a      
 signoff-20  f4d6918  whole sign-off      +48.7      0           +9.8   n/r       0      33,985 routed   release_1_5
 rel-7       f4d6918  release bars        +48.7      0           +9.8   n/r       0      33,985 routed   release_1_5
 make-2      f4d6918  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_5
+ci-27       241e8fb  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -260,3 +261,6 @@ for byte and release 1.5's as in flag-1), rel-7 (release 1.5's release
 bars) and make-2 (``make`` alone, 11 min 20 s, every committed view equal
 to its build) checked fresh clones of f4d6918, release 1.5's code. The rows
 of ci-26 and signoff-20 give the release 1.5 layout's figures.
+Run ci-27 is the test command on a fresh clone of 241e8fb, release 1.5,
+with an empty home folder and nothing else running: 49 of 49 steps in 21
+min 42 s.

@@ -11,7 +11,7 @@ estimate. Rows are kept in 256 x 128 single-port SRAMs.
 Four configurations are released, with the same ports and beats: the
 three-pass block, its spare-cell revision, the range flag revision made
 in metal only on the spare revision, and the two-pass derivative. Each
-release is named by its commit. The tags `v1.0` to `v1.4` point at these
+release is named by its commit. The tags `v1.0` to `v1.5` point at these
 commits as a convenience only, because a fresh clone holds no tags.
 
 | Configuration | Passes | SRAMs | Outline | Release, commit | Sign-off |
@@ -19,7 +19,7 @@ commits as a convenience only, because a fresh clone holds no tags.
 | Three-pass block | 3 | 8 | 225.99 x 150.66 um | 1.2 (output range, an ECO on 1.1) at c864b1a, after 1.1 at 3498300 and 1.0 at df435a6 | `signoff/meltwater_eco1.toml` (1.1: `signoff/meltwater.toml`) |
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
 | Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2) at e26cfd8 | `signoff/meltwater_spares.toml` |
-| Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4), the commit that first carries `runs/release_1_5.rst` | `signoff/meltwater_eco2.toml` |
+| Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4) at 241e8fb | `signoff/meltwater_eco2.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -173,9 +173,10 @@ left the record unchanged (run signoff-20, 84 min 12 s);
 `signoff run signoff/meltwater_eco2.toml --release` gave **SIGNOFF PASS**
 with nothing open (run rel-7); `make` alone built every view with each committed one byte-equal
 (run make-2, 11 min 20 s); the test command passed its 49 steps (run
-ci-26, 24 min 40 s beside the sign-off build). Release 1.5 is the commit that
-first carries its record, which changes documents and records only after
-f4d6918. The record is `runs/release_1_5.rst`, and the change's own
+ci-26, 24 min 40 s beside the sign-off build). Release 1.5 is commit
+241e8fb, which records these runs and changes documents and records only
+after f4d6918; the test command passed its 49 steps on it in 21 min 42 s
+alone (run ci-27). The record is `runs/release_1_5.rst`, and the change's own
 record `runs/flag_1_5.rst`.
 
 Open:
@@ -201,7 +202,7 @@ Open:
   A better tap was not searched after routing.
 - Range flag revision: no mutant of the sign-off draw lies in the flag
   logic, whose faults were planted by hand in scratch copies only; the
-  test command takes about 25 minutes, above the 20-minute aim.
+  test command takes about 22 minutes, above the 20-minute aim.
 
 ## Using the repository
 
