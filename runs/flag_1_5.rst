@@ -52,13 +52,10 @@ The check now reads the stage's list of used spare cells
 (``metal_names.txt``) and takes them as registers and gates, and passes
 (checks-1). The failure above is the check's own failing run.
 
-Eq-1 gave no answer.
-
-::
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_n=0
-
-Its job gave eqcheck the stages of the patched RTL's synthesis as hints,
+Eq-1 gave no answer: the equivalence checker found no relation between
+the registers and ended with its exit code for no answer (the verdict
+lines are kept with the tools notes, ``tools/logs/eco2_equivalence.txt``).
+Its job gave the equivalence checker the stages of the patched RTL's synthesis as hints,
 while the routed netlist's logic comes from the synthesis runs of releases
 1.1 and 1.2. Without the hints the same netlist, with and without the used
 spares renamed to their RTL registers, was proved equal in about four
