@@ -14,7 +14,9 @@ made of 55 spare cells, 9 moved pins of existing cells and the wiring of
 116 nets. The release was built and checked on fresh clones of commit
 f4d6918, as listed below. The commits after it change documents and
 records only (``git diff --stat f4d6918`` lists ``README.md`` and
-``runs/``), so the release commit builds the same results.
+``runs/``), so the release commit builds the same results. The commits
+after the release add to the records and the tools notes
+(``tools/README.rst`` and ``tools/logs/``) only.
 
 ==========  ===================================================================  ==========  ================================================
 Run         Command                                                              Wall time   Verdict
