@@ -128,6 +128,7 @@ signoff-20  f4d6918  whole sign-off      +48.7      0           +9.8   n/r      
 rel-7       f4d6918  release bars        +48.7      0           +9.8   n/r       0      33,985 routed   release_1_5
 make-2      f4d6918  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_5
 ci-27       241e8fb  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
+ci-28       aa680af  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -264,3 +265,6 @@ of ci-26 and signoff-20 give the release 1.5 layout's figures.
 Run ci-27 is the test command on a fresh clone of 241e8fb, release 1.5,
 with an empty home folder and nothing else running: 49 of 49 steps in 21
 min 42 s.
+Run ci-28 is the test command on a fresh clone of aa680af, which adds to
+the records and the tools notes after release 1.5: 49 of 49 steps in 22
+min 32 s, alone on the machine.
