@@ -218,6 +218,15 @@ class Design:
         raise EcoError(f'{cell.name}: pin {pin} in no product term')
 
 
+def lane_compares(design, lane, lower_limit, upper):
+    """The lower and upper compares of a lane, bit-parallel"""
+    words = design.word(QUAD, 12 * lane + 12)
+    half = [(word >> (12 * lane + 1)) & 0x7FF for word in words]
+    below = vector(h < limit for h, limit in zip(half, lower_limit))
+    above = vector(h >= 2 * u + 1 for h, u in zip(half, upper))
+    return below, above
+
+
 def vector(bools):
     value = 0
     for index, flag in enumerate(bools):
@@ -332,19 +341,19 @@ def main():
     # ------------------------------------------------------------------
 
     # The range selects of each lane, in the cones of its ten data bits
+    # Where a lane has no net of advance and below, its below net is taken
+    # with advance as the second input of the lower term.
+    lower_second = {}
     for lane in range(4):
         cone = design.cone([design.data_pin(f'{OUTPUT}[{16 * lane + bit}]') for bit in range(10)])
-        half = design.word(QUAD, 12 * lane + 12)
-        half = [(word >> (12 * lane + 1)) & 0x7FF for word in half]
-        below = vector(h < limit for h, limit in zip(half, lower_limit))
-        above = vector(h >= 2 * u + 1 for h, u in zip(half, upper))
+        below, above = lane_compares(design, lane, lower_limit, upper)
         selects = design.matches(cone, advance & below)
         if selects:
             plan.tap(f'lower{lane}_a', selects, design, f'lane {lane} advance and below')
-            plan.taps[f'lower{lane}_b'] = None
+            lower_second[lane] = '@high'
         else:
             plan.tap(f'lower{lane}_a', design.matches(cone, below), design, f'lane {lane} below')
-            plan.taps[f'lower{lane}_b'] = 'advance'
+            lower_second[lane] = 'tap:advance'
         plan.tap(f'upper{lane}_select', design.matches(cone, advance & above & (below ^ MASK)), design,
                  f'lane {lane} advance and above, not below')
 
@@ -416,8 +425,7 @@ def main():
 
     # set of each sample, qualified by a frame row
     for lane in range(4):
-        second = '@high' if plan.taps[f'lower{lane}_b'] is None else ref('advance')
-        plan.cell(f'set{lane}_n', 'AOI22', [('A1', ref(f'lower{lane}_a')), ('A2', second),
+        plan.cell(f'set{lane}_n', 'AOI22', [('A1', ref(f'lower{lane}_a')), ('A2', lower_second[lane]),
                                            ('B1', ref(f'upper{lane}_select')), ('B2', 'flag_upper_not_max'),
                                            ('Y', f'flag_set{lane}_n')])
         plan.cell(f'set{lane}', 'NOR2', [('A', f'flag_set{lane}_n'), ('B', ref('row_n')), ('Y', f'flag_set{lane}')])
@@ -489,14 +497,12 @@ def check(design, plan, moves, advance, read, hit, write, upper, lower_limit):
     for index in range(4):
         values[f'flag_pending{index}_n'] = chooser.getrandbits(PATTERNS)
     values['flag_held_n'] = chooser.getrandbits(PATTERNS)
-    names = {design.name(net): net for net in range(len(design.netlist.net_names))}
-
     def value(net):
         if net in values:
             return values[net]
         if net.startswith('tap:'):
             return design.evaluate(plan.taps[net[4:]][0])
-        return design.evaluate(names[net])
+        raise EcoError(f'planned net {net} has no driver')
 
     # cells in the order of their inputs
     cells = [line.split() for line in plan.lines if line.startswith('cell')]
@@ -526,9 +532,7 @@ def check(design, plan, moves, advance, read, hit, write, upper, lower_limit):
                 'flag_held_d': now & (clear ^ MASK) & (reset ^ MASK),
                 'flag_now': now}
     for lane in range(4):
-        half = [(word >> (12 * lane + 1)) & 0x7FF for word in design.word(QUAD, 12 * lane + 12)]
-        below = vector(h < limit for h, limit in zip(half, lower_limit))
-        above = vector(h >= 2 * u + 1 for h, u in zip(half, upper))
+        below, above = lane_compares(design, lane, lower_limit, upper)
         expected[f'flag_set{lane}'] = row & advance & (below | (above & (upper_max ^ MASK)))
     for net, function in expected.items():
         if values[net] != function:
