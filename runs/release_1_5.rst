@@ -16,7 +16,9 @@ f4d6918, as listed below. The commits after it change documents and
 records only (``git diff --stat f4d6918`` lists ``README.md`` and
 ``runs/``), so the release commit builds the same results. The commits
 after the release add to the records and the tools notes
-(``tools/README.rst`` and ``tools/logs/``) only.
+(``tools/README.rst`` and ``tools/logs/``), and 98a46e7 tidies
+``flow/metal_plan.py`` with its plan file byte-identical and the final
+DEF unchanged; run ci-29 passed on it.
 
 ==========  ===================================================================  ==========  ================================================
 Run         Command                                                              Wall time   Verdict

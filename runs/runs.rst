@@ -129,6 +129,7 @@ rel-7       f4d6918  release bars        +48.7      0           +9.8   n/r      
 make-2      f4d6918  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_5
 ci-27       241e8fb  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ci-28       aa680af  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
+ci-29       98a46e7  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -268,3 +269,6 @@ min 42 s.
 Run ci-28 is the test command on a fresh clone of aa680af, which adds to
 the records and the tools notes after release 1.5: 49 of 49 steps in 22
 min 32 s, alone on the machine.
+Run ci-29 is the test command on a fresh clone of 98a46e7, which tidies
+the tap plan script with its plan file byte-identical: 49 of 49 steps in
+21 min 28 s, alone on the machine.
