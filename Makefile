@@ -19,6 +19,7 @@ include eco/eco.mk
 -include spares/spares.mk
 -include eco2/eco2.mk
 -include two_pass/two_pass.mk
+-include grade/grade.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/meltwater.toml

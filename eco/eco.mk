@@ -3,6 +3,24 @@
 # ----------------------------------------------------------------------
 
 # ======================================================================
+# Copies
+# ======================================================================
+
+# A copy is written into a fresh folder named after its stamp and then
+# put in place by moving a link, so that a check that reads the copy
+# while another make writes a new one sees the old copy or the new one
+# whole, never a half-written or emptied folder. The copy before the
+# last is removed; the last stays for a check that may still read it.
+# $(1) the copy's link, $(2) its stamp, $(3) shell commands that fill the
+# folder $$part
+FRESH_COPY = hash=$$(sha256sum < $(2) | cut -c1-16); new=$(1)-$$hash; part=$$new.part.$$$$; \
+    rm -rf $$part && mkdir -p $$part && { $(3); } && rm -rf $$new && mv $$part $$new \
+    && previous=$$(readlink $(1) || true) && { [ -L $(1) ] || rm -rf $(1); } \
+    && ln -s $$(basename $$new) $(1).link.$$$$ && mv -T $(1).link.$$$$ $(1) \
+    && for old in $(1)-*; do \
+        case $$(basename $$old) in $$(basename $$new)|$$previous|*.part.*) ;; *) rm -rf $$old ;; esac; done
+
+# ======================================================================
 # Patched copy of the sources
 # ======================================================================
 
