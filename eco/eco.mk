@@ -32,7 +32,7 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_FLOW     := $(ECO_DIR)/flow
 ECO_PATCH    := eco/release_1_2.patch
 ECO_PREFIX   := eco1_
-ECO_COPIED   := Makefile constraints design.json eco flow model rtl scripts signoff tb tests tools
+ECO_COPIED   := Makefile constraints design.json eco flow model rtl scripts tb tests tools
 ECO_DESIGN   := $(ECO_DIR)/design.json
 ECO_SYNTH    := $(ECO_DIR)/synth/$(TOP).v
 ECO_PLAN     := $(ECO_FLOW)/eco.plan
@@ -42,16 +42,13 @@ ECO_TAR = tar -c --sort=name --mtime=@0 --owner=0 --group=0 --numeric-owner --ex
 # The copy is made again only when the content of what it copies changes.
 $(ECO_DIR)/source.stamp: FORCE
 	@mkdir -p $(ECO_DIR)
-	@$(ECO_TAR) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(ECO_TAR) | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Paths of the design file are given from the project's root, so the
 # sign-off configuration reads the copy's design file through a rewrite.
 $(ECO_DESIGN): $(ECO_DIR)/source.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	$(ECO_TAR) | tar -x -C $(ECO_SRC)
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@$(call FRESH_COPY,$(ECO_SRC),$<,$(ECO_TAR) | tar -x -C $$part && patch -p1 -s -d $$part < $(ECO_PATCH))
 	$(PYTHON) eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
 
 .PHONY: eco-source

@@ -24,16 +24,16 @@ ECO2_CASES_LIST = cd $(ECO2_SRC)/tests/cases 2>/dev/null && find . -type f -prin
 
 $(ECO2_DIR)/source.stamp: $(ECO_DESIGN) FORCE
 	@mkdir -p $(ECO2_DIR)
-	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(ECO2_PATCH) eco/design_paths.py; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(ECO2_PATCH); } > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 	@($(ECO2_CASES_LIST)) | cmp -s - $(ECO2_DIR)/cases.list || touch $@
 
-$(ECO2_DESIGN): $(ECO2_DIR)/source.stamp
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	tar -c -C $(ECO_SRC) --exclude=./build . | tar -x -C $(ECO2_SRC)
-	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
-	cd $(ECO2_SRC) && $(PYTHON) tests/cases/gen_cases.py
-	ln -s .. $(ECO2_SRC)/build
+$(ECO2_DESIGN): $(ECO2_DIR)/source.stamp eco/design_paths.py
+	@$(call FRESH_COPY,$(ECO2_SRC),$<, \
+	    tar -c -C $(ECO_SRC)/ --exclude=./build . | tar -x -C $$part \
+	    && patch -p1 -s -d $$part < $(ECO2_PATCH) \
+	    && (cd $$part && $(PYTHON) tests/cases/gen_cases.py) \
+	    && ln -s .. $$part/build)
 	($(ECO2_CASES_LIST)) > $(ECO2_DIR)/cases.list
 	$(PYTHON) eco/design_paths.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $@
 

@@ -34,16 +34,18 @@ TWO_COPY = rm -rf $(2) && mkdir -p $(2) && tar -c -C $(1) --exclude=./build . | 
 
 $(TWO_DIR)/source.stamp: $(ECO_DESIGN) FORCE
 	@mkdir -p $(TWO_DIR)
-	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(TWO_PATCH) $(TWO_OWN) eco/design_paths.py; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(ECO_DIR)/source.stamp; sha256sum $(TWO_PATCH) $(TWO_OWN); } > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 	@($(TWO_CASES_LIST)) | cmp -s - $(TWO_DIR)/cases.list || touch $@
 
-$(TWO_DESIGN): $(TWO_DIR)/source.stamp
-	$(call TWO_COPY,$(ECO_SRC),$(TWO_SRC),$(TWO_PATCH))
-	cp flow/settings_two_pass.tcl $(TWO_SRC)/flow/settings.tcl
-	cp flow/pins_two_pass.tcl $(TWO_SRC)/flow/pins.tcl
-	cd $(TWO_SRC) && $(PYTHON) tests/cases/gen_cases.py
-	ln -s .. $(TWO_SRC)/build
+$(TWO_DESIGN): $(TWO_DIR)/source.stamp eco/design_paths.py
+	@$(call FRESH_COPY,$(TWO_SRC),$<, \
+	    tar -c -C $(ECO_SRC)/ --exclude=./build . | tar -x -C $$part \
+	    && patch -p1 -s -d $$part < $(TWO_PATCH) \
+	    && cp flow/settings_two_pass.tcl $$part/flow/settings.tcl \
+	    && cp flow/pins_two_pass.tcl $$part/flow/pins.tcl \
+	    && (cd $$part && $(PYTHON) tests/cases/gen_cases.py) \
+	    && ln -s .. $$part/build)
 	($(TWO_CASES_LIST)) > $(TWO_DIR)/cases.list
 	$(PYTHON) eco/design_paths.py $(TWO_SRC)/design.json $(TWO_SRC) --cases > $@
 
