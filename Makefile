@@ -99,7 +99,7 @@ signoff:
 # release 1.2 ECO, the release 1.4 spare revision and the two-pass
 # derivative, each with its GDS, netlist and parasitics
 .PHONY: all
-all: views eco-views spare-views eco2-views two-pass-views
+all: views eco-views spare-views eco2-views two-pass-views grade-views
 
 .PHONY: clean
 clean:

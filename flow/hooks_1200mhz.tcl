@@ -33,7 +33,7 @@ uplevel #0 [list source [file join $::grade_flow_dir settings_spares.tcl]]
 
 # A grid cell gets a group when at least this share of its area is free
 # row area, that is row sites outside blockages and macro halos.
-set ::spare_row_share 0.25
+set ::spare_row_share 0.05
 
 # Placeholder of each spare flip-flop until the chains are final
 set ::spare_flop_placeholders {SDFHx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L}
@@ -270,6 +270,7 @@ proc place_spare_groups {} {
             }
             [[dict get $insts tielo] findITerm L] connect $tie_net(lo)
             [[dict get $insts tiehi] findITerm H] connect $tie_net(hi)
+
             set gate [dict get $insts gate]
             [$gate findITerm CLK] connect $clock_net
             set gclk [odb::dbNet_create $block "${spare_prefix}${group}_gclk"]
@@ -288,6 +289,14 @@ proc place_spare_groups {} {
                         $iterm connect $tie_net($tie)
                     }
                 }
+            }
+
+            # Repair would give every tied input a tie cell of its own.
+            foreach name {tielo tiehi} {
+                [dict get $insts $name] setDoNotTouch 1
+            }
+            foreach kind {lo hi} {
+                $tie_net($kind) setDoNotTouch 1
             }
             puts $record [format "%-8s %5.2f  %8.2f %8.2f  %5.2f" $group $share \
                 [spare_microns $x] [spare_microns $y] [spare_microns $worst]]
@@ -337,6 +346,7 @@ proc spare_flops_to_scan {} {
                     odb::dbBlockage_destroy $blockage
                 }
             }
+            $low setDoNotTouch 0
             $inst rename ${name}_plain
             set twin [odb::dbInst_create $block $scan_master $name]
             foreach {pin net} $nets {
@@ -345,6 +355,7 @@ proc spare_flops_to_scan {} {
             [$twin findITerm SI] connect $low
             [$twin findITerm SE] connect $low
             odb::dbInst_destroy $inst
+            $low setDoNotTouch 1
             $twin setOrient $orient
             $twin setLocation $x $y
             $twin setPlacementStatus LOCKED

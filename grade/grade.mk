@@ -31,8 +31,8 @@ GRADE_CASES_LIST = cd $(GRADE_SRC)/tests/cases 2>/dev/null && find . -type f -pr
 # whose written cases are missing or differ in size is made again.
 $(GRADE_DIR)/source.stamp: $(ECO2_DESIGN) FORCE
 	@mkdir -p $(GRADE_DIR)
-	@{ cat $(ECO2_DIR)/source.stamp; sha256sum $(GRADE_PATCH) $(GRADE_OWN); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(ECO2_DIR)/source.stamp; sha256sum $(GRADE_PATCH) $(GRADE_OWN); } > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 	@($(GRADE_CASES_LIST)) | cmp -s - $(GRADE_DIR)/cases.list || touch $@
 
 # The patch may change RTL only.
@@ -47,7 +47,7 @@ $(GRADE_DESIGN): $(GRADE_DIR)/source.stamp eco/design_paths.py grade/design_cloc
 	    && ln -s .. $$part/build)
 	($(GRADE_CASES_LIST)) > $(GRADE_DIR)/cases.list
 	$(PYTHON) eco/design_paths.py $(GRADE_SRC)/design.json $(GRADE_SRC) \
-	    | $(PYTHON) grade/design_clock.py $(GRADE_PERIOD) > $@
+	    | $(PYTHON) grade/design_clock.py $(GRADE_PERIOD) $(GRADE_SDC) > $@
 
 .PHONY: grade-source
 grade-source: $(GRADE_DESIGN)
@@ -156,7 +156,8 @@ grade-unconstrained: grade-final
 	    FLOW_INPUT=$(GRADE_ROOT)/flow/6_finish.odb UNCONSTRAINED_SPEF=$(GRADE_ROOT)/flow/final.spef \
 	    FLOW_OUTPUT=$(GRADE_ROOT)/flow/unconstrained \
 	    $(LAYOUT_TOOL) -no_init -exit flow/unconstrained_ends.tcl > $(GRADE_ROOT)/flow/unconstrained.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL)' $(GRADE_FLOW)/unconstrained.log || tail -5 $(GRADE_FLOW)/unconstrained.log; \
+	    status=$$?; cd $(CURDIR); \
+	    grep -E '^(PASS|FAIL)' $(GRADE_FLOW)/unconstrained.log || tail -5 $(GRADE_FLOW)/unconstrained.log; \
 	    [ $$status -eq 0 ] && grep -q '^PASS' $(GRADE_FLOW)/unconstrained.log
 
 # ======================================================================
@@ -182,3 +183,30 @@ grade-early: grade-place
 
 grade-signoff-run: grade-views
 	$(SIGNOFF) run $(GRADE_CONFIG) --out $(SIGNOFF_DIR)/grade_full $(SIGNOFF_FLAGS)
+
+# ======================================================================
+# Write class
+# ======================================================================
+
+# Setup at SS and hold at FF of the SRAM inputs by pin kind, on the final
+# layout with its extraction
+.PHONY: grade-sram-inputs
+grade-sram-inputs: grade-final
+	cd $(GRADE_SRC) && env PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=constraints/meltwater_func.sdc \
+	    LAYOUT_HOOKS=$(GRADE_HOOKS) FLOW_RESULTS=$(GRADE_ROOT)/flow SCAN_ENABLE_FREE=0 \
+	    FLOW_INPUT=$(GRADE_ROOT)/flow/6_finish.odb SRAM_INPUTS_SPEF=$(GRADE_ROOT)/flow/final.spef \
+	    FLOW_OUTPUT=$(GRADE_ROOT)/flow/sram_inputs \
+	    $(LAYOUT_TOOL) -no_init -exit flow/sram_inputs.tcl > $(GRADE_ROOT)/flow/sram_inputs.log 2>&1 \
+	    || { tail -5 $(GRADE_ROOT)/flow/sram_inputs.log; exit 1; }
+	@cat $(GRADE_FLOW)/sram_inputs.rpt
+
+# ======================================================================
+# Patched RTL against release 1.5
+# ======================================================================
+
+# The grade's RTL against the synthesized netlist of the release 1.5 RTL,
+# which the release 1.5 sign-off proves equal to that RTL. The two
+# synthesis runs share no stages, so the check runs without them.
+.PHONY: grade-rtl-equivalence
+grade-rtl-equivalence: grade-synth eco2-synth
+	@$(GRADE_MAKE) equivalence EQUIV_NETLIST=$(ECO2_ROOT)/synth/$(TOP).v EQUIV_NAME=release_1_5_netlist EQUIV_HINTS=0

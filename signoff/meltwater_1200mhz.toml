@@ -76,3 +76,45 @@ built     = "build/grade/views/meltwater_pins.txt"
 [[rebuilt]]
 committed = "views/meltwater_latency.txt"
 built     = "build/grade/views/meltwater_latency.txt"
+
+# ======================================================================
+# Faults of flag 6
+# ======================================================================
+
+# Each patch changes a line of the flag logic inside the release 1.5
+# patch, so the grade's copy must be made again before the bench runs.
+[[fault]]
+name  = "hi_1023_block"
+patch = "grade/faults/hi_1023_block.patch"
+build = "make grade-source"
+fails = "bench"
+
+[[fault]]
+name  = "read_without_pending"
+patch = "grade/faults/read_without_pending.patch"
+build = "make grade-source"
+fails = "bench"
+
+[[fault]]
+name  = "clear_without_effect"
+patch = "grade/faults/clear_without_effect.patch"
+build = "make grade-source"
+fails = "bench"
+
+[[fault]]
+name  = "clear_leaves_pending"
+patch = "grade/faults/clear_leaves_pending.patch"
+build = "make grade-source"
+fails = "bench"
+
+[[fault]]
+name  = "flush_rows_set"
+patch = "grade/faults/flush_rows_set.patch"
+build = "make grade-source"
+fails = "bench"
+
+[[fault]]
+name  = "lower_compare_le"
+patch = "grade/faults/lower_compare_le.patch"
+build = "make grade-source"
+fails = "bench"
