@@ -210,3 +210,26 @@ grade-sram-inputs: grade-final
 .PHONY: grade-rtl-equivalence
 grade-rtl-equivalence: grade-synth eco2-synth
 	@$(GRADE_MAKE) equivalence EQUIV_NETLIST=$(ECO2_ROOT)/synth/$(TOP).v EQUIV_NAME=release_1_5_netlist EQUIV_HINTS=0
+
+# ======================================================================
+# Picture
+# ======================================================================
+
+# The routed layout's cells with the spare groups marked
+GRADE_PICTURE := doc/images/grade_1_6.png
+
+.PHONY: grade-picture
+grade-picture: grade-final flow/eco_picture.py
+	$(PYTHON) flow/eco_picture.py --def $(GRADE_FLOW)/final.def $(addprefix --lef ,$(STREAM_LEFS)) \
+	    --prefix $(SPARE_PREFIX) --fill FILLER --fill TAPCELL --width 1000 --out $(GRADE_PICTURE)
+
+# The same figures and the class report of the release 1.5 layout at
+# 941 ps, beside which the grade's are recorded
+.PHONY: grade-release-1-5-figures
+grade-release-1-5-figures: eco2-layout
+	env $(FLOW_ENV) FLOW_RESULTS=$(ECO2_FLOW) SCAN_ENABLE_FREE=0 FLOW_INPUT=$(ECO2_FLOW)/6_finish.odb \
+	    SRAM_INPUTS_SPEF=$(ECO2_FLOW)/final.spef FLOW_OUTPUT=$(ECO2_FLOW)/sram_inputs \
+	    $(LAYOUT_TOOL) -no_init -exit flow/sram_inputs.tcl > $(ECO2_FLOW)/sram_inputs.log 2>&1 \
+	    || { tail -5 $(ECO2_FLOW)/sram_inputs.log; exit 1; }
+	@cat $(ECO2_FLOW)/sram_inputs.rpt
+	@$(ECO2_LAYOUT_MAKE) report-classes CLASSES_DIR=$(ECO2_DIR)/checks

@@ -13,6 +13,20 @@ meltwater,setup_slack_ns,0.048657
 meltwater,synth_cells,28015
 meltwater,timed_endpoints,49499
 meltwater,wire_length_um,291902
+meltwater_1200mhz,bench_latency_margin_beats,41
+meltwater_1200mhz,bench_quad_rate_pct,100
+meltwater_1200mhz,cell_area_um2,6133.95
+meltwater_1200mhz,core_area_um2,32439.2
+meltwater_1200mhz,die_area_um2,34047.7
+meltwater_1200mhz,excepted_endpoints,0
+meltwater_1200mhz,exceptions,1
+meltwater_1200mhz,hold_slack_ns,0.010339
+meltwater_1200mhz,period_ns,0.833
+meltwater_1200mhz,power_mw,61.048
+meltwater_1200mhz,setup_slack_ns,0.024508
+meltwater_1200mhz,synth_cells,28871
+meltwater_1200mhz,timed_endpoints,49926
+meltwater_1200mhz,wire_length_um,292888
 meltwater_eco1,bench_latency_margin_beats,41
 meltwater_eco1,bench_quad_rate_pct,100
 meltwater_eco1,cell_area_um2,6051.95

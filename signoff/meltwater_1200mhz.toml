@@ -83,38 +83,52 @@ built     = "build/grade/views/meltwater_latency.txt"
 
 # Each patch changes a line of the flag logic inside the release 1.5
 # patch, so the grade's copy must be made again before the bench runs.
+# The range runs read cases that the copy's generator writes, which are
+# large, so every fault names them.
 [[fault]]
 name  = "hi_1023_block"
 patch = "grade/faults/hi_1023_block.patch"
 build = "make grade-source"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/range.stim", "build/grade/src/tests/cases/range.expect",
+         "build/grade/src/tests/cases/range_short.stim", "build/grade/src/tests/cases/range_short.expect"]
 
 [[fault]]
 name  = "read_without_pending"
 patch = "grade/faults/read_without_pending.patch"
 build = "make grade-source"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/range.stim", "build/grade/src/tests/cases/range.expect",
+         "build/grade/src/tests/cases/range_short.stim", "build/grade/src/tests/cases/range_short.expect"]
 
 [[fault]]
 name  = "clear_without_effect"
 patch = "grade/faults/clear_without_effect.patch"
 build = "make grade-source"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/range.stim", "build/grade/src/tests/cases/range.expect",
+         "build/grade/src/tests/cases/range_short.stim", "build/grade/src/tests/cases/range_short.expect"]
 
 [[fault]]
 name  = "clear_leaves_pending"
 patch = "grade/faults/clear_leaves_pending.patch"
 build = "make grade-source"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/range.stim", "build/grade/src/tests/cases/range.expect",
+         "build/grade/src/tests/cases/range_short.stim", "build/grade/src/tests/cases/range_short.expect"]
 
 [[fault]]
 name  = "flush_rows_set"
 patch = "grade/faults/flush_rows_set.patch"
 build = "make grade-source"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/range.stim", "build/grade/src/tests/cases/range.expect",
+         "build/grade/src/tests/cases/range_short.stim", "build/grade/src/tests/cases/range_short.expect"]
 
 [[fault]]
 name  = "lower_compare_le"
 patch = "grade/faults/lower_compare_le.patch"
 build = "make grade-source"
 fails = "bench"
+needs = ["build/grade/src/tests/cases/range.stim", "build/grade/src/tests/cases/range.expect",
+         "build/grade/src/tests/cases/range_short.stim", "build/grade/src/tests/cases/range_short.expect"]
