@@ -4,7 +4,7 @@ Meltwater-IBP build, test and sign-off
 
 Every result of the project is built by make from committed files into
 ``build/``, which should be a link to a folder with room (the layout
-databases of the four configurations take a few gigabytes). The
+databases of the configurations take a few gigabytes). The
 configurations are release 1.1 (three passes, the committed sources),
 release 1.2 (the output range, an ECO on release 1.1 built from
 ``eco/release_1_2.patch``), the two-pass derivative of release 1.3
@@ -12,7 +12,10 @@ release 1.2 (the output range, an ECO on release 1.1 built from
 revision of release 1.4 (stages on the final database of release 1.2,
 with the rules in ``spares/spares.mk``) and the metal-only change of
 release 1.5 (``eco/release_1_5.patch`` on the release 1.2 copy, and stages
-on the final database of release 1.4 with the rules in ``eco2/eco2.mk``).
+on the final database of release 1.4 with the rules in ``eco2/eco2.mk``)
+and the 1.2 GHz speed grade of release 1.6 (``grade/release_1_6.patch`` on
+a copy of the release 1.5 copy, laid out anew with its own settings,
+constraints and layout hooks, with the rules in ``grade/grade.mk``).
 The tools are
 listed in the tools notes (``tools/README.rst``), with the step that each
 one runs. The sign-off command ``signoff`` is installed on the machine.
@@ -25,7 +28,7 @@ The targets that build and judge the whole design are listed below.
 ===================  ==========================================================
 Target               Result
 ===================  ==========================================================
-``make``             the hand-off views of the five configurations, each with
+``make``             the hand-off views of the six configurations, each with
                      its GDS, routed netlist and parasitics
 ``make test``        the test command (section 2), run by CI through
                      ``.ci/run``
@@ -100,9 +103,13 @@ and every own check on the changed layout and on the patched RTL. For the
 derivative it builds the layout to GDS and
 views, proves its netlist equal to its RTL, runs ``signoff run
 signoff/meltwater_two_pass.toml``, every own check on its layout and the
-proofs of its equal mutants. It took about 50 minutes on 15 cores before
-the spare steps were added (run signoff-18), and the spare sign-off run
-alone takes about 9 minutes.
+proofs of its equal mutants. For release 1.6 it builds the grade's copy,
+synthesizes it at 833 ps, lays it out to GDS and views, proves the final
+netlist equal to the grade's RTL, runs ``signoff run
+signoff/meltwater_1200mhz.toml`` with the faults of the flag logic, and
+every own check on the grade's layout and RTL. It took about 50 minutes
+on 15 cores before the spare steps were added (run signoff-18), and the
+spare sign-off run alone takes about 9 minutes.
 
 The release 1.4 steps of ``make signoff`` are listed below in order.
 
@@ -161,6 +168,42 @@ eco2-scan-shift             the scan shift simulation of the final netlist with 
 ==========================  ===================================================================
 
 The change places nothing, so no check of a placed layout is run for it.
+
+The release 1.6 steps of ``make signoff`` are listed below in order.
+
+==========================  ===================================================================
+Step                        Result
+==========================  ===================================================================
+grade-synthesis             the grade's copy and its synthesis at 833 ps, the equivalence
+                            reference
+grade-layout                the layout to GDS with the grade's settings, constraints and hooks,
+                            the spare groups placed before global placement
+grade-views                 the views and their checks
+grade-equivalence           the final netlist against the grade's RTL
+grade-sign-off              the whole sign-off run of ``meltwater_1200mhz``, the six faults of
+                            the flag logic included
+grade-model                 the model's examples and the cases of the copy
+grade-floorplan             the floorplan check with the spare groups, their distance and
+                            blockages, scan chains and enables by prefix
+grade-cells-placed,         the SLVT and fanout check of the placed and of the final layout
+grade-cells-final
+grade-stage-share,          the stage share check of the placed and of the final layout
+grade-share-final
+grade-clock-figures         the clock figures with the SRAM window
+grade-classes               paths and hold cells by class
+grade-unconstrained         the unconstrained-end check, spares listed by prefix
+grade-four-state,           the four-state, test enable and SRAM order checks of the grade's
+grade-test-enable,          RTL
+grade-sram-order
+grade-scan-shift            the scan shift simulation of the final netlist with the grade's
+                            chain record
+grade-latency               the latency check of the grade's RTL
+==========================  ===================================================================
+
+The grade's RTL against the release 1.5 netlist (``make
+grade-rtl-equivalence``), the SRAM inputs by pin kind (``make
+grade-sram-inputs``) and the picture (``make grade-picture``) are targets
+of their own and not steps of ``make signoff``.
 
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` after
 a change that moves the main figures. ``signoff run NAME.toml --release``
@@ -318,3 +361,26 @@ Target                                      Result
 ``eco2-signoff-coverage``,
 ``eco2-signoff-run``
 ==========================================  ====================================================
+
+5 Copies
+========
+
+The release 1.2, release 1.5, two-pass and grade configurations build
+from copies of the sources in the build folder. Every copy is written into
+a fresh folder named after its stamp, ``src-`` followed by the first 16
+hex digits of the stamp's checksum, and put in place by moving the link
+``src`` to it. A check that reads the copy while another make writes a new
+one therefore sees the old copy or the new one whole. The previous copy
+stays for a check that may still read it, and older ones are removed.
+
+A stamp holds only what goes into its copy, so a copy is made again only
+when that changes. The stamp of the release 1.2 copy is the checksum of
+the tar of ``Makefile``, ``constraints``, ``design.json``, ``eco``,
+``flow``, ``model``, ``rtl``, ``scripts``, ``tb``, ``tests`` and
+``tools``. The sign-off configurations are not copied. The stamps of the
+release 1.5, two-pass and grade copies hold the stamp of the copy they
+start from, their patch and the files they put in place, and such a copy
+is also made again when the cases that its generator wrote are missing or
+differ in size. Each stamp is written under a temporary name of the
+writing process and moved into place only when it differs. The final
+DEFs of releases 1.1 to 1.5 rebuild byte-equal from these copies.

@@ -9,8 +9,9 @@ review of the plan added four cases, and the specification changes the plan in
 five places, each with its own failing case. Section 4 holds the findings on
 the power and area recovery of release 1.1, section 5 those on the output
 range of release 1.2, section 6 those on the two-pass derivative of
-release 1.3, section 7 those on the spare cells of release 1.4 and section
-8 those on the range flag of release 1.5. The results are kept below.
+release 1.3, section 7 those on the spare cells of release 1.4, section 8
+those on the range flag of release 1.5 and section 9 those on the 1.2 GHz
+grade of release 1.6. The results are kept below.
 
 Severity is high where the block would not work or would miss a requirement,
 and medium where the fault would cost rework. A cover is a testbench run,
@@ -671,3 +672,61 @@ run that covers each.
        chain.
      - the floorplan check's chain items with the record of release 1.5,
        and the scan shift simulation of the release 1.5 final netlist
+
+9 Review of the 1.2 GHz grade
+=============================
+
+Release 1.6 lays out the function of release 1.5 anew with ``clk`` at
+833 ps (specification, section 16). The findings on the grade are listed
+below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R39
+     - The SRAM clock lead has nothing to give back. It is set by hold at
+       FF, where the macro's derated hold, the uncertainty, the derates on
+       the unshared branches and the repair margin do not shrink with the
+       period, and pins at -31 to -43 ps against the register mean at FF
+       took 1,201 hold cells (flow-2). The register to SRAM input class kept
+       +105.8 ps at 941 ps in release 1.5, so with the lead unchanged the
+       same paths would keep about -2 ps at 833 ps, and the write path
+       would have no margin.
+     - high
+     - The window of releases 1.1 to 1.5 stays at both corners, and the
+       class gets its margin from its own paths. Synthesis and repair at
+       833 ps shorten them, and the write-data select register of each
+       store, 240 loads, is copied per SRAM, 120 loads each. The class has
+       a figure of its own at 833 ps (specification, sections 16.5 and
+       16.8).
+     - ``make grade-sram-inputs`` on the final layout, with +74.4 ps for
+       the class and +117.7 ps for the write data at SS (run g16-write),
+       the clock figures check with the SRAM window, and runs eq-rtl-1 and
+       eq-rtl-2 for the copied selects
+   * - R40
+     - Release 1.4 placed its spares into a finished layout, tapped leaf
+       nets of the register tree after routing and repaired what the new
+       wire broke (R30, R33), on a layout that kept over 40 ps of setup
+       at SS. The grade closes at about +21 to +25 ps of setup at SS and
+       +10 to +11 ps of hold at FF, so spares added after its layout had
+       no room to follow, and a grade without spares could take no
+       metal-only change.
+     - medium
+     - The grade's hooks place the groups of release 1.4 as locked cells
+       before global placement, in every grid cell with at least 5% free
+       row area. Their gates are sinks of the tree that the tree stage
+       builds, their flip-flops stand as placeholders until the chains are
+       final, and their ties are kept from tie repair. The spare cells
+       count in the cell area and the SLVT share (specification, section
+       16.7).
+     - the floorplan check's spare items on the final layout, with 45
+       complete groups and 20.5 um to the nearest group (run g16-write),
+       the cell area of 6,133.95 um\ :sup:`2` with the spares (run
+       so-grade-2), and the first spare placement with 39 groups at
+       30.8 um (run gspare-1)

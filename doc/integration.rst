@@ -827,3 +827,181 @@ loads with flag 6. A later change therefore has 80 flip-flops for
 registers of its own enables, 40 gates for them, and 76 delay cells for
 hold on its scan links. The groups c07r1 and c08r1 keep 5 and 4 cells, so
 new logic near them may have to come from groups farther off.
+
+15 1.2 GHz grade (release 1.6)
+==============================
+
+Release 1.6 is the three-pass block with the function of release 1.5,
+laid out anew for ``clk`` at 833 ps (1.2 GHz). It takes the place of
+release 1.5 in the chip's faster speed bin. Its footprint, pins, pin order
+and latency in beats are those of release 1.5, so the chip's floorplan and
+its connections to the block stay as they are. The clock period, the
+timing views, the power and the clock insertion delay change
+(Meltwater-IBP specification, section 16). The spare groups of release 1.4
+stand in the grade again, placed anew, and none of them is used.
+
+Sections 1 to 11, 13 and 14 hold for the grade except where this section
+gives its own figures. Layout figures are read from the final layout of
+run g16-write, and slack, power and IR drop from its sign-off run
+so-grade-2.
+
+15.1 Views
+----------
+
+The chip takes the grade's GDS, netlist, SPEF, Liberty pair and SDC, and
+keeps the abstract, pin order and latency of release 1.5. The views are
+compared with those of release 1.5 below.
+
+=================  ============================================================
+View               Release 1.6 against release 1.5
+=================  ============================================================
+GDS                new, from the grade's own layout
+LEF                byte-equal
+Liberty, SS        the grade's own, written from its layout at 833 ps
+Liberty, FF        the grade's own, written from its layout
+Netlist            new, 33,442 instances with the eight SRAMs (33,993 in
+                   release 1.5)
+SPEF               new
+SDC                new, with the period of 833 ps and another port reference
+                   register, every other line equal
+Pin order          byte-equal
+Latency            byte-equal, 4,903 beats
+=================  ============================================================
+
+The Meltwater hand-off views, section 9, give the files and their checks.
+
+15.2 Clock and port timing
+--------------------------
+
+The block runs at 833 ps in the functional mode and at 5 ns in the scan
+shift mode. Its tree is built anew from the ``clk`` pin, with 659 clock
+buffers, and it clocks the 327 gates of the RTL and the 45 spare gates,
+which the tree stage takes as sinks like the others. The registers hang
+behind the root buffers of section 1, and the SRAM clock pins are fed by
+their own branch ahead of them. The figures below are measured from the
+``clk`` pin on the final layout with its own extraction (``make
+grade-clock-figures``), in ps, beside those of release 1.5 from section
+14.3.
+
+=============================================  ==========  ==========  ==========  ==========
+Figure                                         SS, 1.6     FF, 1.6     SS, 1.5     FF, 1.5
+=============================================  ==========  ==========  ==========  ==========
+Insertion delay, minimum                       252.4       143.2       253.6       143.3
+Insertion delay, mean                          262.5       152.0       268.5       154.7
+Insertion delay, maximum                       271.3       160.1       278.3       160.7
+Register spread (maximum less minimum)         18.9        16.9        24.7        17.4
+SRAM clock pins against the register mean      -109.0 to   -56.9 to    -113.2 to   -58.4 to
+                                               -97.3       -44.8       -102.2      -47.1
+=============================================  ==========  ==========  ==========  ==========
+
+The chip balances its tree to a mean insertion delay 6.0 ps shorter at SS
+and 2.7 ps shorter at FF than for release 1.5. The SRAM clock pins stay
+inside the window of the Meltwater-IBP specification, section 9.1, which
+the grade keeps at both corners. The sign-off run gives a clock latency of
+262.9 ps at SS and 152.5 ps at FF, a skew of 19.4 ps and a port skew of
+9.8 ps (so-grade-2).
+
+The external delays, uncertainties, driving cell and load of section 2
+hold, so the budgets inside the block shrink by the 108 ps of the shorter
+period, as listed below.
+
+==========================  ===============  ==================  ===========
+Ports                       Mode             External delay      Inside
+==========================  ===============  ==================  ===========
+inputs                      functional       330 ps              473 ps
+outputs                     functional       420 ps              383 ps
+inputs and outputs          scan shift       2.0 ns              2.97 ns
+==========================  ===============  ==================  ===========
+
+The delays count from the clock pin of
+``g_sample_delay[1].u_sample_delay.g_slice[0].stage[6][2]``, the register
+nearest the mean at SS on this layout, so the chip clocks the neighbouring
+registers at 262.5 ps at SS. The worst input port path keeps +120.7 ps of
+setup at SS and the worst output port path +109.8 ps (class report of
+g16-write).
+
+15.3 Timing and power
+---------------------
+
+The sign-off figures of the grade are listed below beside those of release
+1.5 (run so-eco2-2). The Liberty figures are those of the views' own
+checks. Power and IR drop rest on the SRAM estimate of section 4.
+
+=============================================  ======================  ======================
+Figure                                         Release 1.6             Release 1.5
+=============================================  ======================  ======================
+Clock period                                   833 ps                  941 ps
+Setup slack at SS, functional mode             +24.5 ps                +48.7 ps
+Hold slack at FF, both modes                   +10.3 ps                +9.8 ps
+Liberty minimum period, SS and FF              812.07 and 479.47 ps    898.11 and 521.94 ps
+``clk`` to ``m_axis_tvalid``, SS, late         415.41 ps               459.88 ps
+``clk`` to ``m_axis_tvalid``, FF, late         230.06 ps               248.53 ps
+Standard-cell area                             6,133.95 um\ :sup:`2`   6,152.5 um\ :sup:`2`
+Power in the workload, TT                      61.05 mW                55.52 mW
+SRAMs in it                                    40.01 mW                36.88 mW
+Logic power (all less the SRAMs)               21.03 mW                18.64 mW
+Static IR drop                                 0.61%                   0.82% on ``VDD``,
+                                                                       0.67% on ``VSS``
+=============================================  ======================  ======================
+
+Power rises with the clock rate. Of the grade's power, the clock tree draws
+4.94 mW and leakage 1.11 mW (so-grade-2). The hold slack of 10.3 ps at FF
+still covers the 4 to 6 ps by which flat timing at the top can read the
+block's hold worse than the block alone (section 5). The IR drop is below
+that of release 1.5, so the chip's grid keeps at least the allowance of
+section 4. The setup slack of the shift mode is +2,582.7 ps at SS.
+
+15.4 Scan
+---------
+
+The chains are stitched anew on the grade's layout. The eight chains hold
+1,169 to 1,170 flip-flops each, 9,359 in all, four more than in release
+1.5 because of the copied write-data selects. The order and the
+flip-flops of each chain are the grade's own, so the test controller
+takes the grade's chain record and not that of release 1.5. The spare
+flip-flops are on no chain, and their scan input and scan enable are tied
+low, as is the test enable of every spare gate, so ``scan_en`` opens no
+spare gate. The scan shift simulation of the grade's final netlist shifted
+2,049 bits through the eight chains with none wrong (g16-write).
+
+15.5 Spares
+-----------
+
+The grade holds 45 spare groups of 17 cells, 765 cells, with the cells,
+names and ties of release 1.4 (Meltwater-IBP specification, section
+14.2), such as ``spare_c04r1_nand0`` and the tie net ``spare_c04r1_low``.
+They are placed anew on the grade's layout, so their places differ from
+those of release 1.4, and every placed logic cell lies within 20.5 um
+(Manhattan) of the centre of a group. Flag 6 comes from the RTL in the
+grade, so no spare cell is used, and all 675 cells other than the ties are
+free for a later change.
+
+Each spare gate is a sink of the tree that the tree stage built, with its
+enable and test enable tied low, so the 90 spare flip-flops hold still in
+both modes. A metal-only change of the grade uses the spares by the
+layers and steps of section 13.5. The gate needs no tap, because its clock
+pin is already on a net of the tree. The clock arrival of the spare
+flip-flops with their gate enabled has not been measured on the grade's
+layout.
+
+15.6 What does not differ
+-------------------------
+
+The items of the block that the grade leaves as in release 1.5 are listed
+below.
+
+=============================  =================================================
+Item                           As in release 1.5
+=============================  =================================================
+Outline, pins and pin order    225.99 x 150.66 um, the LEF and pin order
+                               byte-equal (sections 3 and 13.1)
+Keep-out and its halo          the boxes of section 3
+Supply pins and straps         the M9 straps of section 4
+Layers used by the block       M1 to M7 for signals, M8 and M9 for the grid
+Reset and scan shift mode      sections 1 and 11, the shift at 5 ns
+Port external delays           330 ps in, 420 ps out, the driving cell and load
+                               of section 2
+Configuration, status, flags   sections 6 to 9 and 14.2, flag 6 included
+Latency                        4,903 beats, 4,905 cycles at full rate
+SRAM clock window              the window of the specification, section 9.1
+=============================  =================================================

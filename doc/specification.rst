@@ -1959,3 +1959,378 @@ Sign-off                                       SIGNOFF PASS of ``meltwater_eco2`
 
 The Liberty pair, the SDC, the netlist, the parasitics and the GDS are
 renewed from the changed layout.
+
+16 Release 1.6: 1.2 GHz speed grade
+===================================
+
+Release 1.6 is the three-pass block with the function of release 1.5, the
+output range and flag 6, laid out anew and signed off with ``clk`` at
+833 ps (1.2 GHz). It serves the chip's faster speed bin in place of
+release 1.5, without a change to the chip's floorplan. The two-pass
+derivative has no such grade.
+
+16.1 Grade and release 1.5
+--------------------------
+
+The grade keeps everything that the chip's floorplan and connections rest
+on, and renews the layout and the views that carry timing. Its items are
+listed below against release 1.5.
+
+=======================================  ================================================
+Item                                     Release 1.6
+=======================================  ================================================
+Function, ports, register map, flags     those of release 1.5
+Pin order, outline, keep-out, LEF        those of release 1.5, the outline 225.99 x
+                                         150.66 um, the LEF and pin order byte-equal
+Latency                                  4,903 beats, as release 1.5
+Functional clock                         833 ps at SS (section 16.2)
+RTL                                      release 1.5 with the write-data selects copied
+                                         per SRAM (section 16.8)
+Layout                                   new, from synthesis at 833 ps, with the spare
+                                         groups placed before global placement
+Liberty, SDC, netlist, parasitics, GDS   the grade's own
+Sign-off configuration                   ``meltwater_1200mhz``
+=======================================  ================================================
+
+16.2 Clock and corners
+----------------------
+
+The functional clock runs at 833 ps. Setup is checked at SS (0.63 V,
+100 C) and hold at SS and FF, with the uncertainties of section 9 (30 ps
+for setup and 8 ps for hold), the 5% derates and the SRAM's 10%. The port
+delays stay in ps as in release 1.5 (330 ps in, 420 ps out), because
+neither the frame reader's launch nor the writer's channel gets shorter
+with the clock, so an input path keeps 833 - 330 - 30 = 473 ps and an
+output path 833 - 420 - 30 = 383 ps, still ample for the port registers
+next to their pins. The other budgets of section 9 at 833 ps are listed
+below.
+
+=========================================  ============================  ======
+Path                                       Derivation                    ps
+=========================================  ============================  ======
+register to register                       833 - 30                      803
+SRAM read data to capture register         833 - 240 - 30                563
+arithmetic stage, least use (60%)          0.6 x 833                     500
+=========================================  ============================  ======
+
+The functional constraints of the grade equal those of release 1.5 but for
+the period. Sign-off counts one exception, as in release 1.5, and it
+excepts no endpoint. There is no multicycle or false path. The scan shift
+mode is unchanged at 5 ns.
+
+16.3 Method
+-----------
+
+The grade is built from a copy of the release 1.5 copy, which is the
+release 1.2 copy with the release 1.5 patch and the cases that its
+generator writes. Make applies the grade's own patch
+(``grade/release_1_6.patch``) to it and refuses a patch that touches
+anything outside ``rtl/``. In the copy, ``flow/settings_1200mhz.tcl``
+takes the place of ``flow/settings.tcl`` and
+``constraints/meltwater_func_1200mhz.sdc`` that of
+``constraints/meltwater_func.sdc``, and the design file takes the period
+of 0.833 ns with the grade's functional constraints. Every rule of the
+copy's own Makefile then serves the grade through the targets
+``grade-*``, so the released flow scripts run unchanged. The layout stages
+read the grade's hooks (``flow/hooks_1200mhz.tcl``), which load the layout
+tool's stage settings and place the spare groups (section 16.7). The
+released sources, scripts and settings are not edited.
+
+The grade's settings equal those of the release. LVT is the base flavour,
+and SLVT is open to synthesis and repair. The outline, macro row,
+keep-out, power grid and pins are those of section 8, and the SRAM clock
+aim and window, the hold margin of 12 ps on the global-route parasitics
+and the ECO's hold margin of 10 ps are those of section 9.
+
+The sign-off configuration ``meltwater_1200mhz`` includes locked limits of
+its own, listed below.
+
+=============================  ==============================================
+Limit                          Value
+=============================  ==============================================
+Functional period              0.833 ns
+Port delays                    330 ps in, 420 ps out, as release 1.5
+Uncertainty                    8 ps for hold, 30 ps for setup
+Latency margin                 exactly 41 beats
+Die area                       at most 34,048 um\ :sup:`2`
+Standard-cell area             at most 6,800 um\ :sup:`2`
+=============================  ==============================================
+
+16.4 Threshold voltage
+----------------------
+
+LVT stays the base flavour. SLVT goes on the worst paths, and its share
+is planned below about 28%, so that hold repair and late fixes keep room
+under the limit of 32% of section 9. The cell check counts SLVT on the
+placed and on the final layout. The shares of the runs are listed below.
+
+==========================================  ==========  ==========  ==========
+Netlist (run)                               Synthesis   Placed      Final
+==========================================  ==========  ==========  ==========
+release 1.5 netlist of 941 ps, placed at    7.0%        14.89%      not routed
+833 ps (g16-syn941)
+release 1.5 RTL at 833 ps (g16-base)        12.2%       10.15%      12.40%
+grade RTL at 833 ps (g16-write)             11.9%       9.35%       10.50%
+==========================================  ==========  ==========  ==========
+
+With synthesis at 833 ps the placed design holds 10.15% SLVT, against
+14.89% when the netlist of 941 ps is repaired at placement. Release 1.4
+and release 1.5 hold 8.49% SLVT.
+
+16.5 SRAM clock window and write class
+--------------------------------------
+
+The SRAM clock window of section 9.1 stays as in releases 1.1 to 1.5, at
+both corners. The lead is set by hold at FF and not by the period. The
+macro's derated hold of 55 ps exceeds a scan flip-flop's clock to output
+at FF by about 33 ps (section 9), and the lead also carries the 8 ps hold
+uncertainty, the derates on the unshared clock branches and the 12 ps
+repair margin of section 9.2, none of which shrinks with the period. The
+late bound at FF (-40 ps) is where the SRAM inputs need hold cells again.
+With the pins at -31 to -43 ps they took 1,201 hold cells (flow-2), four
+times the budget of the SRAM input class and most of the 2,000 of the
+whole layout. The SS bounds are the FF bounds times 1.95, so the lead at
+SS stays as well. On the final layout the SRAM clock pins lie at -109.0 to
+-97.3 ps against the register mean at SS and at -56.9 to -44.8 ps at FF,
+inside the window (g16-write).
+
+The write class, register to SRAM input, therefore loses the whole 108 ps
+by which the period shrinks. It kept +105.8 ps at 941 ps in release 1.5,
+so the same paths would keep about -2 ps at 833 ps. The class gets its
+margin from its own paths instead. Synthesis and repair at 833 ps shorten
+them, and the write-data selects are copied per SRAM (section 16.8).
+
+The write class has a figure of its own at 833 ps. On the final layout it
+keeps +74.4 ps of setup at SS, bound by the address path from
+``u_control.column[5]`` to ``addr_in[7]`` of
+``u_input_store.u_sram_lower``, and the write data keep +117.7 ps
+(g16-write). The worst slack of each kind of SRAM input is listed below,
+setup at SS and hold at FF in ps, from ``make grade-sram-inputs`` and the
+same report on the final layout of release 1.5.
+
+=============  =====  ==================  ==================  ==================
+Input          Pins   Release 1.5,        g16-base,           g16-write,
+                      941 ps              833 ps              833 ps
+=============  =====  ==================  ==================  ==================
+write data     1,024  +142.5 / +24.7      +80.9 / +26.1       +117.7 / +25.5
+address        64     +105.8 / +53.5      +70.5 / +49.6       +74.4 / +48.1
+write strobe   8      +283.7 / +45.4      +210.5 / +53.3      +212.5 / +39.6
+enable         8      +160.0 / +66.9      +146.3 / +46.7      +112.0 / +62.6
+=============  =====  ==================  ==================  ==================
+
+16.6 Hold cells by class
+------------------------
+
+Hold is repaired as in section 9.2, with the same margins, and the budget
+of 2,000 hold cells in the final layout stands with its classes. The hold
+cells of the final layouts are listed below by the class of the endpoints
+that they serve (class report).
+
+==========================  ======  ===========  ========  =========
+Class                       Budget  Release 1.5  g16-base  g16-write
+==========================  ======  ===========  ========  =========
+SRAM input                  300     8            140       128
+scan input (SI)             600     509          473       459
+D pin                       1,000   1,119        881       638
+mixed and register SE pin   100     10           13        1
+Total                       2,000   1,646        1,507     1,226
+==========================  ======  ===========  ========  =========
+
+The grade keeps every class within its budget. With the copied selects
+the SRAM inputs take 128 hold cells, against 140 in g16-base.
+
+16.7 Spare groups
+-----------------
+
+The grade carries the spare groups of release 1.4 (section 14.2), so that
+it can take metal-only changes like release 1.4. Placing them into the
+finished layout, as release 1.4 did, would need taps of the tree and
+repair after routing, which the grade's margins do not leave room for
+(finding R40 of the Meltwater-IBP design review, section 9). The groups
+are therefore part of the layout from the start. The grade's hook places
+them before global placement as locked cells, on the grid of section 14.3
+(11 x 7, pitch 20.15 x 20.91 um), in every grid cell whose area is at
+least 5% free row sites outside blockages and macro halos. Each cell
+takes the nearest free sites to the centre of its grid cell, widest cell
+first. The placer then spreads the logic around the groups, and the spare
+cells count in the cell area and the SLVT share.
+
+Each group has the 17 cells of section 14.2, all LVT as there, with its
+inputs tied within the group. The gate's clock pin is joined to the
+``clk`` net, so the tree stage builds it into the tree like every gate of
+the RTL, and no tap is added after routing. The stitching and
+tree stages chain every scan flip-flop they find. Each spare flip-flop
+therefore stands as its plain twin (``DFFHQNx1``, with the same clock
+pin) on a site that a placement blockage holds for the scan cell, and the
+hook at the start of global routing builds it again as ``SDFHx1`` with SI
+and SE tied low and removes the blockage. The tie cells and tie nets are
+kept from tie repair (``dont_touch``). Without that, repair gave every
+tied input a tie cell of its own, 975 added cells (gspare-1).
+
+A first threshold of 25% free row area gave 39 groups and left a logic
+cell 30.8 um from the nearest group (gspare-1). At 5% the grid cells
+beside SRAMs 2 and 3 and the keep-out, whose rows are mostly taken by
+macros and halos, get groups as well. The groups of the grade's final
+layout (g16-write) are listed below beside those of release 1.4.
+
+=====================================  =========================  =========================
+Item                                   Release 1.6                Release 1.4
+=====================================  =========================  =========================
+Grid cells used                        45 of 77, at least 5%      45 of 77, holding a
+                                       free row area              placed logic cell
+Spare cells                            765, 2.29% of 33,434       765, 2.30% of 33,218
+Greatest cell distance from its        about 1 um in the logic    3 um
+group's centre                         band, 5.3 um in grid
+                                       column 3, 10.4 um in
+                                       column 5 and at c04r3
+Greatest distance from a logic cell    20.5 um                    20.6 um
+to a complete group
+Spare clock gates                      sinks of the built tree    taps of leaf nets
+=====================================  =========================  =========================
+
+Grid column 3 lies beside SRAM 2, and c04r3 and the grid cells of column
+5 hold only 6% to 12% free row area beside the keep-out and SRAM 3, so
+their groups spread farther. The limit of 22 um of section 14.3 holds.
+
+16.8 RTL change
+---------------
+
+The grade changes the RTL in one place. The write-data select register of
+each store drove the select of both SRAMs of its pair, 240 loads, and is
+now copied per SRAM, so that each select drives 120 loads. Each copy takes
+the D, reset value and clock of the original, so no register changes what
+it holds, and every path keeps its register stages and the latency. The
+four new registers are listed below with the path that asked for them and
+its worst setup slack at SS before and after the change.
+
+======================  ==================  ===========================  ===============  ==============  ==============
+Register                Unit                Drives                       Path             Before          After
+======================  ==================  ===========================  ===============  ==============  ==============
+``quad_phase_odd``,     ``mw_pass_store``   write-data select of SRAM    register to      +80.9 ps        +117.7 ps
+one in each of the                          odd (120 pins), while        SRAM write data  (g16-base)      (g16-write)
+three pass stores                           ``quad_phase`` keeps SRAM
+                                            even's
+``rows_phase_lower``    ``mw_input_store``  write-data select of SRAM    register to      within the      within the
+                                            lower (120 pins), while      SRAM write data  figure above    figure above
+                                            ``rows_phase`` keeps SRAM
+                                            upper's
+======================  ==================  ===========================  ===============  ==============  ==============
+
+``quad_phase_odd`` loads ``(take_phase == 3'd0) & ~take_last`` on
+``pending_clk``, and ``rows_phase_lower`` loads ``(phase == 3'd0) &
+(column != 10'd975)`` on ``held_clk`` with reset value 0, as their
+originals do. On the first baseline layout the class was led by the path
+from ``g_pass[2].u_pass_store.quad_phase`` to ``wd_in[16]`` of
+``g_pass[2].u_pass_store.u_sram_odd``, at +55.6 ps. The worst write data
+end lies in a pass store both before and after the change, so the input
+store's select has no figure of its own. The flip-flops number 9,359, four
+more than in release 1.5.
+
+16.9 Verification
+-----------------
+
+The synthesized netlist of the grade's RTL is the reference of sign-off.
+The equivalence checker proves the grade's RTL equal to the synthesized
+netlist of the release 1.5 RTL, which the release 1.5 sign-off proves
+equal to that RTL, with ``scan_en`` at 0 and the registers not paired one
+to one (``make grade-rtl-equivalence``, run eq-rtl-1). With the D of
+``quad_phase_odd`` changed to ``take_phase == 3'd1`` the same check finds
+the two unequal (eq-rtl-2). The final netlist is proved equal to the
+grade's RTL by ``make grade-equivalence`` and by the sign-off equivalence
+check.
+
+The locked testbench runs the cases of release 1.5 on the grade's RTL and,
+at gate level, on the final netlist. Coverage of lines and branches and
+the mutation check run on the grade's RTL, as section 11 gives.
+
+The six faults of the flag logic of release 1.5 are faults of the grade's
+sign-off configuration, listed below. Each patch changes one line of the
+flag logic inside the release 1.5 patch, ``make grade-source`` builds the
+broken copy, and the bench must go from pass to fail. Sign-off makes the
+broken copy in a copy of the project, which leaves out built files over
+1 MB while the project is over 3 GB, so each fault names the four range
+case files that the copy's generator writes.
+
+========================  ======================================================
+Fault                     Change
+========================  ======================================================
+``hi_1023_block``         the hi = 1023 block of the upper compare removed
+``read_without_pending``  reads see the held flag alone, without the pending bits
+``clear_without_effect``  a clear leaves the held flag set
+``clear_leaves_pending``  the pending bits load on advance and reset only, so a
+                          clear leaves them
+``flush_rows_set``        the set not qualified by ``row[FRAME_ROW]``, so flush
+                          rows can set the flag
+``lower_compare_le``      ``<=`` in place of ``<`` in the lower compare
+========================  ======================================================
+
+The checks that run on the grade are listed below. The rules of sections
+11 and 14.7 hold where no other is given.
+
+==========================  ====================================================  ======================
+Check                       Rule                                                  Layout
+==========================  ====================================================  ======================
+Floorplan and scan targets  as section 11, with the grade's chain record, the     final DEF
+                            spare flip-flops and enables listed by prefix,
+                            every group complete, the distance of section
+                            14.3, no spare cell on a blockage, macro or halo
+SLVT share, register        as section 11                                         placed and final DEF
+fanout
+Stage share                 at least 60% of 833 ps                                placed design and
+                                                                                  final layout
+Clock figures               the SRAM window of section 9.1                        final layout with
+                                                                                  extraction
+SRAM inputs by pin kind     the figures of section 16.5                           final layout with
+                                                                                  extraction
+Unconstrained ends          none outside the spare prefix                         final layout with
+                                                                                  extraction
+Scan shift                  as section 11, with the grade's chain record          final netlist
+Equivalence                 the final netlist equals the grade's RTL, and the     final netlist, RTL
+                            grade's RTL the release 1.5 netlist
+Four-state, test enable,    as section 11                                         grade's RTL
+SRAM order, latency
+==========================  ====================================================  ======================
+
+16.10 Targets
+-------------
+
+The targets of the grade are listed below with the measured value of each
+and the run that measured it.
+
+====================================  ==========================  ================================  ================
+Item                                  Target                      Measured                          Run
+====================================  ==========================  ================================  ================
+Setup slack at SS, both modes         at least 0                  +24.5 ps functional, +2,582.7     so-grade-2
+                                                                  ps shift
+Hold slack at FF, both modes          at least 0                  +10.3 ps                          so-grade-2
+SLVT share of the cells               at most 32%, planned        9.35% placed, 10.50% final        g16-write
+                                      about 28%
+Hold cells in the final layout        at most 2,000               1,226                             g16-write
+Standard-cell area, spares included   at most 6,800 um\ :sup:`2`  6,133.95 um\ :sup:`2`             so-grade-2
+Logic power in the workload at TT     at most 25.4 mW (22.5 mW    21.03 mW (61.05 mW less 40.01     so-grade-2
+                                      x 941 / 833)                mW of the SRAMs)
+Static IR drop, each SRAM at 1.5 mW   at most 3%                  0.61%                             so-grade-2
+Register fanout                       at most 32                  26 placed, 27 final               g16-write
+Arithmetic stage share at SS          at least 60% of 833 ps      at least 701.8 ps, 84.2%          g16-write
+Latency, throughput                   4,903 beats exactly, at     margin 41 beats, quad rate 100%   so-grade-2
+                                      least 99.9%
+LEF, pin order, latency views         byte-equal to release       byte-equal, rebuilt 6 of 6        so-grade-2
+                                      1.5's
+Outline, keep-out, routing layers     those of release 1.5        floorplan check passes            g16-write
+Spare cells                           1% to 2.5% of the cells,    2.29%, 20.5 um, 0 on a            g16-write
+                                      within 22 um of a group,    blockage, macro or halo
+                                      none in the keep-out or a
+                                      halo
+Final netlist                         equal to the grade's RTL    equivalent, equiv 6 of 6          so-grade-2
+Faults of the flag logic              each caught by the bench    6 of 6                            faults-1
+Locked limits, own checks             every one met               lock 3 of 3, every own check      so-grade-2,
+                                                                  passes                            g16-write
+Sign-off                              SIGNOFF PASS of six         not reached, the whole run        so-grade-2,
+                                      configurations              failed on faults alone (2 of 6)   faults-1
+                                                                  before their fix
+====================================  ==========================  ================================  ================
+
+The faults were caught 6 of 6 once each fault named its range cases
+(faults-1), but no whole sign-off run of the grade has been made since,
+and ``make signoff`` with all six configurations has not been run for the
+grade.
