@@ -130,6 +130,17 @@ make-2      f4d6918  hand-off views      n/a        n/a         n/a    n/a      
 ci-27       241e8fb  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ci-28       aa680af  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ci-29       98a46e7  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
+gspare-1    8427e80  GDS, finish stage   +17.3      0           +10.9  n/r       0      34,534 routed   grade_1_6
+so-grade-1  8427e80  whole sign-off      +20.7      0           +9.9   n/r       0      34,534 routed   grade_1_6
+g16-syn941  c11a1f8  detailed placement  +9.8       0           n/a    n/a       n/a    31,374 placed   grade_1_6
+g16-base    local    GDS, finish stage   +24.5      0           +10.9  n/r       0      34,304 routed   grade_1_6
+g16-write   c11a1f8  GDS, finish stage   +20.9      0           +10.4  n/r       0      33,434 routed   grade_1_6
+eq-rtl-1    c11a1f8  equivalence         n/a        n/a         n/a    n/a       n/a    RTL             grade_1_6
+eq-rtl-2    local    equivalence         n/a        n/a         n/a    n/a       n/a    RTL             grade_1_6
+so-grade-2  bad9dd5  whole sign-off      +24.5      0           +10.3  n/r       0      33,434 routed   grade_1_6
+faults-1    cd8d59c  fault check         n/a        n/a         n/a    n/a       n/a    RTL             grade_1_6
+base-power  local    power and slack     +29.3      0           +10.8  n/r       n/a    34,304 routed   grade_1_6
+ci-30       cd8d59c  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -272,3 +283,22 @@ min 32 s, alone on the machine.
 Run ci-29 is the test command on a fresh clone of 98a46e7, which tidies
 the tap plan script with its plan file byte-identical: 49 of 49 steps in
 21 min 28 s, alone on the machine.
+
+The g16 runs and their companions are the first full pass of the 1.2 GHz
+grade of release 1.6 (runs/grade_1_6.rst). Gspare-1 is the first layout
+of the grade, with the unpatched RTL and the first spare placement, whose
+tie cells repair split and whose groups left a logic cell 30.8 um away;
+so-grade-1 signed it off and failed only its rebuilt views and its
+missing record. G16-syn941 placed the release 1.5 netlist of 941 ps at
+833 ps, g16-base laid out the release 1.5 RTL synthesized at 833 ps with
+the final spare placement (c11a1f8 with the grade's patch emptied), and
+g16-write the grade's RTL (c11a1f8). Their rows give the finish stage's
+figures. Eq-rtl-1 proved the grade's RTL equal to the release 1.5
+netlist, and eq-rtl-2 found a planted fault unequal. So-grade-2, with
+``--record``, failed only its faults, four of which were not seen to fail
+because sign-off's copy of the project lacked the range cases; faults-1
+caught all six after each named them. Base-power rebuilt g16-base in a
+fresh clone, its final DEF equal to g16-base's, and gave its sign-off
+slack and power. Run ci-30 is the test command on a fresh clone of
+cd8d59c with an empty home folder, with other runs beside it: 49 of 49
+steps in 22 min 32 s.
