@@ -39,47 +39,67 @@ Target               Result
 2 Test command
 ==============
 
-``make test`` runs the steps below in order, prints one line a step and
-closes with the counts of passed and failed steps. It took 13 to 15
-minutes on 15 cores (runs ci-18 to ci-23) before the spare steps were
-added, and 22 minutes with them (ci-25). For release 1.5 the mutation
-check of the release 1.2 copy and the planted faults of the spare
-floorplan check moved to ``make signoff``, which runs them, to leave room
-for the release 1.5 steps.
+``make test`` prints one line a step as the step ends and closes with the
+counts of passed and failed steps. The steps that call make run one after
+another, because two makes in one tree race on the stamp files and the
+copies. The sign-off command's runs in the test command build nothing, so
+each starts in the background once make has built what it reads, and runs
+beside the later steps with its own folder, log and line. Each of these
+runs is given four cores.
 
-==========================  ===================================================================
-Configuration               Steps
-==========================  ===================================================================
-release 1.1                 the model's examples and the committed cases against the model;
-                            the sign-off command's lock, design and bench checks, mutation
-                            check and coverage; synthesis; the layout through detailed
-                            placement; equivalence of the placed netlist with the RTL; the
-                            early sign-off of the placed design; the SLVT and fanout check and
-                            the stage share check of the placed design; the layout to GDS with
-                            its ECO stage; the stage share check of the final layout; the
-                            clock tree figures; the views and the sign-off command's check
-                            that they equal the committed ones; the floorplan, SLVT and fanout
-                            checks of the final DEF; the four-state simulation; the test
-                            enable check; the SRAM order check of every bench run; the scan
-                            shift simulation of the final netlist through all eight chains;
-                            the latency check; the proof of mutant 95
-release 1.2                 the model and cases of the patched copy; the sign-off command's
-                            lock, design and bench checks of its configuration; the ECO stages
-                            to GDS; equivalence of the ECO netlist with the patched RTL; the
-                            tap, floorplan, stage share and scan shift checks of the ECO layout
-release 1.4                 the spare stages on the release 1.2 database to GDS; the floorplan
-                            check of the spare layout; the unconstrained-end check and its
-                            planted fault; the tap figures
-release 1.5                 the model and cases of its patched copy; the sign-off command's
-                            lock, design, bench and mutation checks of its configuration; the
-                            tap plan and the metal-only stage with its finish stage; the
-                            floorplan check and the scan shift simulation of the changed
-                            layout
-two-pass derivative         the model and cases of its copy; the lock, design, bench and
-                            mutation checks of its configuration; its layout through detailed
-                            placement; equivalence of its placed netlist with its RTL; its
-                            early sign-off; the floorplan and scan check of its placed design
-==========================  ===================================================================
+The steps of each configuration are listed below. Release 1.1 comes
+first, then the layout and proof of the release 1.2 ECO, the two-pass
+derivative and the 1.2 GHz grade, and then the remaining steps of releases
+1.2, 1.4 and 1.5. The grade's patched copy and its synthesis are built
+before its first run starts.
+
+====================  ====================================================  ==============================
+Configuration         Steps in turn                                         Runs beside them
+====================  ====================================================  ==============================
+release 1.1           the model's examples and the committed cases          lock, design and bench
+                      against the model; synthesis; the layout through      checks; mutation check;
+                      detailed placement; equivalence of the placed         coverage; early sign-off of
+                      netlist with the RTL; the SLVT and fanout check,      the placed design; the check
+                      the floorplan check and the stage share check of      that the views equal the
+                      the placed design; the layout to GDS with its ECO     committed ones
+                      stage; the stage share check of the final layout;
+                      the clock tree figures; the views; the floorplan,
+                      SLVT and fanout checks of the final DEF; the
+                      four-state simulation; the test enable check; the
+                      SRAM order check of every bench run; the scan shift
+                      simulation of the final netlist through all eight
+                      chains; the latency check; the proof of mutant 95
+release 1.2           the model and cases of the patched copy; the ECO      lock, design and bench checks
+                      stages to GDS; equivalence of the ECO netlist with
+                      the patched RTL; the tap, floorplan, stage share
+                      and scan shift checks of the ECO layout
+release 1.4           the spare stages on the release 1.2 database to       none
+                      GDS; the floorplan check of the spare layout; the
+                      unconstrained-end check and its planted fault; the
+                      tap figures
+release 1.5           the model and cases of its patched copy; the tap      lock, design and bench
+                      plan and the metal-only stage with its finish         checks; mutation check
+                      stage; the floorplan check and the scan shift
+                      simulation of the changed layout
+two-pass derivative   the model and cases of its copy; its layout through   lock, design and bench
+                      detailed placement; equivalence of its placed         checks; mutation check; early
+                      netlist with its RTL; the floorplan and scan check    sign-off of the placed design
+                      of its placed design
+1.2 GHz grade         its layout through detailed placement                 lock, design and bench
+                                                                            checks; early sign-off of the
+                                                                            placed design
+====================  ====================================================  ==============================
+
+The mutation check of the release 1.2 copy and the planted faults of the
+spare floorplan check run in ``make signoff`` only.
+
+With every step in turn the command took 21 to 23 minutes alone in CI
+(runs ci-27 to ci-29), and 13 min 24 s for its 49 steps just after
+``make`` (in a clone, 2026-12-25, load 4). With the runs beside, its 54
+steps took 9 min 32 s (in a clone, 2026-12-25, load 5), where the copies
+were made again and synthesized because a copied file had changed. The
+ECO proof (2 to 3 minutes, eight threads) is the longest step in turn
+and runs before the copies' sign-off runs start.
 
 3 Sign-off target
 =================
@@ -198,12 +218,12 @@ grade-sram-order
 grade-scan-shift            the scan shift simulation of the final netlist with the grade's
                             chain record
 grade-latency               the latency check of the grade's RTL
+grade-rtl-equivalence       the grade's RTL against the synthesized release 1.5 netlist
+grade-sram-inputs           the setup and hold slack of the SRAM inputs by pin kind
 ==========================  ===================================================================
 
-The grade's RTL against the release 1.5 netlist (``make
-grade-rtl-equivalence``), the SRAM inputs by pin kind (``make
-grade-sram-inputs``) and the picture (``make grade-picture``) are targets
-of their own and not steps of ``make signoff``.
+The picture (``make grade-picture``) is a target of its own and not a
+step of ``make signoff``.
 
 ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` after
 a change that moves the main figures. ``signoff run NAME.toml --release``

@@ -94,11 +94,13 @@ grade-times:
 # ======================================================================
 
 # The spare groups are checked by prefix, complete, within the distance
-# of release 1.4 and outside the keep-out, channels and halos.
+# of release 1.4 and outside the keep-out, channels and halos. Their
+# flip-flops stand as plain twins until global routing, so the check reads
+# the final DEF only.
 GRADE_SPARE_CHECKS := CHECK_SPARE_PREFIX=$(SPARE_PREFIX) CHECK_SPARE_FIX_PREFIX=$(SPARE_FIX) CHECK_SPARE_GROUP_CELLS=17 \
     CHECK_SPARE_DISTANCE=$$(sed -n 's/^set spare_distance_limit *//p' flow/settings_spares.tcl)
 
-.PHONY: grade-equivalence-placed grade-equivalence grade-check-floorplan-placed grade-check-floorplan \
+.PHONY: grade-equivalence-placed grade-equivalence grade-check-floorplan \
         grade-cells-placed grade-cells-final grade-stage-share grade-stage-share-final grade-clock-figures \
         grade-classes grade-model grade-four-state grade-test-enable grade-sram-order grade-latency \
         grade-scan-shift grade-unconstrained
@@ -108,9 +110,6 @@ grade-equivalence-placed: grade-place
 
 grade-equivalence: grade-final
 	@$(GRADE_MAKE) equivalence EQUIV_NETLIST=$(GRADE_ROOT)/flow/final.v
-
-grade-check-floorplan-placed: grade-place
-	@$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_ROOT)/flow/3_place.def $(GRADE_SPARE_CHECKS)
 
 grade-check-floorplan: grade-final
 	@$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_ROOT)/flow/final.def $(GRADE_SPARE_CHECKS)
