@@ -141,6 +141,8 @@ so-grade-2  bad9dd5  whole sign-off      +24.5      0           +10.3  n/r      
 faults-1    cd8d59c  fault check         n/a        n/a         n/a    n/a       n/a    RTL             grade_1_6
 base-power  local    power and slack     +29.3      0           +10.8  n/r       n/a    34,304 routed   grade_1_6
 ci-30       cd8d59c  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
+ci-31       9acfeb3  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
+clk-15      9acfeb3  clock figures       n/a        n/a         n/a    n/a       n/a    33,985 routed   grade_1_6
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -302,3 +304,8 @@ fresh clone, its final DEF equal to g16-base's, and gave its sign-off
 slack and power. Run ci-30 is the test command on a fresh clone of
 cd8d59c with an empty home folder, with other runs beside it: 49 of 49
 steps in 22 min 32 s.
+Run ci-31 is the test command on a fresh clone of 9acfeb3 with an empty
+home folder, alone on the machine, after its sign-off runs moved beside
+the steps: 53 of 53 steps in 16 min 33 s. Run clk-15 is ``make
+eco2-clock-figures`` on the release 1.5 layout, for the SRAM clock pins
+beside the grade's.
