@@ -2325,12 +2325,11 @@ Final netlist                         equal to the grade's RTL    equivalent, eq
 Faults of the flag logic              each caught by the bench    6 of 6                            faults-1
 Locked limits, own checks             every one met               lock 3 of 3, every own check      so-grade-2,
                                                                   passes                            g16-write
-Sign-off                              SIGNOFF PASS of six         not reached, the whole run        so-grade-2,
-                                      configurations              failed on faults alone (2 of 6)   faults-1
-                                                                  before their fix
+Sign-off                              SIGNOFF PASS of six         SIGNOFF PASS of all six, the      signoff-21,
+                                      configurations              grade's release bars passed       rel-8
 ====================================  ==========================  ================================  ================
 
 The faults were caught 6 of 6 once each fault named its range cases
-(faults-1), but no whole sign-off run of the grade has been made since,
-and ``make signoff`` with all six configurations has not been run for the
-grade.
+(faults-1). ``make signoff`` on a fresh clone gave SIGNOFF PASS for all
+six configurations with the earlier final DEFs byte-equal (signoff-21),
+and the grade's release bars passed with nothing open (rel-8).

@@ -437,9 +437,9 @@ Equivalence                 the final netlist equal to the grade's RTL, and the 
 9 What failed or was not checked
 --------------------------------
 
-- No whole sign-off run of the grade has passed. So-grade-2 failed on the
-  faults alone, and after their fix only the faults were run again
-  (faults-1). ``make signoff`` with all six configurations was not run.
+- So-grade-2 failed on the faults alone, and after their fix only the
+  faults were run again (faults-1) in this record. The whole sign-off of
+  the grade passed in the release build (signoff-21, release 1.6 record).
 - The ECO stage of g16-write left 363 ends below its 60 ps margin and
   added no cell. Why it added none was not examined.
 - Run g16-syn941 was placed only, and no figure after placement was

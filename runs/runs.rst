@@ -143,6 +143,9 @@ base-power  local    power and slack     +29.3      0           +10.8  n/r      
 ci-30       cd8d59c  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 ci-31       9acfeb3  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_5
 clk-15      9acfeb3  clock figures       n/a        n/a         n/a    n/a       n/a    33,985 routed   grade_1_6
+signoff-21  9acfeb3  whole sign-off      +24.5      0           +10.3  n/r       0      33,434 routed   release_1_6
+rel-8       9acfeb3  release bars        +24.5      0           +10.3  n/r       0      33,434 routed   release_1_6
+make-3      9acfeb3  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_6
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -309,3 +312,10 @@ home folder, alone on the machine, after its sign-off runs moved beside
 the steps: 53 of 53 steps in 16 min 33 s. Run clk-15 is ``make
 eco2-clock-figures`` on the release 1.5 layout, for the SRAM clock pins
 beside the grade's.
+Runs signoff-21 (``make signoff SIGNOFF_FLAGS=--record``, 112 of 112
+steps in 83 min 24 s, the six configurations at SIGNOFF PASS, the final
+DEFs of releases 1.1 to 1.5 byte for byte and the grade's as in g16-write),
+rel-8 (the grade's release bars, SIGNOFF PASS with nothing open) and
+make-3 (``make`` alone, 7 min 52 s, every committed view equal to its
+build) checked fresh clones of 9acfeb3, release 1.6's code. The rows of
+signoff-21 and rel-8 give the grade's sign-off figures.

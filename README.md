@@ -8,11 +8,12 @@ is interpolated by programmable 4-tap half-phase filters and then corrected
 by iterative back-projection passes, whose gain follows a per-pixel noise
 estimate. Rows are kept in 256 x 128 single-port SRAMs.
 
-Four configurations are released, with the same ports and beats: the
+Five configurations are released, with the same ports and beats: the
 three-pass block, its spare-cell revision, the range flag revision made
-in metal only on the spare revision, and the two-pass derivative. Each
-release is named by its commit. The tags `v1.0` to `v1.5` point at these
-commits as a convenience only, because a fresh clone holds no tags.
+in metal only on the spare revision, the 1.2 GHz speed grade of the range
+flag revision, and the two-pass derivative. Each release is named by its
+commit. The tags `v1.0` to `v1.5` point at these commits as a convenience
+only, because a fresh clone holds no tags.
 
 | Configuration | Passes | SRAMs | Outline | Release, commit | Sign-off |
 |---|---|---|---|---|---|
@@ -20,6 +21,7 @@ commits as a convenience only, because a fresh clone holds no tags.
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
 | Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2) at e26cfd8 | `signoff/meltwater_spares.toml` |
 | Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4) at 241e8fb | `signoff/meltwater_eco2.toml` |
+| Three-pass block at 1.2 GHz | 3 | 8 | 225.99 x 150.66 um | 1.6 (the function of 1.5 laid out anew at 833 ps), the commit that first carries `runs/release_1_6.rst` | `signoff/meltwater_1200mhz.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -27,8 +29,9 @@ The picture shows the routed three-pass block of release 1.2: the SRAM row
 along the north edge, split around the keep-out of the process and voltage
 monitor, and the logic band below it. The derivative's layout is drawn in
 `doc/images/routed_two_pass.png`, and the spare groups of release 1.4 on
-the three-pass layout in `doc/images/spares_1_4.png`, and the spare cells
-that release 1.5 wires in `doc/images/flag_1_5.png`.
+the three-pass layout in `doc/images/spares_1_4.png`, the spare cells
+that release 1.5 wires in `doc/images/flag_1_5.png`, and the 1.2 GHz
+grade's layout with its spare groups in `doc/images/grade_1_6.png`.
 
 ## Targets and results
 
@@ -126,6 +129,35 @@ again.
 | Static IR drop per rail | at most 3% | 0.82% | 0.82%, 0.67% | so-eco2-2 |
 | Committed views equal to a rebuild | equal | 6 of 6 | 6 of 6 | so-eco2-2 |
 
+Release 1.6 is the three-pass block with the function of release 1.5,
+laid out anew and signed off at 833 ps (1.2 GHz) for the chip's faster
+bin, with the write-data selects copied per SRAM and the spare groups
+placed before global placement. Its targets (specification, section
+16.10) are listed below beside release 1.5's. The grade's figures come
+from runs g16-write (layout and own checks), so-grade-2 (whole sign-off,
+`--record`) and faults-1 on the commits named in `runs/runs.rst`, and
+signoff-21 (the release build) gave each of them again.
+
+| Target | Limit at 833 ps | Range flag (1.5) at 941 ps | 1.2 GHz grade (1.6) | Runs |
+|---|---|---|---|---|
+| Setup slack at SS, both modes, extracted | at least 0 | +48.7 ps | +24.5 ps | so-grade-2 |
+| Hold slack at FF, both modes, extracted | at least 0 | +9.8 ps | +10.3 ps | so-grade-2 |
+| SLVT share of the cells | at most 32% (plan about 28%) | 8.5% | 10.5% | g16-write |
+| Hold cells in the final layout | at most 2,000 | 1,646 | 1,226 | g16-write (classes) |
+| Standard-cell area, spares included | at most 6,800 um2 | 6,152.5 um2 | 6,134.0 um2 | so-grade-2 |
+| Logic power in the workload (all less SRAMs) | at most 25.4 mW | 18.6 mW (55.52 mW in all) | 21.0 mW (61.05 mW in all) | so-grade-2 |
+| Static IR drop per rail | at most 3% | 0.82% | 0.61% | so-grade-2 |
+| Register fanout after placement | at most 32 | 23 (release 1.4's placement) | 26 | g16-write |
+| Every arithmetic stage uses 60% of the period at SS | at least 60% | passes | 84.2% and more (701.8 ps) | g16-write |
+| Write class, register to SRAM input, setup at SS | figure of its own | +105.8 ps | +74.4 ps (write data +117.7 ps) | g16-write (SRAM inputs) |
+| SRAM clock pins against the register mean, SS and FF | window of specification 9.1 | -113.2 to -102.2, -58.4 to -47.1 ps | -109.0 to -97.3, -56.9 to -44.8 ps | clk-15, g16-write (clock figures) |
+| Latency; throughput | 4,903 beats exactly; at least 99.9% | 4,903; 100% | 4,903; 100% | so-grade-2 |
+| LEF, pin order, latency views | byte-equal to release 1.5's | | byte-equal (6 of 6 rebuilt) | so-grade-2 |
+| Spare cells; distance to a complete group | 1% to 2.5%; at most 22 um | 765 (1.4); 20.6 um | 765 in 45 groups, 2.29%; 20.5 um | g16-write (floorplan check) |
+| Equivalence of the final netlist with its RTL | proved | proved | proved; the grade's RTL also equal to the 1.5 netlist | so-grade-2, eq-rtl-1 |
+| Faults of the flag logic, caught by the bench | every fault | planted by hand only | 6 of 6 | faults-1 |
+| Bench, gate-level bench, coverage, mutants | as release 1.5 | 12 runs; 24 of 24; 100%, 100%; 90%, 90% | 12 runs; 24 of 24; 100%, 100%; 90%, 90% | so-grade-2 |
+
 ## Status
 
 Closed for the released configurations: the specification and its review, the
@@ -179,6 +211,21 @@ after f4d6918; the test command passed its 49 steps on it in 21 min 42 s
 alone (run ci-27). The record is `runs/release_1_5.rst`, and the change's own
 record `runs/flag_1_5.rst`.
 
+Release 1.6, the 1.2 GHz grade, was built and checked on fresh clones
+of commit 9acfeb3: `make signoff SIGNOFF_FLAGS=--record` passed all 112
+steps with **SIGNOFF PASS** for `meltwater`, `meltwater_eco1`,
+`meltwater_spares`, `meltwater_eco2`, `meltwater_two_pass` and
+`meltwater_1200mhz`, rebuilt the final DEFs of releases 1.1 to 1.5 byte
+for byte, gave the grade's DEF the sum of its first runs (cae417e0) and
+left the record unchanged (run signoff-21, 83 min 24 s);
+`signoff run signoff/meltwater_1200mhz.toml --release` gave **SIGNOFF
+PASS** with nothing open (run rel-8); `make` alone built every view with
+each committed one byte-equal (run make-3, 7 min 52 s); the test command
+passed its 53 steps in 16 min 33 s alone (run ci-31). Release 1.6 is
+the commit that first carries its record, which changes documents and
+records only after 9acfeb3. The record is `runs/release_1_6.rst`, and the
+grade's own record `runs/grade_1_6.rst`.
+
 Open:
 
 - The platform has no layout for the SRAM, so it is an empty cell in the
@@ -201,8 +248,21 @@ Open:
   the capture clock of two input paths, whose hold two repair cells mend.
   A better tap was not searched after routing.
 - Range flag revision: no mutant of the sign-off draw lies in the flag
-  logic, whose faults were planted by hand in scratch copies only; the
-  test command takes about 22 minutes, above the 20-minute aim.
+  logic. Six faults of it are planted by the grade's sign-off
+  configuration (faults-1), whose bench runs the flag cases; the release
+  1.5 configuration plants none.
+- 1.2 GHz grade: the spare groups were placed before the logic, on every
+  grid cell with free rows, so some stand where little logic landed (the
+  south-west and south-east corners of the picture). The floorplan check
+  reads the grade's final DEF only, because the spare flip-flops stand as
+  plain twins until global routing. Useful skew was not derived again for
+  833 ps, since setup holds without it. The ECO stage, run with the
+  release's 60 ps setup margin, listed 363 ends below it and changed no
+  cell; why the repair found nothing was not examined. The faults of the
+  flag logic name the four range case files, because sign-off's copy of a
+  build over 3 GB leaves out built files over 1 MB. The grade's settings
+  file repeats the release's, whose values it keeps, so that the copy's
+  flow reads one settings file as for the derivative.
 
 ## Using the repository
 
@@ -212,10 +272,11 @@ named in `tools/README.rst`, OpenROAD, Yosys, Verilator, KLayout and
 Python 3, with the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link
 to a folder with room.
 
-- `make` builds the hand-off views of the five configurations.
-- `make test` is the test command; CI runs it through `.ci/run`.
+- `make` builds the hand-off views of the six configurations.
+- `make test` is the test command; CI runs it through `.ci/run` (16 min
+  33 s alone, run ci-31).
 - `make signoff` rebuilds and signs off every configuration, about 85
-  minutes on 15 cores.
+  minutes on 15 cores (83 min 24 s, run signoff-21).
 
 The steps of the test command and every other target are listed in
 `doc/building.rst`.
@@ -223,8 +284,8 @@ The steps of the test command and every other target are listed in
 ## Documents
 
 - `doc/specification.rst`: the specification, with the derivative in
-  section 13, the spare cells in section 14 and the range flag in section
-  15.
+  section 13, the spare cells in section 14, the range flag in section 15
+  and the 1.2 GHz grade in section 16.
 - `doc/interface.rst`: ports, beats, commands and registers.
 - `doc/integration.rst`: integration notes for every configuration.
 - `doc/design_review.rst`: the review of the plan and its changes.
