@@ -4,7 +4,7 @@ Release 1.6
 1. Release
 ----------
 
-Release 1.6 of Meltwater-IBP is the commit that first carried this
+Release 1.6 of Meltwater-IBP is commit 5960571, which first carried this
 record. The tag ``v1.6`` points at it as a convenience only, since a
 fresh clone may hold no tags. It is the three-pass block with the function
 of release 1.5, laid out anew and signed off with ``clk`` at 833 ps
@@ -23,12 +23,14 @@ signoff-21  ``make signoff SIGNOFF_FLAGS=--record``                             
 rel-8       ``signoff run signoff/meltwater_1200mhz.toml --release``             568 s       SIGNOFF PASS, nothing open     
 make-3      ``make`` with no target                                              472 s       every view built, committed views byte-equal
 ci-31       ``.ci/run`` with an empty home folder, on 9acfeb3                    993 s       53 of 53 steps pass
+ci-32       ``.ci/run`` with an empty home folder, on 5960571                    812 s       53 of 53 steps pass
 ==========  ===================================================================  ==========  ================================================
 
 Runs signoff-21 and rel-8 ran in one clone placed beside the project, so
 that the lock check could reach the locked files, with the build folder a
 link under ``/var/cache``. Run make-3 ran alone in a clone of its own
-after them, and run ci-31 alone on a fresh clone before them. Run
+after them, run ci-31 alone on a fresh clone before them, and run ci-32
+alone on a fresh clone of the release commit itself. Run
 signoff-21 wrote the record again with ``--record``, and the clone was
 clean after it, so the committed record stands.
 

@@ -12,7 +12,7 @@ Five configurations are released, with the same ports and beats: the
 three-pass block, its spare-cell revision, the range flag revision made
 in metal only on the spare revision, the 1.2 GHz speed grade of the range
 flag revision, and the two-pass derivative. Each release is named by its
-commit. The tags `v1.0` to `v1.5` point at these commits as a convenience
+commit. The tags `v1.0` to `v1.6` point at these commits as a convenience
 only, because a fresh clone holds no tags.
 
 | Configuration | Passes | SRAMs | Outline | Release, commit | Sign-off |
@@ -21,7 +21,7 @@ only, because a fresh clone holds no tags.
 | Two-pass derivative | 2 | 5 | 178.20 x 118.80 um | 1.3 at c927ccd | `signoff/meltwater_two_pass.toml` |
 | Three-pass block with spare cells | 3 | 8 | 225.99 x 150.66 um | 1.4 (765 spare cells on 1.2) at e26cfd8 | `signoff/meltwater_spares.toml` |
 | Three-pass block with the range flag | 3 | 8 | 225.99 x 150.66 um | 1.5 (flag 6 in metal only on 1.4) at 241e8fb | `signoff/meltwater_eco2.toml` |
-| Three-pass block at 1.2 GHz | 3 | 8 | 225.99 x 150.66 um | 1.6 (the function of 1.5 laid out anew at 833 ps), the commit that first carries `runs/release_1_6.rst` | `signoff/meltwater_1200mhz.toml` |
+| Three-pass block at 1.2 GHz | 3 | 8 | 225.99 x 150.66 um | 1.6 (the function of 1.5 laid out anew at 833 ps) at 5960571 | `signoff/meltwater_1200mhz.toml` |
 
 <img src="doc/images/routed_1_2.png" alt="Routed three-pass block" width="400">
 
@@ -222,8 +222,9 @@ left the record unchanged (run signoff-21, 83 min 24 s);
 PASS** with nothing open (run rel-8); `make` alone built every view with
 each committed one byte-equal (run make-3, 7 min 52 s); the test command
 passed its 53 steps in 16 min 33 s alone (run ci-31). Release 1.6 is
-the commit that first carries its record, which changes documents and
-records only after 9acfeb3. The record is `runs/release_1_6.rst`, and the
+commit 5960571, which records these runs and changes documents and
+records only after 9acfeb3; the test command passed its 53 steps on it in
+13 min 32 s alone (run ci-32). The record is `runs/release_1_6.rst`, and the
 grade's own record `runs/grade_1_6.rst`.
 
 Open:
