@@ -147,13 +147,15 @@ grade-sram-order: $(GRADE_DESIGN)
 grade-latency: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) check-latency
 
-# Unconstrained ends in the functional mode of the grade, the spares
-# listed by prefix, run in the copy with its settings and constraints
+# A script of the copy on the grade's final layout, in the functional mode,
+# with the copy's settings and constraints
+GRADE_FINAL_SCRIPT = cd $(GRADE_SRC) && env PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=constraints/meltwater_func.sdc \
+    LAYOUT_HOOKS=$(GRADE_HOOKS) SPARE_PREFIX=$(SPARE_PREFIX) FLOW_RESULTS=$(GRADE_ROOT)/flow SCAN_ENABLE_FREE=0 \
+    FLOW_INPUT=$(GRADE_ROOT)/flow/6_finish.odb
+
+# Unconstrained ends, the spares listed by prefix
 grade-unconstrained: grade-final
-	cd $(GRADE_SRC) && env PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=constraints/meltwater_func.sdc \
-	    LAYOUT_HOOKS=$(GRADE_HOOKS) SPARE_PREFIX=$(SPARE_PREFIX) FLOW_RESULTS=$(GRADE_ROOT)/flow SCAN_ENABLE_FREE=0 \
-	    FLOW_INPUT=$(GRADE_ROOT)/flow/6_finish.odb UNCONSTRAINED_SPEF=$(GRADE_ROOT)/flow/final.spef \
-	    FLOW_OUTPUT=$(GRADE_ROOT)/flow/unconstrained \
+	$(GRADE_FINAL_SCRIPT) UNCONSTRAINED_SPEF=$(GRADE_ROOT)/flow/final.spef FLOW_OUTPUT=$(GRADE_ROOT)/flow/unconstrained \
 	    $(LAYOUT_TOOL) -no_init -exit flow/unconstrained_ends.tcl > $(GRADE_ROOT)/flow/unconstrained.log 2>&1; \
 	    status=$$?; cd $(CURDIR); \
 	    grep -E '^(PASS|FAIL)' $(GRADE_FLOW)/unconstrained.log || tail -5 $(GRADE_FLOW)/unconstrained.log; \
@@ -191,10 +193,7 @@ grade-signoff-run: grade-views
 # layout with its extraction
 .PHONY: grade-sram-inputs
 grade-sram-inputs: grade-final
-	cd $(GRADE_SRC) && env PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=constraints/meltwater_func.sdc \
-	    LAYOUT_HOOKS=$(GRADE_HOOKS) FLOW_RESULTS=$(GRADE_ROOT)/flow SCAN_ENABLE_FREE=0 \
-	    FLOW_INPUT=$(GRADE_ROOT)/flow/6_finish.odb SRAM_INPUTS_SPEF=$(GRADE_ROOT)/flow/final.spef \
-	    FLOW_OUTPUT=$(GRADE_ROOT)/flow/sram_inputs \
+	$(GRADE_FINAL_SCRIPT) SRAM_INPUTS_SPEF=$(GRADE_ROOT)/flow/final.spef FLOW_OUTPUT=$(GRADE_ROOT)/flow/sram_inputs \
 	    $(LAYOUT_TOOL) -no_init -exit flow/sram_inputs.tcl > $(GRADE_ROOT)/flow/sram_inputs.log 2>&1 \
 	    || { tail -5 $(GRADE_ROOT)/flow/sram_inputs.log; exit 1; }
 	@cat $(GRADE_FLOW)/sram_inputs.rpt
