@@ -147,6 +147,7 @@ signoff-21  9acfeb3  whole sign-off      +24.5      0           +10.3  n/r      
 rel-8       9acfeb3  release bars        +24.5      0           +10.3  n/r       0      33,434 routed   release_1_6
 make-3      9acfeb3  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_6
 ci-32       5960571  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_6
+ci-33       49e1a44  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_6
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -323,3 +324,6 @@ signoff-21 and rel-8 give the grade's sign-off figures.
 Run ci-32 is the test command on a fresh clone of 5960571, the release
 commit, with an empty home folder and nothing else running: 53 of 53
 steps in 13 min 32 s.
+Run ci-33 is the test command on a fresh clone of 49e1a44, where two grade
+rules share the environment of the copy's script, with an empty home
+folder and nothing else running: 53 of 53 steps in 14 min 58 s.
