@@ -33,9 +33,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM has a typical view only, so it takes 10% either way.
+# The SRAM has a typical view only, so its delays take 10% either way
+# and its setup and hold times 10% more (55 ps). The timer applies the
+# early factor to a hold check and the late one to a setup check.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # ======================================================================
 # Port budgets, counted from the mean clock arrival at the registers
