@@ -91,6 +91,8 @@ ECO_HOOKS  := tools/eco_hooks.tcl
 ECO_COMMON := $(FLOW_COMMON) flow/settings_eco.tcl flow/eco_procs.tcl $(ECO_HOOKS)
 
 # As flow_stage, in the ECO's folder; the first input is the database.
+# Every stage here routes last into 5_2_route_drc.rpt, which the finish
+# stage counts.
 # $(1) stage name, $(2) script, $(3) inputs, $(4) output file
 define eco_stage
 $(ECO_FLOW)/$(1).stamp: $(3) flow/$(2) $(ECO_COMMON) $(FLOW_SDC) FORCE
@@ -103,7 +105,7 @@ $(4): $(ECO_FLOW)/$(1).stamp
 	@echo "ECO stage $(1)"
 	@start=$$$$(date +%s.%N); \
 	env $(FLOW_ENV) LAYOUT_HOOKS=$(ECO_HOOKS) FLOW_RESULTS=$(ECO_FLOW) SCAN_ENABLE_FREE=1 ECO_PLAN=$(ECO_PLAN) ECO_PREFIX=$(ECO_PREFIX) \
-	    BASE_RESULTS=$(FLOW_RESULTS) FLOW_INPUT=$(firstword $(3)) FLOW_OUTPUT=$(ECO_FLOW)/$(1) \
+	    BASE_RESULTS=$(FLOW_RESULTS) ROUTE_DRC_REPORT=$(ECO_FLOW)/5_2_route_drc.rpt FLOW_INPUT=$(firstword $(3)) FLOW_OUTPUT=$(ECO_FLOW)/$(1) \
 	    $(LAYOUT_TOOL) -no_init -exit flow/$(2) > $(ECO_FLOW)/$(1).log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/$(1).log; rm -f $$@; exit 1; }; \
 	awk -v start=$$$$start -v stop=$$$$(date +%s.%N) 'BEGIN { printf "%-20s %7.1f s\n", "$(1)", stop - start }' \

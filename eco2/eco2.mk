@@ -82,7 +82,7 @@ $(4): $(ECO2_FLOW)/$(1).stamp
 	@echo "Metal stage $(1)"
 	@start=$$$$(date +%s.%N); \
 	env $(FLOW_ENV) LAYOUT_HOOKS=$(ECO_HOOKS) FLOW_RESULTS=$(ECO2_FLOW) SCAN_ENABLE_FREE=1 ECO_PREFIX=$(SPARE_FIX) \
-	    SPARE_PREFIX=$(SPARE_PREFIX) METAL_ONLY=1 METAL_PLAN=$(ECO2_PLAN) FLOW_INPUT=$(firstword $(3)) \
+	    SPARE_PREFIX=$(SPARE_PREFIX) METAL_ONLY=1 METAL_PLAN=$(ECO2_PLAN) ROUTE_DRC_REPORT=$(ECO2_FLOW)/5_2_route_drc.rpt FLOW_INPUT=$(firstword $(3)) \
 	    FLOW_OUTPUT=$(ECO2_FLOW)/$(1) $(LAYOUT_TOOL) -no_init -exit flow/$(2) > $(ECO2_FLOW)/$(1).log 2>&1 \
 	    || { tail -20 $(ECO2_FLOW)/$(1).log; rm -f $$@; exit 1; }; \
 	awk -v start=$$$$start -v stop=$$$$(date +%s.%N) 'BEGIN { printf "%-20s %7.1f s\n", "$(1)", stop - start }' \

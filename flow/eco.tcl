@@ -53,9 +53,16 @@ proc net_pins {} {
     return $pins
 }
 
+# The stage leaves the router's report of the last detailed route of its
+# database, which the finish stage counts: its own when it routes again,
+# else a copy of its input's.
+set route_report $results_dir/5_3_route_drc.rpt
+
 if {$setup_ends + $hold_ends == 0} {
     summary_line "ECO cells added" 0
     summary_line "nets routed again" 0
+    file copy -force $results_dir/5_2_route_drc.rpt $route_report
+    write_stage
 } else {
     set cells_before [cell_count]
     set pins_before [net_pins]
@@ -99,9 +106,13 @@ if {$setup_ends + $hold_ends == 0} {
     summary_line "nets routed again" $rerouted
 
     set start [clock milliseconds]
-    detailed_route -output_drc $results_dir/5_3_route_drc.rpt -verbose 1
+    detailed_route -output_drc $route_report -verbose 1
     stage_time detailed_route $start
     check_placement -verbose
+
+    # The database is written ahead of extraction, which drops the
+    # router's patches.
+    write_stage
 
     extract_corners $stage_output.spef
     timing_summary after
@@ -111,4 +122,3 @@ if {$setup_ends + $hold_ends == 0} {
 }
 
 timing_reports 5_3_eco
-write_stage

@@ -33,8 +33,10 @@ write_verilog $results_dir/$final_name.v
 # Router's checks and wire length
 # ======================================================================
 
+# The make rule names the router's report of the last detailed route
+# that the database went through.
 set drc_count 0
-set drc_report [open $results_dir/5_2_route_drc.rpt]
+set drc_report [open $::env(ROUTE_DRC_REPORT)]
 while {[gets $drc_report line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
         incr drc_count

@@ -83,7 +83,8 @@ $(eval $(call flow_stage,5_3_eco,eco.tcl,$(R)/5_2_detail_route.odb,$(R)/5_3_eco.
 
 # Nothing is repaired after routing, so the final figures are read as
 # sign-off reads the functional mode.
-$(eval $(call flow_stage,6_finish,finish.tcl,$(R)/5_3_eco.odb,$(R)/6_finish.odb,SCAN_ENABLE_FREE=0))
+# The finish stage counts the router's report that the ECO stage leaves.
+$(eval $(call flow_stage,6_finish,finish.tcl,$(R)/5_3_eco.odb,$(R)/6_finish.odb,SCAN_ENABLE_FREE=0 ROUTE_DRC_REPORT=$(R)/5_3_route_drc.rpt))
 
 $(R)/final.def: $(R)/6_finish.odb
 	@test -f $@

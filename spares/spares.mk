@@ -27,7 +27,7 @@ $(4): $(SPARE_FLOW)/$(1).stamp
 	@echo "Spare stage $(1)"
 	@start=$$$$(date +%s.%N); \
 	env $(FLOW_ENV) LAYOUT_HOOKS=$(ECO_HOOKS) FLOW_RESULTS=$(SPARE_FLOW) SCAN_ENABLE_FREE=1 ECO_PREFIX=$(SPARE_FIX) SPARE_PREFIX=$(SPARE_PREFIX) \
-	    SPARE_BASE_SPEF=$(ECO_FLOW)/final.spef FLOW_INPUT=$(firstword $(3)) FLOW_OUTPUT=$(SPARE_FLOW)/$(1) \
+	    SPARE_BASE_SPEF=$(ECO_FLOW)/final.spef ROUTE_DRC_REPORT=$(SPARE_FLOW)/5_2_route_drc.rpt FLOW_INPUT=$(firstword $(3)) FLOW_OUTPUT=$(SPARE_FLOW)/$(1) \
 	    $(LAYOUT_TOOL) -no_init -exit flow/$(2) > $(SPARE_FLOW)/$(1).log 2>&1 \
 	    || { tail -20 $(SPARE_FLOW)/$(1).log; rm -f $$@; exit 1; }; \
 	awk -v start=$$$$start -v stop=$$$$(date +%s.%N) 'BEGIN { printf "%-20s %7.1f s\n", "$(1)", stop - start }' \
