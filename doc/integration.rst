@@ -246,7 +246,9 @@ After an error the reader sends a flush, clears the flags by writing 0x3F to
 0x00B (0x000B then 0x403F), sends the configuration again if config_refused
 was set, and starts a new frame with a start-of-frame beat. The counters
 follow their own count, not ``s_axis_tlast``, so a stream that lost or gained
-a beat stays shifted until this is done.
+a beat (flag tlast set in row after row) is re-aligned only by a reset: the
+reader sends the flush, then resets the block as section 8 gives, and starts
+again with the configuration and a start-of-frame beat.
 
 10 Latency
 ==========

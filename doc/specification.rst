@@ -271,7 +271,8 @@ Pass k takes quad y(k-1) and forms the following for each column:
 * y\ :sub:`k` = clamp(y(k-1)(r, c) + round(u x g, 8)) for each of the four
   samples, with g = gains\ :sub:`k`\ [index(r, c)]
 
-Column c+1 and row r+1 are taken by the edge rules. Each pass needs four
+u00, u01, u10 and u11 go to the co-sited, horizontal, vertical and diagonal
+samples. Column c+1 and row r+1 are taken by the edge rules. Each pass needs four
 12 x 8 multipliers.
 
 4.5 Output
@@ -326,7 +327,7 @@ any other frame row     the rows before and after it in input order
 
 A frame row whose frame was cut short takes the rows that follow it in input
 order as its rows below, whatever they are (Meltwater-IBP interface,
-section 5).
+section 5). In a cut frame, row h-2 still takes row r+1 as row r+2.
 
 Columns are clamped into segments. Each stripe ends at columns 0 and 975, and
 the first and last stripes of a frame have one more boundary at the frame
@@ -352,7 +353,7 @@ the writer discards their quads.
 ========================================
 
 Configuration commands write shadow registers (Meltwater-IBP interface,
-section 4). At each accepted start-of-frame beat the shadow is copied to the
+section 4). At each start-of-frame beat at column 0 the shadow is copied to the
 frame snapshot, and the framing counters take the stripe height and stripe
 count of that frame from it. A pixel row that starts a frame while none is in
 progress does not copy the shadow, and the snapshot stays.
@@ -375,7 +376,9 @@ previous frame is still in the later passes. A write before a start-of-frame
 beat applies to that frame, and a write after it applies to the next frame
 that starts with a start-of-frame beat. If a start of frame cuts a frame short
 after j rows, with j at most ``PASSES`` + 2, the stages whose offset is j or
-more use the new frame's snapshot for the old frame's rows as well.
+more use the new frame's snapshot for the old frame's rows as well. Edge
+rules and column segments follow the height and stripe count of the row's
+own frame, also after a cut.
 
 The output stream's active copy is new in release 1.2. It holds the output
 bounds and the lower threshold of section 4.5, and loads when a row
@@ -993,8 +996,8 @@ Sign-off                                       SIGNOFF PASS of both configuratio
 
 Release 1.3 adds a second product built from the same sources, with
 ``PASSES`` = 2 and five SRAMs, for a chip whose area budget cannot take the
-three-pass block. Throughput is unchanged and the latency is one stripe row
-shorter. The three-pass block stays release 1.2. The derivative has its own
+three-pass block. Throughput is unchanged and the latency is 981 beats (one
+stripe row and five beats) shorter. The three-pass block stays release 1.2. The derivative has its own
 outline, floorplan, layout, sign-off configuration (``meltwater_two_pass``)
 and hand-off views. Everything not given in this section is as for three
 passes.
@@ -1213,7 +1216,7 @@ the west end of the row, so those requests cross the block.
 13.7 Latency
 ------------
 
-The output stage lies 7 + 5 x ``PASSES`` beats behind the input, so D is 18
+D = 8 + 5 x ``PASSES`` beats, so D is 18
 at two passes and L = 4 x 976 + 18 = 3,922 beats. The limit is 4 x 976 + 64
 = 3,968 beats, and L is 981 beats shorter than for three passes.
 
