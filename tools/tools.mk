@@ -177,6 +177,23 @@ four-state:
 	    status=$$?; grep -E 'unknown|FOUR-STATE' $(FOUR_STATE_DIR)/run.log; exit $$status
 
 # ======================================================================
+# Beats due at a reset
+# ======================================================================
+
+# Resets of one to three edges with a read command one to three cycles
+# ahead of them, in a running frame: m_axis_tvalid must stay low from the
+# edge that first samples rst_n low until new beats are accepted.
+RESET_OUTPUT_DIR   := $(BUILD_DIR)/reset_output
+RESET_OUTPUT_FILES  = $(RTL_FILES) $(wildcard tb/models/*.v) tests/reset_output/reset_output_tb.sv
+
+.PHONY: reset-output
+reset-output:
+	@mkdir -p $(RESET_OUTPUT_DIR)
+	printf '%s\n' $(RESET_OUTPUT_FILES) > $(RESET_OUTPUT_DIR)/files.f
+	$(SIM_TOOL) sim -f $(RESET_OUTPUT_DIR)/files.f --top reset_output_tb --seed 1 > $(RESET_OUTPUT_DIR)/run.log 2>&1; \
+	    status=$$?; grep -E '^reset |RESET-OUTPUT' $(RESET_OUTPUT_DIR)/run.log; exit $$status
+
+# ======================================================================
 # Test enable of the clock gates
 # ======================================================================
 
