@@ -173,7 +173,8 @@ eco-equivalence: eco-layout $(ECO_SYNTH)
 ECO_PLACED := $(ECO_FLOW)/5_4_eco_change.placed
 
 .PHONY: eco-check-floorplan eco-check-cells-placed eco-check-cells-final eco-stage-share eco-stage-share-final \
-        eco-clock-figures eco-classes eco-scan-shift eco-four-state eco-test-enable eco-sram-order eco-latency eco-model
+        eco-clock-figures eco-classes eco-scan-shift eco-four-state eco-reset-output eco-test-enable eco-sram-order \
+        eco-latency eco-model
 
 eco-check-floorplan: eco-layout
 	@$(ECO_MAKE) check-floorplan CHECK_DEF=$(ECO_FLOW)/final.def CHECK_CHAINS=$(ECO_FLOW)/scan_chains.txt
@@ -206,7 +207,7 @@ eco-scan-shift: eco-layout eco-source
 	@$(MAKE) --no-print-directory -C $(ECO_SRC) scan-shift SCAN_SIM_NETLIST=$(abspath $(ECO_FLOW)/final.v)
 
 # Checks of the RTL and model run inside the patched copy.
-eco-four-state eco-test-enable eco-sram-order eco-latency eco-model: eco-source
+eco-four-state eco-reset-output eco-test-enable eco-sram-order eco-latency eco-model: eco-source
 	@$(MAKE) --no-print-directory -C $(ECO_SRC) $(patsubst eco-%,%,$(subst eco-latency,eco-check-latency,$@))
 
 # ======================================================================

@@ -155,7 +155,7 @@ ECO2_LAYOUT_MAKE = env SPARE_PREFIX=$(SPARE_PREFIX) $(MAKE) --no-print-directory
     -o $(ECO2_FLOW)/final.v
 
 .PHONY: eco2-check-floorplan eco2-check-cells eco2-stage-share-final eco2-clock-figures eco2-scan-shift \
-        eco2-four-state eco2-test-enable eco2-sram-order eco2-latency eco2-model eco2-unconstrained
+        eco2-four-state eco2-reset-output eco2-test-enable eco2-sram-order eco2-latency eco2-model eco2-unconstrained
 
 eco2-check-floorplan: eco2-layout $(ECO2_FLOW)/scan_chains.txt
 	@$(ECO2_LAYOUT_MAKE) check-floorplan CHECK_DEF=$(ECO2_FLOW)/final.def CHECK_CHAINS=$(ECO2_FLOW)/scan_chains.txt \
@@ -175,7 +175,7 @@ eco2-clock-figures: eco2-layout
 eco2-scan-shift: eco2-layout eco2-source $(ECO2_FLOW)/scan_chains.txt
 	@$(ECO2_MAKE) scan-shift SCAN_SIM_NETLIST=$(ECO2_ROOT)/flow/final.v
 
-eco2-four-state eco2-test-enable eco2-model: eco2-source
+eco2-four-state eco2-reset-output eco2-test-enable eco2-model: eco2-source
 	@$(ECO2_MAKE) $(patsubst eco2-%,%,$@)
 
 eco2-sram-order: eco2-source

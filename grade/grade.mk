@@ -102,7 +102,7 @@ GRADE_SPARE_CHECKS := CHECK_SPARE_PREFIX=$(SPARE_PREFIX) CHECK_SPARE_FIX_PREFIX=
 
 .PHONY: grade-equivalence-placed grade-equivalence grade-check-floorplan \
         grade-cells-placed grade-cells-final grade-stage-share grade-stage-share-final grade-clock-figures \
-        grade-classes grade-model grade-four-state grade-test-enable grade-sram-order grade-latency \
+        grade-classes grade-model grade-four-state grade-reset-output grade-test-enable grade-sram-order grade-latency \
         grade-scan-shift grade-unconstrained
 
 grade-equivalence-placed: grade-place
@@ -138,7 +138,7 @@ grade-scan-shift: grade-final
 	@$(GRADE_MAKE) scan-shift SCAN_SIM_NETLIST=$(GRADE_ROOT)/flow/final.v
 
 # Checks of the RTL and model run inside the copy.
-grade-model grade-four-state grade-test-enable: $(GRADE_DESIGN)
+grade-model grade-four-state grade-reset-output grade-test-enable: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 grade-sram-order: $(GRADE_DESIGN)

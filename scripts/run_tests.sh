@@ -40,6 +40,7 @@ case $suite in
             "floorplan:check-floorplan CHECK_DEF=build/flow/final.def"
             "cells-final:check-cells CELLS_DEF=build/flow/final.def"
             "four-state:four-state"
+            "reset-output:reset-output"
             "test-enable:test-enable"
             "sram-order:sram-order"
             "mutant-95:mutant-95-proof"
@@ -59,9 +60,11 @@ case $suite in
             "&two-pass-early:two-pass-early:two-pass-place"
             "two-pass-equivalence:two-pass-equivalence-placed"
             "two-pass-floorplan:two-pass-check-floorplan-placed"
+            "two-pass-reset-output:two-pass-reset-output"
             "&grade-front:grade-signoff-front:grade-synth"
             "grade-placement:grade-place"
             "&grade-early:grade-early:grade-place"
+            "grade-reset-output:grade-reset-output"
 
             # ECO copies
             "eco-model:eco-model"
@@ -81,6 +84,7 @@ case $suite in
             "eco2-layout:eco2-layout"
             "eco2-floorplan:eco2-check-floorplan"
             "eco2-scan-shift:eco2-scan-shift"
+            "eco2-reset-output:eco2-reset-output"
         )
         ;;
     signoff)
@@ -99,6 +103,7 @@ case $suite in
             "classes:report-classes"
             "hold-loss:report-hold-loss"
             "four-state:four-state"
+            "reset-output:reset-output"
             "test-enable:test-enable"
             "sram-order:sram-order"
             "mutant-95:mutant-95-proof"
@@ -120,6 +125,7 @@ case $suite in
             "eco-taps:eco-tap-figures"
             "eco-classes:eco-classes"
             "eco-four-state:eco-four-state"
+            "eco-reset-output:eco-reset-output"
             "eco-test-enable:eco-test-enable"
             "eco-sram-order:eco-sram-order"
             "eco-scan-shift:eco-scan-shift"
@@ -152,6 +158,7 @@ case $suite in
             "eco2-figures:eco2-figures"
             "eco2-unconstrained:eco2-unconstrained"
             "eco2-four-state:eco2-four-state"
+            "eco2-reset-output:eco2-reset-output"
             "eco2-test-enable:eco2-test-enable"
             "eco2-sram-order:eco2-sram-order"
             "eco2-scan-shift:eco2-scan-shift"
@@ -170,6 +177,7 @@ case $suite in
             "two-pass-clock-figures:two-pass-clock-figures"
             "two-pass-classes:two-pass-classes"
             "two-pass-four-state:two-pass-four-state"
+            "two-pass-reset-output:two-pass-reset-output"
             "two-pass-test-enable:two-pass-test-enable"
             "two-pass-sram-order:two-pass-sram-order"
             "two-pass-scan-shift:two-pass-scan-shift"
@@ -191,6 +199,7 @@ case $suite in
             "grade-classes:grade-classes"
             "grade-unconstrained:grade-unconstrained"
             "grade-four-state:grade-four-state"
+            "grade-reset-output:grade-reset-output"
             "grade-test-enable:grade-test-enable"
             "grade-sram-order:grade-sram-order"
             "grade-scan-shift:grade-scan-shift"

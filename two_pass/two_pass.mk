@@ -87,7 +87,7 @@ two-pass-views: two-pass-final
 
 .PHONY: two-pass-equivalence-placed two-pass-equivalence two-pass-check-floorplan-placed two-pass-check-floorplan \
         two-pass-cells-placed two-pass-cells-final two-pass-stage-share two-pass-stage-share-final \
-        two-pass-clock-figures two-pass-classes two-pass-model two-pass-four-state two-pass-test-enable \
+        two-pass-clock-figures two-pass-classes two-pass-model two-pass-four-state two-pass-reset-output two-pass-test-enable \
         two-pass-sram-order two-pass-latency two-pass-scan-shift two-pass-mutant-12-proof
 
 two-pass-equivalence-placed: two-pass-place
@@ -133,7 +133,7 @@ two-pass-scan-shift: two-pass-final
 	@$(TWO_MAKE) scan-shift SCAN_SIM_NETLIST=$(TWO_ROOT)/flow/final.v
 
 # Checks of the RTL and model run inside the copy.
-two-pass-model two-pass-four-state two-pass-test-enable: $(TWO_DESIGN)
+two-pass-model two-pass-four-state two-pass-reset-output two-pass-test-enable: $(TWO_DESIGN)
 	@$(TWO_MAKE) $(patsubst two-pass-%,%,$@)
 
 # A monitor in each of the five SRAM models
