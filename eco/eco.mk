@@ -31,6 +31,12 @@ ECO_DIR      := $(BUILD_DIR)/eco1
 ECO_SRC      := $(ECO_DIR)/src
 ECO_FLOW     := $(ECO_DIR)/flow
 ECO_PATCH    := eco/release_1_2.patch
+
+# The release 1.2 patch rewrites the output stream's port list as release
+# 1.1 had it before m_axis_tvalid took its own reset: the connection of
+# that reset is taken out ahead of the patch and put back after it.
+ECO_VALID_OUT := eco/reset_valid_out.patch
+ECO_VALID_IN  := eco/reset_valid_in.patch
 ECO_PREFIX   := eco1_
 ECO_COPIED   := Makefile constraints design.json eco flow model rtl scripts tb tests tools
 ECO_DESIGN   := $(ECO_DIR)/design.json
@@ -48,7 +54,8 @@ $(ECO_DIR)/source.stamp: FORCE
 # Paths of the design file are given from the project's root, so the
 # sign-off configuration reads the copy's design file through a rewrite.
 $(ECO_DESIGN): $(ECO_DIR)/source.stamp
-	@$(call FRESH_COPY,$(ECO_SRC),$<,$(ECO_TAR) | tar -x -C $$part && patch -p1 -s -d $$part < $(ECO_PATCH))
+	@$(call FRESH_COPY,$(ECO_SRC),$<,$(ECO_TAR) | tar -x -C $$part && patch -p1 -s -d $$part < $(ECO_VALID_OUT) \
+	    && patch -p1 -s -d $$part < $(ECO_PATCH) && patch -p1 -s -d $$part < $(ECO_VALID_IN))
 	$(PYTHON) eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
 
 .PHONY: eco-source

@@ -54,11 +54,12 @@ module meltwater #(
     wire reset_control = reset_unit[2];
     wire reset_front   = reset_unit[3];
     wire reset_passes  = reset_unit[4];
+    wire reset_output  = reset_unit[5];
 
-    // The output stage also takes rst_n as it is sampled and the first
-    // register of the tree, so that m_axis_tvalid is low from the edge
-    // that first samples rst_n low and no beat due at the reset leaves.
-    wire reset_output  = reset_unit[5] | reset_first | ~rst_n;
+    // m_axis_tvalid is also cleared from rst_n as it is sampled and from
+    // the tree's first register, so that it is low from the edge that first
+    // samples rst_n low and no beat due at the reset leaves.
+    wire reset_valid   = reset_first | ~rst_n;
 
     // ------------------------------------------------------------------
     // input stream and configuration
@@ -374,6 +375,7 @@ module meltwater #(
     ) u_output_stream (
         .clk           (clk),
         .reset         (reset_output),
+        .reset_valid   (reset_valid),
         .scan_en       (scan_en),
         .advance       (advance[6]),
         .row_in        (row_history[7*(PASSES+2) +: 7]),

@@ -7,6 +7,7 @@ module mw_output_stream #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        reset_valid,
     input  wire        scan_en,
     input  wire        advance,
     input  wire [6:0]  row_in,
@@ -73,11 +74,11 @@ module mw_output_stream #(
             m_axis_tuser <= 2'b00;
             m_axis_tlast <= 1'b0;
         end else if (advance) begin
-            m_axis_tvalid <= row[FRAME_ROW];
+            m_axis_tvalid <= row[FRAME_ROW] & ~reset_valid;
             m_axis_tuser <= {1'b0, row[FIRST_ROW] & (column == 10'd0)};
             m_axis_tlast <= (column == 10'd975);
         end else begin
-            m_axis_tvalid <= status_valid;
+            m_axis_tvalid <= status_valid & ~reset_valid;
             m_axis_tuser <= {status_valid, 1'b0};
             m_axis_tlast <= status_valid;
         end
