@@ -230,9 +230,13 @@ flush leaves the last quads inside until later beats push them out.
 After ``rst_n`` is released the reader waits for ``s_axis_tready`` to rise,
 sends the configuration again and starts with a start-of-frame beat. A pixel
 row sent first would set start_missing and start a frame with the snapshot
-left by the reset, whatever had been configured. Quads and status beats still
-due when the reset arrived may be lost, as the Meltwater-IBP interface,
-section 5, gives.
+left by the reset, whatever had been configured. With a the first edge that
+samples ``rst_n`` low and b the first after it that samples it high, the
+last beat before the reset leaves in cycle a - 1, and ``m_axis_tvalid`` is
+low from cycle a to cycle b + 1 and on until beats accepted after the reset
+reach the output. Every quad and status beat due from cycle a on is lost and
+none is presented after the reset, as the Meltwater-IBP interface, section
+5, gives.
 
 9 Status and error recovery
 ===========================
@@ -733,7 +737,8 @@ leaves flag 6 set. To clear all seven flags the host writes 0x407F instead,
 and release 1.4 ignores bit 6 of that write. A read shows flag 6 set when
 a clamped quad was presented on ``m_axis`` before its status beat and after
 the last clear or reset, as the Meltwater-IBP interface, section 4.5,
-gives.
+gives. No quad due at a reset is presented after it (section 8), so none
+of them sets flag 6.
 
 14.3 Timing
 -----------

@@ -307,7 +307,8 @@ after the empty slot of the clear. A clear removes the sets of every quad
 whose slot came before the write beat, and a clamped quad at a later advance
 sets flag 6 again. The cases of a clamped
 quad in the slot next to a read or a clear are listed in section 5. Reset
-clears flag 6 with the other flags.
+clears flag 6 with the other flags, and the quads due at a reset are not
+presented (section 5), so they never set it.
 
 5 Requests that meet
 ====================
@@ -402,9 +403,13 @@ below.
        pointer.
    * - A reset during traffic
      - ``s_axis_tready`` falls as the Meltwater-IBP specification, section
-       7.2, gives. Until it rises again, ``m_axis`` may still carry the first
-       few of the quads and status beats due, in order and correct, and none
-       of them after it rises. After the reset the registers hold their reset
+       7.2, gives. ``m_axis_tvalid`` is low from cycle a, which begins at the
+       first edge that samples ``rst_n`` low, to cycle b + 1, where b is the
+       first edge after it that samples ``rst_n`` high, and stays low until a
+       beat accepted after the reset reaches the output. The last beat before
+       the reset leaves in cycle a - 1, and the quads and status beats due
+       from cycle a on are lost: none of them is presented after the reset.
+       After the reset the registers hold their reset
        values, the flags, the frame count and the pointer are 0, no frame is
        in progress and the next position beat is column 0.
 

@@ -467,7 +467,11 @@ Reset clears the valid and control state, the counters, the configuration
 interface, section 4.2), the sticky flags, the frame count, the pointer and
 the output sideband (``m_axis_tvalid``, ``m_axis_tuser`` and
 ``m_axis_tlast``). Datapath registers, capture registers and SRAM contents are
-not reset. After reset no
+not reset. ``m_axis_tvalid`` is also cleared from ``rst_n`` as it is sampled
+and from the first register of the tree, so that it is low from the edge that
+first samples ``rst_n`` low, as an AXI4-Stream master in reset must be (AMBA 4
+AXI4-Stream Protocol, section 2.7.2), and the rest of the sideband follows with
+the output stage's register of the tree. After reset no
 frame is in progress and the position counter is at column 0. Configuration
 must be sent again after every reset.
 
@@ -484,6 +488,10 @@ minimum reset                              ``rst_n`` sampled low at b - a >= |RE
 last beat accepted before the reset        at edge a, if ``s_axis_tvalid`` was high
 ``s_axis_tready`` low                      from cycle a
 ``s_axis_tready`` high again               from cycle b + |READY_CYCLES|
+last beat on ``m_axis`` before the reset   in cycle a - 1
+``m_axis_tvalid`` low                      from cycle a to cycle b + 1, and on until a beat
+                                           accepted after the reset reaches the output
+beats due from cycle a on                  lost: none is presented after the reset
 =========================================  ==============================================
 
 The outcome for traffic in flight is given in the Meltwater-IBP interface,
