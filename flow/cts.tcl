@@ -372,7 +372,7 @@ timing_summary tree
 # pins far better than the placement estimate.
 set start [clock milliseconds]
 set cells_before [cell_count]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_repair_margin
 summary_line "setup repair cells added" [expr {[cell_count] - $cells_before}]
 stage_time repair_setup $start
 

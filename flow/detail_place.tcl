@@ -16,7 +16,7 @@ repair_design
 # over an SRAM's pin column. Setup repair undoes them while the logic
 # keeps its form; the paths it had to mend are kept for the RTL.
 write_worst_paths $results_dir/place_before_repair.rpt $timing_paths
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_repair_margin
 
 detailed_placement
 improve_placement -random_seed $placer_seed

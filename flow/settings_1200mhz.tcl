@@ -145,6 +145,10 @@ set place_density       0.60
 set timing_paths        20
 set fanout_limit        32
 
+# Setup is repaired at placement and after the tree to the grade's target,
+# which is 0 at SS.
+set setup_repair_margin 0
+
 # ======================================================================
 # SRAM clocks
 # ======================================================================
@@ -165,5 +169,6 @@ set sram_branch_span    100.0
 set sram_cluster_span   60.0
 
 # The register tree hangs behind these buffers, which set the SRAM
-# branch's lead.
-set register_tree_delay {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# branch's lead. With two, the latest pin lay at -38.4 ps at FF, outside
+# the window; the third keeps every pin inside it.
+set register_tree_delay {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}

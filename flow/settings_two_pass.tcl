@@ -153,6 +153,12 @@ set place_density       0.60
 set timing_paths        20
 set fanout_limit        32
 
+# Setup is repaired at placement and after the tree to the release's
+# target of 40 ps at SS. Repaired to 0, the placed design's sizing gave
+# slack back for area and the routed ECO could not win it again on the
+# arithmetic paths.
+set setup_repair_margin 40
+
 # ======================================================================
 # SRAM clocks
 # ======================================================================
@@ -173,5 +179,6 @@ set sram_branch_span    100.0
 set sram_cluster_span   60.0
 
 # The register tree hangs behind these buffers, which set the SRAM
-# branch's lead.
-set register_tree_delay {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# branch's lead. With two, the latest pin lay at -34.5 ps at FF, outside
+# the window; the third keeps every pin inside it.
+set register_tree_delay {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
