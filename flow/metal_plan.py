@@ -375,7 +375,8 @@ def main():
     # ------------------------------------------------------------------
 
     # The cell of a bit's cone that takes the held bit, and the partner in
-    # its product term, which must select the hold.
+    # its product term, which must select the hold. A flip-flop whose scan
+    # input takes the held bit is a register of the cone, not a cell of it.
     moves = {}
     for bit, held_role in ((38, 'word38_q'), (6, 'word6_q' if 'word6_q' in plan.taps else 'word6_q_n')):
         data = design.data_pin(f'{OUTPUT}[{bit}]')
@@ -386,7 +387,7 @@ def main():
             for index, pin in design.loads.get(net, []):
                 cell = design.cell(index)
                 output = next(n for p, n in cell.pins.items() if cell.master.direction[p] == 'output')
-                if output in cone and cell.master.identity is None:
+                if output in cone and cell.master.kind == 'logic' and cell.master.identity is None:
                     found.append((index, pin))
         if len(found) != 1:
             raise EcoError(f'bit {bit}: {len(found)} cells take the held bit')
