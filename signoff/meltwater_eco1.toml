@@ -56,8 +56,8 @@ reason = "bits 13:12 of s_axis_tdata carry nothing in any beat kind of the inter
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["eco1_*", "_34116_", "_34117_", "_34118_", "_34119_", "_34120_", "_34121_"]
-reason = "every cell the ECO adds, repair buffers included, carries the prefix eco1_; _34116_ to _34121_ are the gates of the replaced cones that drive nothing after it (build/eco1/flow/eco_removed.txt)"
+except = ["eco1_*", "_34730_", "_34731_", "_34732_", "_34733_", "_34734_", "hold6447"]
+reason = "every cell the ECO adds, repair buffers included, carries the prefix eco1_; _34730_ to _34734_ and the hold buffer hold6447 are the cells of the replaced cones that drive nothing after it (build/eco1/flow/eco_removed.txt)"
 
 # ======================================================================
 # Hand-off views
