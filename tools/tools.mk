@@ -161,6 +161,21 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 
 # ======================================================================
+# Checks of the RTL in the simulator
+# ======================================================================
+
+# $(1) folder, $(2) files, $(3) top module, $(4) lines of the log to
+# print, $(5) the line that passes the check. The check passes only when
+# the simulator exits with 0 and the log holds that line.
+define rtl_sim_check
+	@mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.f
+	$(SIM_TOOL) sim -f $(1)/files.f --top $(3) --seed 1 > $(1)/run.log 2>&1; \
+	    status=$$?; grep -E '$(4)' $(1)/run.log; \
+	    [ $$status -eq 0 ] && grep -q '^$(5)' $(1)/run.log
+endef
+
+# ======================================================================
 # Four-state reset check
 # ======================================================================
 
@@ -171,10 +186,7 @@ FOUR_STATE_FILES  = $(RTL_FILES) $(wildcard tb/models/*.v) tests/four_state/rese
 
 .PHONY: four-state
 four-state:
-	@mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_DIR)/files.f
-	$(SIM_TOOL) sim -f $(FOUR_STATE_DIR)/files.f --top reset_tb --seed 1 > $(FOUR_STATE_DIR)/run.log 2>&1; \
-	    status=$$?; grep -E 'unknown|FOUR-STATE' $(FOUR_STATE_DIR)/run.log; exit $$status
+	$(call rtl_sim_check,$(FOUR_STATE_DIR),$(FOUR_STATE_FILES),reset_tb,unknown|FOUR-STATE,FOUR-STATE PASS)
 
 # ======================================================================
 # Beats due at a reset
@@ -188,10 +200,7 @@ RESET_OUTPUT_FILES  = $(RTL_FILES) $(wildcard tb/models/*.v) tests/reset_output/
 
 .PHONY: reset-output
 reset-output:
-	@mkdir -p $(RESET_OUTPUT_DIR)
-	printf '%s\n' $(RESET_OUTPUT_FILES) > $(RESET_OUTPUT_DIR)/files.f
-	$(SIM_TOOL) sim -f $(RESET_OUTPUT_DIR)/files.f --top reset_output_tb --seed 1 > $(RESET_OUTPUT_DIR)/run.log 2>&1; \
-	    status=$$?; grep -E '^reset |RESET-OUTPUT' $(RESET_OUTPUT_DIR)/run.log; exit $$status
+	$(call rtl_sim_check,$(RESET_OUTPUT_DIR),$(RESET_OUTPUT_FILES),reset_output_tb,^reset |RESET-OUTPUT,RESET-OUTPUT PASS)
 
 # ======================================================================
 # Test enable of the clock gates
@@ -205,11 +214,7 @@ TEST_ENABLE_FILES  = $(RTL_FILES) $(wildcard tb/models/*.v) tests/test_enable/te
 
 .PHONY: test-enable
 test-enable:
-	@mkdir -p $(TEST_ENABLE_DIR)
-	printf '%s\n' $(TEST_ENABLE_FILES) > $(TEST_ENABLE_DIR)/files.f
-	$(SIM_TOOL) sim -f $(TEST_ENABLE_DIR)/files.f --top test_enable_tb --seed 1 > $(TEST_ENABLE_DIR)/run.log 2>&1; \
-	    status=$$?; grep -E 'predicted|status beats|stray|tready|test enable|TEST-ENABLE' $(TEST_ENABLE_DIR)/run.log; \
-	    [ $$status -eq 0 ] && grep -q '^TEST-ENABLE PASS' $(TEST_ENABLE_DIR)/run.log
+	$(call rtl_sim_check,$(TEST_ENABLE_DIR),$(TEST_ENABLE_FILES),test_enable_tb,predicted|status beats|stray|tready|test enable|TEST-ENABLE,TEST-ENABLE PASS)
 
 # ======================================================================
 # SRAM access order
