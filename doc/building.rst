@@ -65,10 +65,11 @@ release 1.1           the model's examples and the committed cases          lock
                       stage; the stage share check of the final layout;
                       the clock tree figures; the views; the floorplan,
                       SLVT and fanout checks of the final DEF; the
-                      four-state simulation; the test enable check; the
-                      SRAM order check of every bench run; the scan shift
-                      simulation of the final netlist through all eight
-                      chains; the latency check; the proof of mutant 95
+                      four-state simulation; the reset output check; the
+                      test enable check; the SRAM order check of every
+                      bench run; the scan shift simulation of the final
+                      netlist through all eight chains; the latency
+                      check; the proof of mutant 95
 release 1.2           the model and cases of the patched copy; the ECO      lock, design and bench checks
                       stages to GDS; equivalence of the ECO netlist with
                       the patched RTL; the tap, floorplan, stage share
@@ -80,13 +81,15 @@ release 1.4           the spare stages on the release 1.2 database to       none
 release 1.5           the model and cases of its patched copy; the tap      lock, design and bench
                       plan and the metal-only stage with its finish         checks; mutation check
                       stage; the floorplan check and the scan shift
-                      simulation of the changed layout
+                      simulation of the changed layout; the reset
+                      output check of its copy
 two-pass derivative   the model and cases of its copy; its layout through   lock, design and bench
                       detailed placement; equivalence of its placed         checks; mutation check; early
                       netlist with its RTL; the floorplan and scan check    sign-off of the placed design
-                      of its placed design
-1.2 GHz grade         its layout through detailed placement                 lock, design and bench
-                                                                            checks; early sign-off of the
+                      of its placed design; the reset output check of
+                      its copy
+1.2 GHz grade         its layout through detailed placement; the reset      lock, design and bench
+                      output check of its copy                              checks; early sign-off of the
                                                                             placed design
 ====================  ====================================================  ==============================
 
@@ -155,8 +158,9 @@ spare-scan-shift            the scan shift simulation of the spare netlist with 
                             of release 1.2
 ==========================  ===================================================================
 
-The revision changes no RTL, so the four-state, test enable, SRAM order
-and latency checks of release 1.2 stand for it and are not run again.
+The revision changes no RTL, so the four-state, reset output, test
+enable, SRAM order and latency checks of release 1.2 stand for it and are
+not run again.
 
 The release 1.5 steps of ``make signoff`` are listed below in order.
 
@@ -179,8 +183,9 @@ eco2-clock-figures          the clock figures of the final layout
 eco2-figures                the slack of the change's ends and of the quad ends, before and
                             after the change
 eco2-unconstrained          the unconstrained-end check, idle spares listed by prefix
-eco2-four-state,            the four-state, test enable, SRAM order and latency checks of the
-eco2-test-enable,           patched RTL
+eco2-four-state,            the four-state, reset output, test enable, SRAM order and latency
+eco2-reset-output,          checks of the patched RTL
+eco2-test-enable,
 eco2-sram-order,
 eco2-latency
 eco2-scan-shift             the scan shift simulation of the final netlist with the change's
@@ -212,8 +217,9 @@ grade-share-final
 grade-clock-figures         the clock figures with the SRAM window
 grade-classes               paths and hold cells by class
 grade-unconstrained         the unconstrained-end check, spares listed by prefix
-grade-four-state,           the four-state, test enable and SRAM order checks of the grade's
-grade-test-enable,          RTL
+grade-four-state,           the four-state, reset output, test enable and SRAM order checks
+grade-reset-output,         of the grade's RTL
+grade-test-enable,
 grade-sram-order
 grade-scan-shift            the scan shift simulation of the final netlist with the grade's
                             chain record
@@ -246,9 +252,9 @@ Target                                      Result
 ``early``                                   the early sign-off of the placed design
 ``views``, ``views-commit``                 the hand-off views; their copy into ``views/``
 ``picture``                                 the picture of the routed layout
-``four-state``, ``sram-order``,             own checks of the RTL and the final netlist
-``scan-shift``, ``test-enable``,
-``check-latency``
+``four-state``, ``reset-output``,           own checks of the RTL and the final netlist
+``sram-order``, ``scan-shift``,
+``test-enable``, ``check-latency``
 ``check-floorplan``, ``check-cells``,       own checks of the layout
 ``check-stage-share``,
 ``check-stage-share-final``,
@@ -281,6 +287,7 @@ Target                                      Result
 ``eco-stage-share-final``,
 ``eco-clock-figures``, ``eco-classes``,
 ``eco-scan-shift``, ``eco-four-state``,
+``eco-reset-output``,
 ``eco-test-enable``, ``eco-sram-order``,
 ``eco-latency``, ``eco-model``
 ``eco-signoff-front``,                      parts of its sign-off run and the whole run
@@ -312,6 +319,7 @@ Target                                      Result
                                             of its last whole sign-off run
 ``two-pass-model``,                         own checks of its RTL and model
 ``two-pass-four-state``,
+``two-pass-reset-output``,
 ``two-pass-test-enable``,
 ``two-pass-sram-order``,
 ``two-pass-latency``
@@ -374,7 +382,9 @@ Target                                      Result
 ``eco2-clock-figures``,
 ``eco2-unconstrained``,
 ``eco2-scan-shift``, ``eco2-model``,
-``eco2-four-state``, ``eco2-test-enable``,
+``eco2-four-state``,
+``eco2-reset-output``,
+``eco2-test-enable``,
 ``eco2-sram-order``, ``eco2-latency``
 ``eco2-signoff-front``,                     parts of its sign-off run and the whole run
 ``eco2-signoff-mutants``,
@@ -397,10 +407,14 @@ A stamp holds only what goes into its copy, so a copy is made again only
 when that changes. The stamp of the release 1.2 copy is the checksum of
 the tar of ``Makefile``, ``constraints``, ``design.json``, ``eco``,
 ``flow``, ``model``, ``rtl``, ``scripts``, ``tb``, ``tests`` and
-``tools``. The sign-off configurations are not copied. The stamps of the
+``tools``. The release 1.2 patch is applied to that copy between
+``eco/reset_valid_out.patch``, which takes the output stream's
+``reset_valid`` connection out of the port list that the patch rewrites,
+and ``eco/reset_valid_in.patch``, which puts it back. The sign-off configurations are not copied. The stamps of the
 release 1.5, two-pass and grade copies hold the stamp of the copy they
 start from, their patch and the files they put in place, and such a copy
 is also made again when the cases that its generator wrote are missing or
 differ in size. Each stamp is written under a temporary name of the
 writing process and moved into place only when it differs. The final
-DEFs of releases 1.1 to 1.5 rebuild byte-equal from these copies.
+DEFs of every configuration rebuild byte-equal from these copies to the
+sums in the run record of release 1.7.

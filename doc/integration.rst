@@ -15,9 +15,9 @@ Meltwater-IBP interface.
 The block has one clock, ``clk``, shared with its neighbours, and no generated
 clock. It runs at 941 ps in the functional mode and at 5 ns in the scan shift
 mode. The pin is at the middle of the south edge, and the block builds its own
-tree from it, with 647 clock buffers and 322 clock gates (318 in release 1.1;
+tree from it, with 631 clock buffers and 322 clock gates (318 in release 1.1;
 the four of release 1.2 hang on nets of that tree). The registers hang
-behind a ``BUFx4`` and a ``BUFx2`` at the root of their tree, and the eight
+behind a ``BUFx4`` and two ``BUFx2`` at the root of their tree, and the eight
 SRAM clock pins are fed from the pin by a branch of their own, so that they
 are clocked ahead of the registers (Meltwater-IBP specification, section
 9.1).
@@ -25,20 +25,20 @@ are clocked ahead of the registers (Meltwater-IBP specification, section
 The chip balances its own tree to the block's insertion delay, measured from
 the ``clk`` pin to the register clock pins on the final layout with its own
 extraction (``make eco-clock-figures`` and ``make clock-figures``, steps of
-run signoff-15). The figures are listed below in ps for release 1.2, the ECO
-layout, beside release 1.1.
+run signoff-22). The figures are listed below in ps for release 1.2, the ECO
+layout, beside release 1.1, both as laid out again in release 1.7.
 
 =============================================  ==========  ==========  ==========  ==========
 Figure                                         SS, 1.2     FF, 1.2     SS, 1.1     FF, 1.1
 =============================================  ==========  ==========  ==========  ==========
-Insertion delay, minimum                       253.1       143.2       252.5       143.1
-Insertion delay, mean                          267.5       154.2       266.9       154.0
-Insertion delay, maximum                       274.7       160.6       273.9       160.6
-Register spread (maximum less minimum)         21.6        17.4        21.3        17.5
-Worst setup skew of a timed pair               148.4       80.5        148.4       80.5
-Worst hold skew of a timed pair                -148.0      -79.4       -147.9      -79.4
-SRAM clock pins against the register mean      -112.3 to   -57.9 to    -111.8 to   -57.7 to
-                                               -101.3      -46.6       -100.8      -46.4
+Insertion delay, minimum                       249.3       143.6       249.2       143.5
+Insertion delay, mean                          264.5       152.1       264.2       151.9
+Insertion delay, maximum                       276.5       160.0       274.0       159.9
+Register spread (maximum less minimum)         27.2        16.4        24.9        16.4
+Worst setup skew of a timed pair               152.0       81.5        152.0       81.5
+Worst hold skew of a timed pair                -153.4      -80.5       -153.4      -80.5
+SRAM clock pins against the register mean      -113.2 to   -57.8 to    -113.1 to   -57.7 to
+                                               -102.4      -46.4       -102.2      -46.3
 =============================================  ==========  ==========  ==========  ==========
 
 The skews are the timer's, over every pair of registers, clock gates and
@@ -46,10 +46,10 @@ SRAMs that a path joins, with the pessimism removal taken and the
 uncertainty left out. The worst pairs are an SRAM and a register next to
 it, whose lead is intended: a write-data register to the SRAM for setup and
 the SRAM to its capture register for hold. The 71 flip-flops of release 1.2
-lie between 266.6 and 273.4 ps at SS and between 152.4 and 156.7 ps at FF,
+lie between 264.2 and 268.1 ps at SS and between 152.1 and 154.9 ps at FF,
 inside the spread of the registers of release 1.1. Against release 1.0 the
-insertion delay rose by 82 ps at SS with the clock gates and the root
-buffers of release 1.1, and the port budgets of section 2 count from the
+insertion delay rose by 79 ps at SS with the clock gates and the root
+buffers of releases 1.1 and 1.7, and the port budgets of section 2 count from the
 register nearest the mean at SS.
 
 ``rst_n`` is active low and synchronous to ``clk``. The top must drive it from
@@ -59,7 +59,9 @@ reset of one edge (b - a = 1) is the minimum, as the Meltwater-IBP
 specification, section 7.2, gives. ``s_axis_tready`` is low from cycle a and
 high again from cycle b + 2, so the first beat after a reset is taken in
 cycle b + 2 at the earliest, at the edge b + 3 that ends it. The last beat accepted before the reset is the
-one at edge a. Resetting the block resets all of it, because it has one reset
+one at edge a. On the output side the last beat before the reset leaves in
+cycle a - 1, and ``m_axis_tvalid`` is low from cycle a to cycle b + 1 and
+on until beats accepted after the reset arrive (section 8). Resetting the block resets all of it, because it has one reset
 domain, and the reader holds its beat until ``s_axis_tready`` rises.
 
 2 Port timing
@@ -69,8 +71,8 @@ The block is timed with the external delays listed below, a setup uncertainty
 of 30 ps and a hold uncertainty of 8 ps. Each port is driven by a
 ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. The delays count from the clock
 arrival at the register nearest the mean insertion delay, so the chip clocks
-the neighbouring registers at that mean (266.9 ps at SS in release 1.1,
-184.7 ps in release 1.0).
+the neighbouring registers at that mean (264.0 ps at SS in release 1.1 as
+laid out in release 1.7, 266.9 ps before, 184.7 ps in release 1.0).
 
 ==========================  ===============  ==================  ===========
 Ports                       Mode             External delay      Inside
@@ -121,12 +123,13 @@ each ``VDD`` strap lies 3.8 um to the right of a ``VSS`` strap. The chip's
 upper grid lands on them at that pitch.
 
 The block's static IR drop, measured by the sign-off run on the final
-layout with ideal supplies at these pins (run signoff-12), is 0.82% (5.7 mV)
-on ``VDD`` and 0.67% (4.7 mV) on ``VSS``, at 55.3 mW and with each SRAM
-counted at 1.5 mW (release 1.0: 1.43% and 1.25% at 63.4 mW). The drop of
-the chip's grid down to the pins adds to the block's, so the chip's grid may
-drop at most the rest of the specification's 3%, which is 2.18% (15.3 mV)
-on ``VDD`` and 2.33% (16.3 mV) on ``VSS`` at the block's pins. The SRAM has no power model beyond its
+layout with ideal supplies at these pins, is 0.65% (4.55 mV) on ``VDD``
+and 0.64% (4.48 mV) on ``VSS`` for release 1.2 as laid out in release 1.7,
+at 55.16 mW and with each SRAM counted at 1.5 mW (run signoff-22; release
+1.0: 1.43% and 1.25% at 63.4 mW). The drop of the chip's grid down to the
+pins adds to the block's, so the chip's grid may drop at most the rest of
+the specification's 3%, which is 2.35% (16.5 mV) on ``VDD`` and 2.36%
+(16.5 mV) on ``VSS`` at the block's pins. The SRAM has no power model beyond its
 typical Liberty, so both the power and the drop are estimates.
 
 5 Hand-off views
@@ -158,7 +161,8 @@ The committed Liberty files and SDC are those of release 1.2. Those of
 release 1.1 are kept in ``views/release_1_1/``, and the LEF, pin order and
 latency are common to both releases. The timing models hold no derate, so
 the chip derates the block as one cell. Sign-off reads hold at FF with
-10.5 ps to spare in both releases (run signoff-15), which
+9.6 ps to spare in release 1.2 and 10.7 ps in release 1.1 (run
+signoff-22), which
 covers the 4 to 6 ps by which flat timing at a top can read a block's hold
 worse than the block alone.
 No view is written for the scan shift mode, whose port
@@ -359,7 +363,7 @@ Block signals may cross the keep-out on M5 to M7.
 ----------
 
 The tree has 417 clock buffers and 214 clock gates. The registers hang
-behind the same ``BUFx4`` and ``BUFx2`` as in the three-pass block, and
+behind the same ``BUFx4`` and two ``BUFx2`` as in the three-pass block, and
 the five SRAM clock pins are fed from the pin by a branch of their own
 with one repeater. The figures below are measured from the ``clk`` pin
 on the final layout with its own extraction (``make
@@ -1012,3 +1016,108 @@ Configuration, status, flags   sections 6 to 9 and 14.2, flag 6 included
 Latency                        4,903 beats, 4,905 cycles at full rate
 SRAM clock window              the window of the specification, section 9.1
 =============================  =================================================
+
+16 Release 1.7
+==============
+
+Release 1.7 mends the reset of ``m_axis_tvalid`` and derates the SRAM's
+setup and hold checks in every configuration, and lays each one out again
+(Meltwater-IBP specification, section 17). The ports, beats, registers,
+outlines, pins, pin order, keep-out and latency of every configuration
+stay as they were. The figures of sections 1 and 2 and of section 5 for
+the three-pass block are those of release 1.7; those of sections 12 to 15
+describe the layouts as first released, and the figures of release 1.7
+for those configurations are listed below. Layout figures are read from
+the final layouts of run lay-4, which run signoff-22 rebuilt byte for
+byte, and slack, power and IR drop from the sign-off runs of signoff-22.
+
+16.1 What the chip takes
+------------------------
+
+=================  ============================================================
+View               Release 1.7 against the configuration's earlier release
+=================  ============================================================
+GDS                new, from the new layout
+LEF                byte-equal
+Liberty, SS        new, written from the new layout
+Liberty, FF        new, written from the new layout
+Netlist            new; instance names other than the registers, the SRAMs
+                   and the spare cells need not match
+SPEF               new
+SDC                new: two lines derate the SRAM's setup and hold checks by
+                   10%, and the port delays count from another reference
+                   register (views datasheet, section 10)
+Pin order          byte-equal
+Latency            byte-equal
+=================  ============================================================
+
+The reader and the writer see one change of behaviour: in a reset,
+``m_axis_tvalid`` is low from cycle a to cycle b + 1, and no beat due at
+the reset leaves after it (section 8). A writer that counted on the first
+two beats after edge a, as the interface allowed before, receives none.
+
+16.2 Clock
+----------
+
+The registers of every configuration hang behind a ``BUFx4`` and two
+``BUFx2`` at the root of their tree. The figures below are measured from
+the ``clk`` pin on each final layout with its own extraction, in ps.
+
+====================  ==============  ==============  ==============  ==================  ================
+Configuration         Mean, SS        Mean, FF        Spread, SS      SRAM pins, SS       SRAM pins, FF
+                                                      and FF
+====================  ==============  ==============  ==============  ==================  ================
+release 1.1           264.2           151.9           24.9, 16.4      -113.1 to -102.2    -57.7 to -46.3
+release 1.2           264.5           152.1           27.2, 16.4      -113.2 to -102.4    -57.8 to -46.4
+release 1.4           265.5           152.6           31.9, 24.1      -114.9 to -104.0    -58.6 to -47.3
+release 1.5           265.7           152.7           32.0, 24.0      -115.0 to -104.1    -58.7 to -47.3
+two-pass derivative   249.4           143.7           16.5, 14.1      -108.8 to -100.3    -54.5 to -45.2
+1.2 GHz grade         281.0           162.5           23.5, 15.7      -128.2 to -117.0    -67.4 to -55.9
+====================  ==============  ==============  ==============  ==================  ================
+
+Every SRAM clock pin lies inside the window of the Meltwater-IBP
+specification, section 9.1, at both corners. The spread of releases 1.4
+and 1.5 includes the spare flip-flops, which the spare groups' gates
+clock from the tree.
+
+16.3 Scan
+---------
+
+The chain lengths of each final netlist are listed below, with ``i``
+after a chain whose ``scan_out`` gives the complement of the bit shifted
+in. Release 1.4 keeps the chains of release 1.2, since its spare
+flip-flops are on no chain.
+
+====================  ==================================================================  =======
+Configuration         Chains 0 to 7                                                       Total
+====================  ==================================================================  =======
+release 1.1           1,159 i, 1,160, 1,160, 1,160, 1,160, 1,160, 1,160, 1,160            9,279
+release 1.2, 1.4      1,159 i, 1,160, 1,180, 1,180, 1,160, 1,160, 1,191 i, 1,160          9,350
+release 1.5           1,159 i, 1,160, 1,180, 1,180, 1,160, 1,160, 1,193 i, 1,163 i        9,355
+two-pass derivative   762, 762, 762, 763 i, 762, 762, 762, 763 i                          6,098
+1.2 GHz grade         1,169 i, 1,170, 1,170, 1,170, 1,170, 1,170, 1,170, 1,170            9,359
+====================  ==================================================================  =======
+
+16.4 Timing and power
+---------------------
+
+The sign-off figures of each configuration are listed below (signoff-22),
+setup at SS and hold at FF in both modes, power in the workload at TT and
+static IR drop with each SRAM at 1.5 mW. Power and IR drop rest on the
+SRAM estimate of section 4.
+
+====================  ===========  ==========  ==============  ============  ================
+Configuration         Setup (ps)   Hold (ps)   Power (mW)      Logic (mW)    IR, VDD and VSS
+====================  ===========  ==========  ==============  ============  ================
+release 1.1           +71.6        +10.7       55.08           18.21         0.65%, 0.64%
+release 1.2           +57.6        +9.6        55.16           18.29         0.65%, 0.64%
+release 1.4           +58.2        +10.0       55.29           18.42         0.65%, 0.64%
+release 1.5           +50.0        +10.1       55.31           18.44         0.65%, 0.64%
+two-pass derivative   +63.4        +11.1       36.51           13.35         0.68%, 0.68%
+1.2 GHz grade         +25.4        +10.0       61.17           21.18         0.93%, 0.62%
+====================  ===========  ==========  ==============  ============  ================
+
+The hold slack of 9.6 ps and more at FF covers the 4 to 6 ps by which
+flat timing at the top can read the block's hold worse than the block
+alone (section 5). The chip's grid may drop the rest of the
+specification's 3% at the block's pins.

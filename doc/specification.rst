@@ -639,9 +639,10 @@ cells are not limited.
 
 Each SRAM clock pin is clocked ahead of the register mean. At FF the aim is
 the negated worst hold slack of the SRAM inputs without hold cells, which
-already holds the macro's derated hold and the 8 ps uncertainty, plus the
-12 ps hold margin of section 9.2. Release 1.0's worst input, -44.7 ps, gives
-57 ps. At SS the same branch is longer by the measured ratio of the SRAM
+holds the macro's hold and the 8 ps uncertainty, plus the 12 ps hold margin
+of section 9.2. Release 1.0's worst input, -44.7 ps, gives 57 ps; it was
+timed against the macro's underated 50 ps, which the constraints kept until
+release 1.7 derated the checks to 55 ps (section 17.2). At SS the same branch is longer by the measured ratio of the SRAM
 lead between the corners, 1.95 in layout flow-6, and by the spread of the
 pins, which gives about 110 ps. The aim and the window that every pin must
 lie in are listed below, in ps against the register mean.
@@ -662,8 +663,9 @@ FF bounds times 1.95, rounded to 5 ps. At the early SS bound the register to
 SRAM input class keeps about 100 ps of its 138.8 ps setup slack without hold
 cells in flow-6, more than the 40 ps it must keep.
 
-The lead is built by the SRAM branch from the port and by a ``BUFx4`` and a
-``BUFx2`` ahead of the register tree's root. The clock figures check fails when an SRAM pin
+The lead is built by the SRAM branch from the port and by a ``BUFx4`` and,
+from release 1.7, two ``BUFx2`` ahead of the register tree's root (one
+``BUFx2`` before, section 17.3). The clock figures check fails when an SRAM pin
 lies outside the window at either corner.
 
 9.2 Hold repair and hold cells
@@ -2045,7 +2047,7 @@ copy's own Makefile then serves the grade through the targets
 ``grade-*``, so the released flow scripts run unchanged. The layout stages
 read the grade's hooks (``flow/hooks_1200mhz.tcl``), which load the layout
 tool's stage settings and place the spare groups (section 16.7). The
-released sources, scripts and settings are not edited.
+grade's build edits none of the released sources, scripts and settings.
 
 The grade's settings equal those of the release. LVT is the base flavour,
 and SLVT is open to synthesis and repair. The outline, macro row,
@@ -2344,3 +2346,144 @@ The faults were caught 6 of 6 once each fault named its range cases
 (faults-1). ``make signoff`` on a fresh clone gave SIGNOFF PASS for all
 six configurations with the earlier final DEFs byte-equal (signoff-21),
 and the grade's release bars passed with nothing open (rel-8).
+
+17 Release 1.7: reset of the output stream and checks of the SRAM
+=================================================================
+
+Release 1.7 mends three faults in every configuration and lays each one
+out again: ``m_axis_tvalid`` was high in the first two cycles of a reset
+(section 7.2), the SRAM's setup and hold checks did not take the 10%
+derate of section 9, and the ECO stage of the flow wrote its database
+after extraction, while the finish stage counted the router's report of
+the detailed route before the ECO's own. Function, ports, pin order,
+outlines, LEF and latency of every configuration stay as they were.
+
+17.1 Reset of the output stream
+-------------------------------
+
+``m_axis_tvalid`` takes its next value from the sideband logic of the
+output stream as before, and that value is now forced to 0 while
+``reset_valid`` = ``reset_first`` | ``~rst_n`` is high. ``rst_n`` clears it
+at the edge that first samples it low, and the tree's first register at
+the edge after. From the third edge on the output stage's register of the
+tree clears the whole sideband as before, so ``m_axis_tvalid`` is low from
+cycle a to cycle b + 1 for a reset of any length, and the first beat after
+it is one accepted after the reset (section 7.2). Only the ``m_axis_tvalid``
+register takes ``rst_n``: the rest of the output stage, the range registers
+of release 1.2 and the flag registers of release 1.5 keep the tree's
+register, so the new path from the ``rst_n`` pin at the south edge ends at
+one register at the east edge. Its slack on the final layouts is listed in
+section 17.4.
+
+The release 1.2 patch rewrites the output stream's port list as it was
+before ``reset_valid``, so the copy of release 1.2 takes that connection
+out ahead of the patch and puts it back after it
+(``eco/reset_valid_out.patch`` and ``eco/reset_valid_in.patch``). The
+derivative, the range flag revision and the grade are built from that
+copy and carry the change with it.
+
+The locked bench checks that ``m_axis_tvalid`` is low in every cycle from
+a to b - 1. The reset output check (``make reset-output``) runs nine
+resets of one to three edges in a frame with a position beat in every
+cycle and a read command one, two or three cycles ahead of edge a, and
+requires ``m_axis_tvalid`` low from cycle a until new beats are accepted.
+It runs on the RTL of release 1.1 and on the copies of releases 1.2 and
+1.5, of the derivative and of the grade.
+
+17.2 SRAM setup and hold checks
+-------------------------------
+
+Every SDC of both modes, the grade's and the hand-off SDC included, now
+derates the macro's timing checks as well as its delays:
+``set_timing_derate -early -cell_check 1.10`` and ``-late -cell_check
+1.10`` on ``fakeram_256x128``. The timer applies the early factor to a hold
+check and the late one to a setup check, so both checks are 55 ps, as
+sections 9 and 9.1 count them; with the delay derate alone they were 50 ps.
+
+The SRAM clock window of section 9.1 stays as it is. Its bounds come from
+layouts timed against the underated 50 ps, and with the 55 ps checks the
+SRAM inputs near the late bound take more hold cells: 153 in release 1.1
+against 8 before, inside the class's 300 of section 9.2. The pins of every
+final layout lie inside the window at both corners, and every SRAM input
+meets hold at FF with its hold cells (section 17.4).
+
+17.3 Layout
+-----------
+
+Each configuration is laid out again by the stages of its release:
+release 1.1 from synthesis; the ECO of release 1.2 on the new final
+database of release 1.1; the spare stages of release 1.4 on that of
+release 1.2; the metal-only change of release 1.5 on that of release 1.4;
+the derivative and the grade from synthesis. The layout details that
+sections 12 to 16 give for each release (cell and net names, spare
+choices, tapped nets, chain lengths and their figures) are those of the
+layouts first released. The same stages made the layouts of release 1.7,
+whose figures are given below and in the run record of release 1.7.
+
+The flow changed in four places with these layouts.
+
+* The ECO stage on the routed database (stage 5_3) writes its database
+  ahead of extraction when it routes again, as every other stage that
+  routes again does, and it leaves the router's report of the last
+  detailed route of its database: its own when it routes again, else a
+  copy of its input's. The finish stage counts the report that its make
+  rule names, so the router's count of the final layout covers the nets
+  that the ECO routed again.
+* Setup is repaired at placement and after the clock tree to the
+  configuration's setup target at SS, 40 ps at 941 ps and 0 for the
+  grade, where it was repaired to 0 before. Repaired to 0, the placed
+  design's sizing gave slack back for area, and the routed ECO did not win
+  it again on the arithmetic paths: release 1.1 with the reset change kept
+  +28.6 ps on its final layout.
+* The register tree hangs behind a third buffer, a ``BUFx2``. On the
+  placement repaired to its target, the tree put the latest SRAM clock pin
+  of release 1.1 at -36.4 ps against the register mean at FF, outside the
+  window, and its SRAM inputs took 680 hold cells; with the third buffer
+  the pins lie at -57.7 to -46.3 ps. The derivative and the grade take the
+  same buffer.
+* The plan of release 1.5 takes a flip-flop whose scan input carries a
+  status bit's held value as a register of the bit's cone. On the new
+  release 1.4 layout a chain runs from ``m_axis_tdata[6]`` into the scan
+  input of an output range register, and the plan had counted that
+  flip-flop as a second cell taking the held bit.
+
+17.4 Figures of release 1.7
+---------------------------
+
+The figures of each final layout are listed below against the targets of
+its release, from the sign-off runs of signoff-22 and the project's own
+checks in it. Setup is at SS and hold at FF, both modes, with sign-off's
+extraction; hold cells are those of the final layout, with the SRAM input
+class after the comma; the ``rst_n`` path is the slack at SS from the pin
+to the ``m_axis_tvalid`` register with the flow's extraction (run rst-1).
+
+==================  =============  ===========  ===============  ==========  ===========  ==========
+Configuration       Setup (ps)     Hold (ps)    Hold cells       SRAM hold   Logic power  ``rst_n``
+                                                                 at FF (ps)  (mW)         path (ps)
+==================  =============  ===========  ===============  ==========  ===========  ==========
+release 1.1         +71.6          +10.7        1,814, 153       +20.6       18.21        +370.3
+release 1.2         +57.6          +9.6         1,816, 153       +20.5       18.29        +353.4
+release 1.4         +58.2          +10.0        as 1.2, and 2    n/r         18.42        +352.1
+release 1.5         +50.0          +10.1        as 1.4, and 13   n/r         18.44        +351.8
+two-pass            +63.4          +11.1        957, 225         +26.2       13.35        +382.2
+1.2 GHz grade       +25.4          +10.0        1,431, 104       +22.6       21.18        +240.3
+==================  =============  ===========  ===============  ==========  ===========  ==========
+
+Releases 1.4 and 1.5 run no class report: they keep the hold cells of
+release 1.2 and add 2 repair cells and 13 spare delay cells, and their
+SRAM-input hold is not reported (n/r). Every configuration signs off with
+**SIGNOFF PASS** (signoff-22). Its
+targets are met but for the following, which stand open.
+
+* Release 1.5 signs off with +50.0 ps at SS, but on the finish stage's
+  extraction the data pin of ``range_pending[0]`` keeps +7.6 ps, under the
+  release's setup target of +40 ps (section 14.9) (+31.6 ps in the layout's
+  timer on sign-off's parasitics, run e2-probe). Its set follows the range
+  compare of lane 0; the compare of the release 1.2 ECO on the new layout
+  ends in an ``INVx1`` with 11 loads and arrives 794 ps after its launching
+  clock, and the metal-only change may resize no cell. The quad paths into
+  the output word lose 19.1 to 36.2 ps to the change's loads on the
+  compare nets, where section 15.3 shows them keeping their slack.
+* The derivative's SRAM inputs take 225 hold cells against the class's
+  196 of section 13.10, inside the total of 1,304, and the three-pass
+  D pin class holds 1,160 to 1,161 cells against its 1,000, as before.
