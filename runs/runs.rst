@@ -148,6 +148,26 @@ rel-8       9acfeb3  release bars        +24.5      0           +10.3  n/r      
 make-3      9acfeb3  hand-off views      n/a        n/a         n/a    n/a       n/a    n/a             release_1_6
 ci-32       5960571  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_6
 ci-33       49e1a44  test command        +42.9      0           +10.2  n/r       0      33,985 routed   release_1_6
+bench-r1    b92f75b  locked bench        n/a        n/a         n/a    n/a       n/a    RTL             release_1_7
+derate-1    local    SRAM checks         n/a        n/a         n/a    n/a       n/a    1.1 routed      release_1_7
+lay-1       587010d  GDS, six configs    +33.9      0           +10.7  n/r       0      see record      release_1_7
+lay-2       4fe4220  GDS, six configs    +28.6      0           +10.9  n/r       0      see record      release_1_7
+base-9      3754531  GDS, ECO            +42.9      0           +10.6  n/r       0      1.1 routed      release_1_7
+var-sdc     local    GDS, ECO            +32.0      0           +10.3  n/r       0      1.1 routed      release_1_7
+var-rtl     local    GDS, ECO            +5.6       0           +10.6  n/r       0      1.1 routed      release_1_7
+m40         local    GDS, ECO            +59.0      0           +11.1  n/r       0      1.1 routed      release_1_7
+p40         local    GDS, ECO            +31.9      0           +11.0  n/r       0      1.1 routed      release_1_7
+mc          local    GDS, ECO            +61.5      0           +10.9  n/r       0      1.1 routed      release_1_7
+tp          local    GDS, ECO            +56.7      0           +11.4  n/r       0      derivative      release_1_7
+gr          local    GDS, ECO            +20.9      0           +10.2  n/r       0      grade           release_1_7
+lay-3       c46fc8f  GDS, five configs   +61.5      0           +10.9  n/r       0      see record      release_1_7
+lay-4       7c2cba7  GDS, six configs    +61.5      0           +10.9  n/r       0      see record      release_1_7
+ro-1        local    reset output check  n/a        n/a         n/a    n/a       n/a    RTL             release_1_7
+rst-1       7c2cba7  rst_n path slack    +240.3     n/a         +20.4  n/a       n/a    six routed      release_1_7
+e2-probe    7c2cba7  1.5 new ends        +7.6       n/a         n/a    n/a       n/a    1.5 routed      release_1_7
+signoff-22  3047878  whole sign-off      +25.4      0           +9.6   n/r       0      see record      release_1_7
+ci-34       3047878  test command        +61.5      0           +10.9  n/r       0      33,060 routed   release_1_7
+ci-35       30eb0d3  test command        +61.5      0           +10.9  n/r       0      33,060 routed   release_1_7
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -327,3 +347,13 @@ steps in 13 min 32 s.
 Run ci-33 is the test command on a fresh clone of 49e1a44, where two grade
 rules share the environment of the copy's script, with an empty home
 folder and nothing else running: 53 of 53 steps in 14 min 58 s.
+The runs from bench-r1 to ci-35 are those of release 1.7
+(``runs/release_1_7.rst``). Lay-1 to lay-4 ran ``make`` in the project on
+the commits named, and their rows give release 1.1's finish-stage figures;
+base-9, var-sdc, var-rtl, m40, p40, mc, tp and gr laid out one
+configuration each in clones of their own, with the change of their row
+in the record. Signoff-22 rebuilt and signed off the six configurations on
+a fresh clone of 3047878, and its row gives the lowest slack of the six
+(the grade's setup at 833 ps, release 1.2's hold). Ci-34 ran the test
+command on a fresh clone of 3047878 with an empty home folder, beside
+signoff-22, and ci-35 on a fresh clone of 30eb0d3, with an empty home folder, beside signoff-22.
