@@ -136,6 +136,10 @@ ended as follows.
    SIGNOFF PASS meltwater_two_pass: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS meltwater_1200mhz: 30 passed; not applicable: frozen, antenna, levels, record
 
+Run ci-36 ran the test command alone on a fresh clone of f712f45, with an
+empty home folder: 57 of 57 steps in 30 min 31 s. Ci-34 (3047878) and
+ci-35 (30eb0d3) had passed the same 57 steps beside signoff-22.
+
 ``--record`` wrote ``runs/signoff.csv`` again, since the figures of the
 new layouts moved by more than the record check's 2%; the committed
 record is that file.

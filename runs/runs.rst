@@ -168,6 +168,7 @@ e2-probe    7c2cba7  1.5 new ends        +7.6       n/a         n/a    n/a      
 signoff-22  3047878  whole sign-off      +25.4      0           +9.6   n/r       0      see record      release_1_7
 ci-34       3047878  test command        +61.5      0           +10.9  n/r       0      33,060 routed   release_1_7
 ci-35       30eb0d3  test command        +61.5      0           +10.9  n/r       0      33,060 routed   release_1_7
+ci-36       f712f45  test command        +61.5      0           +10.9  n/r       0      33,060 routed   release_1_7
 ==========  =======  ==================  =========  ==========  =====  ========  =====  ==============  ============
 
 For synthesis runs the first figure is the ideal-clock slack and the figure in
@@ -356,4 +357,6 @@ in the record. Signoff-22 rebuilt and signed off the six configurations on
 a fresh clone of 3047878, and its row gives the lowest slack of the six
 (the grade's setup at 833 ps, release 1.2's hold). Ci-34 ran the test
 command on a fresh clone of 3047878 with an empty home folder, beside
-signoff-22, and ci-35 on a fresh clone of 30eb0d3, with an empty home folder, beside signoff-22.
+signoff-22, ci-35 on a fresh clone of 30eb0d3, with an empty home folder, beside signoff-22, and
+ci-36 on a fresh clone of f712f45, with an empty home folder and nothing else running: 57 of 57
+steps in 30 min 31 s.

@@ -181,7 +181,8 @@ for `meltwater`, `meltwater_eco1`, `meltwater_spares`, `meltwater_eco2`,
 191 min 57 s), and renewed `runs/signoff.csv`, whose figures moved with
 the new layouts. The test command passed its 57 steps on 3047878 (run
 ci-34, 39 min 39 s beside the sign-off build) and on 30eb0d3 (run
-ci-35, 40 min 23 s beside the sign-off build). The commits after 3047878 share the rule of
+ci-35, 40 min 23 s beside the sign-off build), and on f712f45, whose
+code is that of the release, alone (run ci-36, 57 of 57 in 30 min 31 s). The commits after 3047878 share the rule of
 three RTL simulation checks (1c7c8fd), redraw the pictures and change
 documents and records; no input of a layout stage changed. The record is `runs/release_1_7.rst`.
 
@@ -262,9 +263,8 @@ Python 3, with the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link
 to a folder with room.
 
 - `make` builds the hand-off views of the six configurations.
-- `make test` is the test command; CI runs it through `.ci/run` (13 to 17
-  minutes alone in earlier releases, runs ci-31 to ci-33; 40 min 23 s
-  beside a sign-off build, run ci-35).
+- `make test` is the test command; CI runs it through `.ci/run` (30 min 31 s
+  alone, run ci-36).
 - `make signoff` rebuilds and signs off every configuration, about 85
   minutes on 15 cores alone (191 min 57 s in run signoff-22, with other runs
   beside it).
